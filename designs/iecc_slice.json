@@ -1,0 +1,64 @@
+{
+  "top": "iecc_slice",
+  "files": [
+    "rtl/iecc_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "iecc_tb",
+    "files": [
+      "rtl/cache/*.sv",
+      "rtl/top/*.sv",
+      "model/iecc_model.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=cold",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=errors",
+      "+test=config",
+      "+test=reset",
+      "+test=review"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/iecc_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/iecc_slice/config.mk",
+    "sdc": [
+      "constraints/iecc_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
