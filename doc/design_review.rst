@@ -1,0 +1,167 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design
+work began, and the fixed plan was then reviewed a second time. Every row
+below is a fault that was shown with a concrete failing case. Rows R1 to R15
+come from the first review and S1 to S5 from the second. The last column
+names the testbench run (``+test=...``), model or flow step that covers the
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A check-line buffer stays pinned until its last word returns, so two
+       buffers cap a read stream at 0.53 beats a cycle with a 40-cycle
+       controller.
+     - serious
+     - Each read copies its check bytes into a 16-entry read tracker at
+       issue, and the buffer is free once its last read has issued.
+     - ``+test=workload``
+   * - R2
+     - A slice's own write leaves the old check byte in its buffer or in a
+       prefetch in flight, and a later read "corrects" the new data back.
+     - serious
+     - Every update is merged under its mask into every buffer and fetch in
+       flight of its half-line. Tracker entries keep the bytes they copied.
+     - ``+test=review``, ``make model``
+   * - R3
+     - A fill overwrites a way that was hit meanwhile, and eight misses on
+       dirty victims deadlock a full lock table.
+     - serious
+     - A miss reserves its way and invalidates the victim at once. A grant
+       needs two free entries, and the second holds a dirty victim until
+       its writeback is acknowledged.
+     - ``make model``, ``+test=review``
+   * - R4
+     - In-order responses through a shared controller port wait for a fill
+       that is queued behind read data on the same port.
+     - serious
+     - Separate read, write, read-data and acknowledgement channels. Reads
+       issue in order with their check bytes in the tracker, and read data
+       waits only for ``noc_rsp_ready``.
+     - ``make model``, ``+test=review``
+   * - R5
+     - One shared request channel caps mixed reads and writes at 0.8.
+     - serious
+     - The split channels of R4.
+     - ``+test=workload``
+   * - R6
+     - A cold stream runs at about 0.2, because a miss takes about 85
+       cycles and the buffer prefetch leads by one granule.
+     - serious
+     - A fill-only touch 6 granules ahead of each stream, and parking of
+       requests to locked lines off the queue head.
+     - ``+test=cold``
+   * - R7
+     - Random tag contents after power-up loop the bank on uncorrectable
+       entries or evict garbage as dirty lines.
+     - serious
+     - Each bank clears every tag after reset before it returns credits. A
+       correctable tag is replayed once, an uncorrectable one is written
+       back invalid and logged as fatal.
+     - ``+test=reset``, ``+test=errors``
+   * - R8
+     - A line installed after a failed fill is later written back whole,
+       and DRAM then holds random check bytes.
+     - serious
+     - A line whose fill fails twice is never installed. Reads get
+       UNCORRECTABLE and updates an error acknowledgement, which drops the
+       write. Dirty bits are kept for each half.
+     - ``+test=errors``
+   * - R9
+     - The clock branches shared only about 70 ps, and the 5% derate on the
+       rest broke the 100 ps skew limit.
+     - serious
+     - One unbranched spine to the middle of the band and a nominal spread
+       of at most 60 ps, which keeps the skew with derates at 95 ps.
+     - flat clock report
+   * - R10
+     - The clock trunk was on M7, which runs north to south, and a 40 um
+       band has only 1,094 east-west tracks.
+     - moderate
+     - The spine runs east-west on M6 with a non-default rule, the band is
+       52 um high and the outline about 340 by 228 um.
+     - global route of the top
+   * - R11
+     - The partition clock budgets left no room for the clock gates and the
+       check cache's own spine.
+     - moderate
+     - 250 ps inside and 250 ps at the top for slices, 330 ps inside and
+       170 ps at the top for the check cache.
+     - flat clock report
+   * - R12
+     - The check cache's clock pin fell between two macros whose clock pins
+       faced away from it.
+     - minor
+     - The pin is in bank 1's logic column, and the data ways are flipped so
+       that their clock pins face south.
+     - floorplan check
+   * - R13
+     - With 500 ps of insertion, an output timed from the clock pin has no
+       time left within its 500 ps budget.
+     - moderate
+     - Port delays count from the mean clock arrival at the port registers,
+       and the constraints are read again after the clock tree.
+     - sign-off timing of each level, flat table of port budgets
+   * - R14
+     - A check line spans two channels, so a stream makes two half-line
+       accesses per 512 bytes, not one.
+     - minor
+     - None to the design. Each access moves only its half, so one line's
+       worth moves per 512 bytes, as the specification states.
+     - ``+test=cold`` covers the cost
+   * - R15
+     - A configuration window chosen by address moves with the hash, and
+       requests routed under the old map arrive after a map write.
+     - minor
+     - A ``config`` bit on channel 0 marks configuration packets. Slices
+       reject requests of another channel, and software holds NoC traffic
+       during a map change.
+     - ``+test=config``
+   * - S1
+     - A write can overtake an older read of the same line, so new data is
+       checked with old check bytes.
+     - serious
+     - A write is compared with accepted reads that have not issued. Its
+       update and data wait until they issue, and it stays out of a gather
+       that holds older writes.
+     - ``+test=review``, ``make model``
+   * - S2
+     - A victim line can be in use by another access, because it is locked
+       only after the tag compare.
+     - serious
+     - At the compare, a victim whose line has a lock entry or is being
+       granted in that cycle is excluded.
+     - ``make model``, ``+test=review``
+   * - S3
+     - A failed update leaves the dropped write's check bytes in the
+       slice's check-line buffer.
+     - serious
+     - On an error acknowledgement the slice invalidates every buffer and
+       fetch in flight of that half-line before it releases the reads that
+       wait for the dropped write.
+     - ``+test=errors``
+   * - S4
+     - After a reset without a flush, stale check bytes silently change
+       data: 72 of 256 syndromes look like single errors and one is clean.
+     - serious
+     - Fixed in the specification: such data and its status are
+       unreliable, a flush must complete before a planned reset, and
+       protected memory is rewritten after any other reset.
+     - ``+test=reset``
+   * - S5
+     - The plan did not define what happens to transfers outstanding at the
+       controllers during a reset.
+     - moderate
+     - Fixed in the specification: the NoC-port and controller-port logic
+       is reset with the block and discards outstanding transfers and
+       partial lines before ``rst_n`` is released.
+     - ``+test=reset`` with a long controller latency
