@@ -85,6 +85,8 @@ module iecc_home_agent
   logic [1:0]         response_beat;
   logic [1:0]         response_slot;
   logic               response_take;
+  logic               row_arriving;
+  logic [127:0]       row_data;
 
   logic               read_active;
   logic [1:0]         read_slot;
@@ -118,9 +120,14 @@ module iecc_home_agent
     end
   end
 
-  assign rsp_ready = running;
+  // The rows share one write port, so fill data waits in a cycle that brings a
+  // writeback row. The wait is bounded by the four home credits.
+  assign row_arriving = home_valid && receive_active;
+  assign rsp_ready = running && !row_arriving;
+  assign row_data = row_arriving ? arriving.payload : rsp_data;
+
   assign response_slot = rsp_id[1:0];
-  assign response_take = rsp_valid && running && rsp_id[5:2] == 4'b1000 &&
+  assign response_take = rsp_valid && rsp_ready && rsp_id[5:2] == 4'b1000 &&
                          slot_state[response_slot] == SLOT_WAIT;
 
   // Count writeback rows
@@ -293,11 +300,12 @@ module iecc_home_agent
 
     // Load each row from the crossbar or the controller
     for (genvar k = 0; k < 4; k++) begin : g_row
-      logic row_from_bank;
-      logic row_from_controller;
-      logic row_clk;
+      logic         row_from_bank;
+      logic         row_from_controller;
+      logic         row_clk;
+      logic [127:0] row_register;
 
-      assign row_from_bank = home_valid && receive_active && receive_slot == 2'(s) && receive_row == 2'(k);
+      assign row_from_bank = row_arriving && receive_slot == 2'(s) && receive_row == 2'(k);
       assign row_from_controller = response_take && response_slot == 2'(s) && response_beat == 2'(k);
 
       iecc_clock_gate u_row_gate (
@@ -308,8 +316,10 @@ module iecc_home_agent
       );
 
       always_ff @(posedge row_clk) begin
-        slot_row[s][k] <= row_from_bank ? arriving.payload : rsp_data;
+        row_register <= row_data;
       end
+
+      assign slot_row[s][k] = row_register;
     end
   end
 

@@ -153,7 +153,7 @@ module iecc_mc_arbiter (
 
   always_ff @(posedge clk) begin
     if (rd_pop || !rd_head_valid) rd_head <= rd_skid_valid ? rd_skid : rd_input;
-    if (!rd_skid_valid) rd_skid <= rd_input;
+    if (!rd_skid_valid && rd_push) rd_skid <= rd_input;
   end
 
   assign mc_rd_valid = rd_head_valid;
@@ -207,7 +207,7 @@ module iecc_mc_arbiter (
 
   always_ff @(posedge clk) begin
     if (wr_pop || !wr_head_valid) wr_head <= wr_skid_valid ? wr_skid : wr_input;
-    if (!wr_skid_valid) wr_skid <= wr_input;
+    if (!wr_skid_valid && wr_push) wr_skid <= wr_input;
   end
 
   assign mc_wr_valid = wr_head_valid;
@@ -238,7 +238,7 @@ module iecc_mc_arbiter (
 
   always_ff @(posedge clk) begin
     if (rsp_pop || !rsp_head_valid) rsp_head <= rsp_skid_valid ? rsp_skid : rsp_input;
-    if (!rsp_skid_valid) rsp_skid <= rsp_input;
+    if (!rsp_skid_valid && rsp_push) rsp_skid <= rsp_input;
   end
 
   assign own_rsp_valid = rsp_head_valid && !rsp_to_home;
