@@ -10,8 +10,8 @@ package iecc_pkg;
   localparam int FIELD_BITS = 26;
   localparam int REQ_CREDITS = 2;
   localparam int HOME_CREDITS = 1;
-  localparam int SLICE_SCAN_CHAINS = 8;
-  localparam int CACHE_SCAN_CHAINS = 8;
+  localparam int SLICE_SCAN_CHAINS = 12;
+  localparam int CACHE_SCAN_CHAINS = 20;
   localparam int TOP_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS + CACHE_SCAN_CHAINS;
 

@@ -5,9 +5,9 @@ module iecc_check_cache (
   input  logic         rst_n,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   scan_in,
+  input  logic [iecc_pkg::CACHE_SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]   scan_out,
+  output logic [iecc_pkg::CACHE_SCAN_CHAINS-1:0] scan_out,
 
   input  logic         bank0_in_valid,
   input  logic         bank0_in_class,
@@ -63,7 +63,7 @@ module iecc_check_cache (
   logic       flush_reported;
 
   // Scan chains are stitched after synthesis
-  assign scan_out = 8'd0;
+  assign scan_out = '0;
 
   iecc_bank u_bank0 (
     .clk           (clk),

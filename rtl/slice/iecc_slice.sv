@@ -10,9 +10,9 @@ module iecc_slice
   input  logic         rst_n,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   scan_in,
+  input  logic [SLICE_SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]   scan_out,
+  output logic [SLICE_SCAN_CHAINS-1:0] scan_out,
   input  logic [1:0]   slice_id,
 
   // NoC reads
@@ -105,7 +105,7 @@ module iecc_slice
 );
 
   // Scan chains are stitched after placement
-  assign scan_out = 8'd0;
+  assign scan_out = '0;
 
   // Register the map, which changes only while intake is held and the block idle
   logic        hash_enable;
