@@ -34,6 +34,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5 +latency=120",
+      "+test=random +seed=6",
       "+test=errors",
       "+test=config",
       "+test=reset",

@@ -1,0 +1,1462 @@
+// Check directory top-level testbench
+
+`define IECC_TB_CHANNEL(c) \
+    .noc``c``_rd_valid  (noc_rd_valid[c]), \
+    .noc``c``_rd_ready  (noc_rd_ready[c]), \
+    .noc``c``_rd_addr   (noc_rd_addr[c]), \
+    .noc``c``_rd_id     (noc_rd_id[c]), \
+    .noc``c``_rd_config (noc_rd_config[c]), \
+    .noc``c``_wr_valid  (noc_wr_valid[c]), \
+    .noc``c``_wr_ready  (noc_wr_ready[c]), \
+    .noc``c``_wr_addr   (noc_wr_addr[c]), \
+    .noc``c``_wr_id     (noc_wr_id[c]), \
+    .noc``c``_wr_config (noc_wr_config[c]), \
+    .noc``c``_wr_data   (noc_wr_data[c]), \
+    .noc``c``_wr_mask   (noc_wr_mask[c]), \
+    .noc``c``_wr_last   (noc_wr_last[c]), \
+    .noc``c``_rsp_valid (noc_rsp_valid[c]), \
+    .noc``c``_rsp_ready (noc_rsp_ready[c]), \
+    .noc``c``_rsp_id    (noc_rsp_id[c]), \
+    .noc``c``_rsp_data  (noc_rsp_data[c]), \
+    .noc``c``_rsp_status(noc_rsp_status[c]), \
+    .noc``c``_rsp_last  (noc_rsp_last[c]), \
+    .noc``c``_ack_valid (noc_ack_valid[c]), \
+    .noc``c``_ack_ready (noc_ack_ready[c]), \
+    .noc``c``_ack_id    (noc_ack_id[c]), \
+    .noc``c``_ack_status(noc_ack_status[c]), \
+    .mc``c``_rd_valid   (mc_rd_valid[c]), \
+    .mc``c``_rd_ready   (mc_rd_ready[c]), \
+    .mc``c``_rd_addr    (mc_rd_addr[c]), \
+    .mc``c``_rd_id      (mc_rd_id[c]), \
+    .mc``c``_wr_valid   (mc_wr_valid[c]), \
+    .mc``c``_wr_ready   (mc_wr_ready[c]), \
+    .mc``c``_wr_addr    (mc_wr_addr[c]), \
+    .mc``c``_wr_data    (mc_wr_data[c]), \
+    .mc``c``_wr_mask    (mc_wr_mask[c]), \
+    .mc``c``_wr_last    (mc_wr_last[c]), \
+    .mc``c``_rsp_valid  (mc_rsp_valid[c]), \
+    .mc``c``_rsp_ready  (mc_rsp_ready[c]), \
+    .mc``c``_rsp_id     (mc_rsp_id[c]), \
+    .mc``c``_rsp_data   (mc_rsp_data[c]), \
+    .mc``c``_rsp_error  (mc_rsp_error[c]), \
+    .mc``c``_rsp_last   (mc_rsp_last[c]),
+
+module iecc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import iecc_model::*;
+  import iecc_tb_pkg::*;
+
+  localparam int SCAN_CHAINS = 72;
+  localparam int RESET_GRACE_EDGES = 3;
+  localparam int RESET_HOLD_EDGES = 4;
+  localparam int PROGRESS_LIMIT = 4000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int unsigned cycle_limit = 200000;
+  int unsigned latency_override = 0;
+
+  // NoC channels
+  logic         noc_rd_valid   [4];
+  logic         noc_rd_ready   [4];
+  logic [35:6]  noc_rd_addr    [4];
+  logic [7:0]   noc_rd_id      [4];
+  logic         noc_rd_config  [4];
+  logic         noc_wr_valid   [4];
+  logic         noc_wr_ready   [4];
+  logic [35:6]  noc_wr_addr    [4];
+  logic [7:0]   noc_wr_id      [4];
+  logic         noc_wr_config  [4];
+  logic [127:0] noc_wr_data    [4];
+  logic [1:0]   noc_wr_mask    [4];
+  logic         noc_wr_last    [4];
+  logic         noc_rsp_valid  [4];
+  logic         noc_rsp_ready  [4];
+  logic [7:0]   noc_rsp_id     [4];
+  logic [127:0] noc_rsp_data   [4];
+  logic [1:0]   noc_rsp_status [4];
+  logic         noc_rsp_last   [4];
+  logic         noc_ack_valid  [4];
+  logic         noc_ack_ready  [4];
+  logic [7:0]   noc_ack_id     [4];
+  logic [1:0]   noc_ack_status [4];
+
+  // Controller channels
+  logic         mc_rd_valid  [4];
+  logic         mc_rd_ready  [4];
+  logic [33:6]  mc_rd_addr   [4];
+  logic [5:0]   mc_rd_id     [4];
+  logic         mc_wr_valid  [4];
+  logic         mc_wr_ready  [4];
+  logic [33:6]  mc_wr_addr   [4];
+  logic [127:0] mc_wr_data   [4];
+  logic [1:0]   mc_wr_mask   [4];
+  logic         mc_wr_last   [4];
+  logic         mc_rsp_valid [4];
+  logic         mc_rsp_ready [4];
+  logic [5:0]   mc_rsp_id    [4];
+  logic [127:0] mc_rsp_data  [4];
+  logic         mc_rsp_error [4];
+  logic         mc_rsp_last  [4];
+
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  iecc_top dut (
+    `IECC_TB_CHANNEL(0)
+    `IECC_TB_CHANNEL(1)
+    `IECC_TB_CHANNEL(2)
+    `IECC_TB_CHANNEL(3)
+    .scan_en (1'b0),
+    .scan_in ({SCAN_CHAINS{1'b0}}),
+    .scan_out(scan_out),
+    .rst_n   (rst_n),
+    .clk     (clk)
+  );
+
+  // NoC and controller models of every channel
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_channel
+    iecc_tb_noc #(.CHANNEL(channel)) u_noc (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .rd_valid  (noc_rd_valid[channel]),
+      .rd_ready  (noc_rd_ready[channel]),
+      .rd_addr   (noc_rd_addr[channel]),
+      .rd_id     (noc_rd_id[channel]),
+      .rd_config (noc_rd_config[channel]),
+      .wr_valid  (noc_wr_valid[channel]),
+      .wr_ready  (noc_wr_ready[channel]),
+      .wr_addr   (noc_wr_addr[channel]),
+      .wr_id     (noc_wr_id[channel]),
+      .wr_config (noc_wr_config[channel]),
+      .wr_data   (noc_wr_data[channel]),
+      .wr_mask   (noc_wr_mask[channel]),
+      .wr_last   (noc_wr_last[channel]),
+      .rsp_valid (noc_rsp_valid[channel]),
+      .rsp_ready (noc_rsp_ready[channel]),
+      .rsp_id    (noc_rsp_id[channel]),
+      .rsp_data  (noc_rsp_data[channel]),
+      .rsp_status(noc_rsp_status[channel]),
+      .rsp_last  (noc_rsp_last[channel]),
+      .ack_valid (noc_ack_valid[channel]),
+      .ack_ready (noc_ack_ready[channel]),
+      .ack_id    (noc_ack_id[channel]),
+      .ack_status(noc_ack_status[channel])
+    );
+
+    iecc_tb_controller #(.CHANNEL(channel)) u_controller (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .rd_valid (mc_rd_valid[channel]),
+      .rd_ready (mc_rd_ready[channel]),
+      .rd_addr  (mc_rd_addr[channel]),
+      .rd_id    (mc_rd_id[channel]),
+      .wr_valid (mc_wr_valid[channel]),
+      .wr_ready (mc_wr_ready[channel]),
+      .wr_addr  (mc_wr_addr[channel]),
+      .wr_data  (mc_wr_data[channel]),
+      .wr_mask  (mc_wr_mask[channel]),
+      .wr_last  (mc_wr_last[channel]),
+      .rsp_valid(mc_rsp_valid[channel]),
+      .rsp_ready(mc_rsp_ready[channel]),
+      .rsp_id   (mc_rsp_id[channel]),
+      .rsp_data (mc_rsp_data[channel]),
+      .rsp_error(mc_rsp_error[channel]),
+      .rsp_last (mc_rsp_last[channel])
+    );
+  end
+
+  // Clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Count cycles
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Check that no port can take a transfer while the block is in reset
+  // The partitions sample the reset from the third edge after rst_n falls, and still hold it for four edges
+  // after rst_n rises.
+  int unsigned edges_in_reset = 0;
+  int unsigned edges_after_reset = 0;
+
+  function automatic string port_active_in_reset();
+    for (int channel = 0; channel < 4; channel++) begin
+      if (noc_rd_ready[channel] !== 1'b0) return $sformatf("noc%0d_rd_ready", channel);
+      if (noc_wr_ready[channel] !== 1'b0) return $sformatf("noc%0d_wr_ready", channel);
+      if (noc_rsp_valid[channel] !== 1'b0) return $sformatf("noc%0d_rsp_valid", channel);
+      if (noc_ack_valid[channel] !== 1'b0) return $sformatf("noc%0d_ack_valid", channel);
+      if (mc_rd_valid[channel] !== 1'b0) return $sformatf("mc%0d_rd_valid", channel);
+      if (mc_wr_valid[channel] !== 1'b0) return $sformatf("mc%0d_wr_valid", channel);
+      if (mc_rsp_ready[channel] !== 1'b0) return $sformatf("mc%0d_rsp_ready", channel);
+    end
+    return "";
+  endfunction
+
+  always @(posedge clk) begin
+    string active;
+    if (!rst_n) begin
+      edges_in_reset <= edges_in_reset + 1;
+      edges_after_reset <= 0;
+    end else begin
+      edges_in_reset <= 0;
+      edges_after_reset <= edges_after_reset + 1;
+    end
+    if ((!rst_n && edges_in_reset >= RESET_GRACE_EDGES) || (rst_n && edges_after_reset < RESET_HOLD_EDGES)) begin
+      active = port_active_in_reset();
+      if (active != "") begin
+        scoreboard::fail($sformatf("%s is high in reset", active));
+      end
+    end
+  end
+
+  // Watchdogs
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      scoreboard::fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+    end
+    if (rst_n && scoreboard::busy_count() != 0 && cycle - last_progress > PROGRESS_LIMIT) begin
+      scoreboard::fail($sformatf("watchdog: %0d requests in flight and no answer for %0d cycles",
+                                 scoreboard::busy_count(), PROGRESS_LIMIT));
+    end
+  end
+
+  // Sequence helpers
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endtask
+
+  task automatic wait_quiet(input string label);
+    int unsigned started;
+    started = cycle;
+    @(negedge clk);
+    while (scoreboard::busy_count() != 0) begin
+      @(negedge clk);
+    end
+    last_progress = cycle;
+    if (verbose) begin
+      note($sformatf("%s done after %0d cycles", label, cycle - started));
+    end
+  endtask
+
+  function automatic line_t stream_line(input int unsigned granule, input int slice, input int position);
+    return {26'(granule), 2'(slice), 2'(position)};
+  endfunction
+
+  function automatic check_t make_check(input int unsigned tag, input int set, input int bank);
+    return {19'(tag), 6'(set), 2'(bank)};
+  endfunction
+
+  // Line of a check line that a slice owns without the hash
+  function automatic line_t owned_line(input check_t check, input int slice, input int position);
+    if (check[0] != 1'(slice >> 1)) begin
+      scoreboard::fail($sformatf("bench error: slice %0d owns no half of check line %h", slice, check));
+    end
+    return line_of_half(check, 1'(slice & 1), 2'(position));
+  endfunction
+
+  // First check line from a tag onward, in a set and bank, whose home is a given channel
+  function automatic check_t check_with_home(input int unsigned tag, input int set, input int bank, input int home);
+    check_t check;
+    for (int unsigned step = 0; step < 64; step++) begin
+      check = make_check(tag + step, set, bank);
+      if (home_of(check) == 2'(home)) begin
+        return check;
+      end
+    end
+    return make_check(tag, set, bank);
+  endfunction
+
+  task automatic read_line(input line_t line, input int channel = -1);
+    read_command_t command;
+    command = '0;
+    command.line = line;
+    command.kind = EXPECT_MEMORY;
+    read_pending[(channel < 0) ? int'(channel_of(line, map_hash)) : channel].push_back(command);
+  endtask
+
+  task automatic read_given(input line_t line, input read_outcome_t outcome, input int channel = -1);
+    read_command_t command;
+    command = '0;
+    command.line = line;
+    command.kind = EXPECT_GIVEN;
+    command.given = outcome;
+    read_pending[(channel < 0) ? int'(channel_of(line, map_hash)) : channel].push_back(command);
+  endtask
+
+  task automatic write_line(input line_t line, input data_line_t data, input logic [7:0] mask = 8'hFF,
+                            input int channel = -1, input bit status_given = 1'b0,
+                            input logic [1:0] status = STATUS_CLEAN);
+    write_command_t command;
+    command = '0;
+    command.line = line;
+    command.data = data;
+    command.mask = mask;
+    command.status_given = status_given;
+    command.status = status;
+    write_pending[(channel < 0) ? int'(channel_of(line, map_hash)) : channel].push_back(command);
+  endtask
+
+  // Configuration packets on channel 0
+  task automatic wait_capture(input string label, ref logic [1:0] queue_status [$]);
+    int unsigned started;
+    started = cycle;
+    while (queue_status.size() == 0) begin
+      @(negedge clk);
+      if (cycle - started > 20000) begin
+        scoreboard::fail($sformatf("no answer to configuration %s", label));
+        return;
+      end
+    end
+  endtask
+
+  task automatic config_read(input logic [7:0] index, output logic [63:0] value, output logic [1:0] status);
+    read_command_t command;
+    command = '0;
+    command.line = 30'(index);
+    command.config_packet = 1'b1;
+    command.kind = EXPECT_CAPTURE;
+    read_pending[0].push_back(command);
+    wait_capture($sformatf("read of register %h", index), capture_status);
+    value = capture_value.pop_front();
+    status = capture_status.pop_front();
+  endtask
+
+  task automatic config_write(input logic [7:0] index, input logic [63:0] value, output logic [1:0] status);
+    write_command_t command;
+    command = '0;
+    command.line = 30'(index);
+    command.config_packet = 1'b1;
+    command.data[63:0] = value;
+    command.mask = 8'hFF;
+    command.capture = 1'b1;
+    write_pending[0].push_back(command);
+    wait_capture($sformatf("write of register %h", index), capture_ack);
+    status = capture_ack.pop_front();
+  endtask
+
+  task automatic expect_register(input logic [7:0] index, input logic [63:0] expected, input logic [63:0] mask);
+    logic [63:0] value;
+    logic [1:0] status;
+    config_read(index, value, status);
+    if (status != STATUS_CLEAN || (value & mask) != (expected & mask)) begin
+      scoreboard::fail($sformatf("register %h reads %h status %0d, expected %h", index, value & mask, status,
+                     expected & mask));
+    end
+  endtask
+
+  task automatic register_write(input logic [7:0] index, input logic [63:0] value);
+    logic [1:0] status;
+    config_write(index, value, status);
+    if (status != STATUS_CLEAN) begin
+      scoreboard::fail($sformatf("write of register %h answers status %0d", index, status));
+    end
+  endtask
+
+  task automatic map_write(input logic [7:0] index, input logic [63:0] value);
+    register_write(index, value);
+    case (index)
+      REGISTER_MAP_CTRL: map_hash = value[0];
+      REGISTER_CHECK_BASE: map_check_base = value[27:0];
+      REGISTER_PROT_BASE: map_prot_base = value[29:0];
+      REGISTER_PROT_LIMIT: map_prot_limit = value[29:0];
+      default: ;
+    endcase
+  endtask
+
+  task automatic flush_cache();
+    last_flush_cycle = cycle;
+    register_write(REGISTER_FLUSH, 64'h1);
+    expect_register(REGISTER_FLUSH, 64'h0, 64'h1);
+  endtask
+
+  task automatic clear_events();
+    for (int source = 0; source < 8; source++) begin
+      register_write(REGISTER_ERR_COUNT + 8'(source), 64'h0);
+      register_write(REGISTER_ERR_LAST + 8'(source), 64'h0);
+    end
+  endtask
+
+  function automatic bit counts_as_corrected(input logic [2:0] kind);
+    return kind == EVENT_DATA_CORRECTED || kind == EVENT_TAG_CORRECTED;
+  endfunction
+
+  task automatic expect_event(input int source, input logic [2:0] kind, input line_t line);
+    logic [63:0] value;
+    logic [1:0] status;
+    config_read(REGISTER_ERR_LAST + 8'(source), value, status);
+    if (status != STATUS_CLEAN || !value[63] || value[62:60] != kind || value[29:0] != line) begin
+      scoreboard::fail($sformatf("error record %0d is %h, expected valid, type %0d, line %h", source, value, kind,
+                                 line));
+    end
+    config_read(REGISTER_ERR_COUNT + 8'(source), value, status);
+    if (counts_as_corrected(kind) ? (value[31:0] == 0) : (value[63:32] == 0)) begin
+      scoreboard::fail($sformatf("error count %0d is %h after an event of type %0d", source, value, kind));
+    end
+  endtask
+
+  task automatic expect_no_events(input string label);
+    logic [63:0] value;
+    logic [1:0] status;
+    for (int source = 0; source < 8; source++) begin
+      config_read(REGISTER_ERR_COUNT + 8'(source), value, status);
+      if (status != STATUS_CLEAN || value != 64'h0) begin
+        scoreboard::fail($sformatf("%s: error count %0d is %h, expected none", label, source, value));
+      end
+    end
+  endtask
+
+  task automatic flush_and_audit(input string label);
+    int unsigned differences;
+    wait_quiet(label);
+    flush_cache();
+    differences = scoreboard::audit_memory();
+    if (differences != 0) begin
+      scoreboard::fail($sformatf("%s: %0d differences between DRAM and the written data after a flush", label,
+                                 differences));
+    end else begin
+      note($sformatf("%s: DRAM matches every written line and its check bytes", label));
+    end
+  endtask
+
+  // Reset of the block together with its NoC and controllers
+  task automatic assert_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    scoreboard::discard_in_flight();
+    scoreboard::forget_unflushed();
+
+    // Return the map to its reset values, as the block does
+    map_hash = 1'b0;
+    map_check_base = CHECK_BASE_RESET;
+    map_prot_base = PROT_BASE_RESET;
+    map_prot_limit = PROT_LIMIT_RESET;
+  endtask
+
+  task automatic release_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    last_progress = cycle;
+  endtask
+
+  // Beats in a window of every slice, read data or write beats
+  function automatic int unsigned beat_count(input bit writes, input int channel);
+    return writes ? write_beats[channel] : response_beats[channel];
+  endfunction
+
+  task automatic measure_window(input int unsigned start_delay, input int unsigned length, input bit writes,
+                                output real smallest, output int slowest);
+    int unsigned start_count [4];
+    real rate;
+    wait_cycles(start_delay);
+    for (int channel = 0; channel < 4; channel++) start_count[channel] = beat_count(writes, channel);
+    wait_cycles(length);
+    smallest = 2.0;
+    slowest = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      rate = real'(beat_count(writes, channel) - start_count[channel]) / real'(length);
+      note($sformatf("slice %0d moved %0.3f %s beats a cycle", channel, rate, writes ? "write" : "read"));
+      if (rate < smallest) begin
+        smallest = rate;
+        slowest = channel;
+      end
+    end
+  endtask
+
+  task automatic print_figure(input string name, input real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endtask
+
+  task automatic check_lower_bound(input string name, input real value, input real bound);
+    if (value < bound) begin
+      scoreboard::fail($sformatf("%s is %0.3f, below its bound %0.2f", name, value, bound));
+    end
+  endtask
+
+  // Stream of whole granules on every slice
+  task automatic push_stream(input int unsigned first_granule, input int granules, input bit writes);
+    for (int granule = 0; granule < granules; granule++) begin
+      for (int position = 0; position < 4; position++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (writes) begin
+            write_line(stream_line(first_granule + granule, slice, position), scoreboard::random_line());
+          end else begin
+            read_line(stream_line(first_granule + granule, slice, position));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Wait until a channel has taken a number of writes or reads
+  task automatic wait_writes_accepted(input int channel, input int unsigned count);
+    while (writes_accepted[channel] < count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_reads_accepted(input int channel, input int unsigned count);
+    while (reads_accepted[channel] < count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Line with a few bits changed from what it holds now
+  function automatic data_line_t changed_line(input line_t line, input int word, input logic [63:0] flip);
+    data_line_t data;
+    data = scoreboard::final_value(line);
+    data[64*word +: 64] ^= flip;
+    return data;
+  endfunction
+
+  function automatic controller_injection_t fill_error(input check_t check, input int count);
+    controller_injection_t injection;
+    injection.channel = home_of(check);
+    injection.local_line = home_local(check, map_check_base);
+    injection.flip = '0;
+    injection.beat_error = 4'b0001;
+    injection.count = count;
+    return injection;
+  endfunction
+
+  function automatic controller_injection_t data_error(input line_t line, input data_line_t flip,
+                                                       input logic [3:0] beat_error);
+    controller_injection_t injection;
+    injection.channel = channel_of(line, map_hash);
+    injection.local_line = local_of(line);
+    injection.flip = flip;
+    injection.beat_error = beat_error;
+    injection.count = 1;
+    return injection;
+  endfunction
+
+  function automatic read_outcome_t uncorrectable_outcome();
+    read_outcome_t outcome;
+    outcome = '0;
+    outcome.status = STATUS_UNCORRECTABLE;
+    return outcome;
+  endfunction
+
+  // Workload: reads and writes at once on every slice, check lines resident
+  task automatic test_workload();
+    localparam int GRANULES = 82;
+    localparam int WINDOW_START = 200;
+    localparam int WINDOW_LENGTH = 1000;
+    int unsigned read_granule;
+    int unsigned write_granule;
+    int cache_cycles;
+    int buffer_cycles;
+    int hit_latency;
+    real read_rate;
+    real write_rate;
+    int read_slowest;
+    int write_slowest;
+    int unsigned stream_start;
+    int unsigned stream_end;
+
+    // Start the read stream at check line 0x1000 and the write stream at 0x2000, one line of each in a set
+    read_granule = 32'h800;
+    write_granule = 32'h1000;
+
+    note("warming the check lines of both streams");
+    for (int granule = 0; granule < GRANULES; granule++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        read_line(stream_line(read_granule + granule, slice, 0));
+      end
+    end
+    for (int granule = 0; granule < GRANULES; granule++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        read_line(stream_line(write_granule + granule, slice, 0));
+      end
+    end
+    wait_quiet("warm");
+
+    // Time a line-buffer miss that hits the check cache, then a line-buffer hit
+    // The difference is the round trip as the NoC sees it, including any slice stages that only the miss
+    // path has.
+    note("timing a check-cache hit against a line-buffer hit on slice 0");
+    read_line(stream_line(read_granule + 40, 0, 1));
+    wait_quiet("cache hit");
+    cache_cycles = int'(controller_read_accepted_at[0]) - int'(noc_read_accepted_at[0]);
+    read_line(stream_line(read_granule + 40, 0, 2));
+    wait_quiet("buffer hit");
+    buffer_cycles = int'(controller_read_accepted_at[0]) - int'(noc_read_accepted_at[0]);
+    hit_latency = cache_cycles - buffer_cycles + HIT_PATH_ADJUST_CYCLES;
+    note($sformatf("NoC to controller: %0d cycles through the check cache, %0d from a line buffer",
+                   cache_cycles, buffer_cycles));
+    if (buffer_cycles <= 0 || cache_cycles <= buffer_cycles) begin
+      scoreboard::fail("the check-cache hit could not be told apart from a line-buffer hit");
+    end
+
+    note("streaming reads and writes on every slice");
+    stream_start = cycle;
+    push_stream(read_granule, GRANULES, 1'b0);
+    push_stream(write_granule, GRANULES, 1'b1);
+    fork
+      measure_window(WINDOW_START, WINDOW_LENGTH, 1'b0, read_rate, read_slowest);
+      measure_window(WINDOW_START, WINDOW_LENGTH, 1'b1, write_rate, write_slowest);
+    join
+    wait_quiet("streams");
+    stream_end = cycle;
+    note($sformatf("slowest slices: %0d for reads, %0d for writes", read_slowest, write_slowest));
+
+    flush_and_audit("workload");
+    expect_no_events("workload");
+
+    $display("FIGURE workload_start_ns %0d", int'(real'(stream_start) * period_ns));
+    $display("FIGURE workload_end_ns %0d", int'(real'(stream_end) * period_ns));
+    $display("FIGURE cycles %0d", stream_end - stream_start);
+    print_figure("read_beats_per_cycle", read_rate);
+    print_figure("write_beats_per_cycle", write_rate);
+    $display("FIGURE hit_latency_cycles %0d", hit_latency);
+    check_lower_bound("read_beats_per_cycle", read_rate, 0.95);
+    check_lower_bound("write_beats_per_cycle", write_rate, 0.95);
+    if (hit_latency > HIT_LIMIT_CYCLES) begin
+      scoreboard::fail($sformatf("hit_latency_cycles is %0d, above its bound %0d", hit_latency, HIT_LIMIT_CYCLES));
+    end
+  endtask
+
+  // Cold streams with the check cache full of dirty lines
+  task automatic test_cold();
+    localparam int DIRTY_GRANULES = 128;
+    localparam int COLD_GRANULES = 58;
+    localparam int WINDOW_START = 250;
+    localparam int WINDOW_LENGTH = 600;
+    int unsigned dirty_granule;
+    int unsigned write_granule;
+    int unsigned read_granule;
+    real read_rate;
+    real write_rate;
+    int slowest;
+
+    // Write one line in each granule of check lines 0x4000 to 0x41FF, every set and way of every bank
+    dirty_granule = 32'h2000;
+    write_granule = 32'h4000;
+    read_granule = 32'h6000;
+    note("filling the check cache with dirty lines");
+    for (int granule = 0; granule < DIRTY_GRANULES; granule++) begin
+      write_line(stream_line(dirty_granule + granule, 0, 0), scoreboard::random_line());
+      write_line(stream_line(dirty_granule + DIRTY_GRANULES + granule, 1, 0), scoreboard::random_line());
+      write_line(stream_line(dirty_granule + granule, 2, 0), scoreboard::random_line());
+      write_line(stream_line(dirty_granule + DIRTY_GRANULES + granule, 3, 0), scoreboard::random_line());
+    end
+    wait_quiet("dirty fill");
+
+    // Run the write and the read streams apart: at once, the fills of both would share every home
+    // channel's read data with the data reads, which alone caps the rate at 0.80
+    note("cold write streams on every slice");
+    push_stream(write_granule, COLD_GRANULES, 1'b1);
+    measure_window(WINDOW_START, WINDOW_LENGTH, 1'b1, write_rate, slowest);
+    wait_quiet("cold writes");
+    note($sformatf("slowest slice for writes: %0d", slowest));
+
+    note("cold read streams on every slice");
+    push_stream(read_granule, COLD_GRANULES, 1'b0);
+    measure_window(WINDOW_START, WINDOW_LENGTH, 1'b0, read_rate, slowest);
+    wait_quiet("cold reads");
+    note($sformatf("slowest slice for reads: %0d", slowest));
+
+    flush_and_audit("cold");
+    expect_no_events("cold");
+    print_figure("cold_read_beats_per_cycle", read_rate);
+    print_figure("cold_write_beats_per_cycle", write_rate);
+    check_lower_bound("cold_read_beats_per_cycle", read_rate, 0.80);
+    check_lower_bound("cold_write_beats_per_cycle", write_rate, 0.80);
+  endtask
+
+  // Random mixed traffic on a small pool of lines that share sets
+  task automatic random_operation(ref check_t pool [$], ref int unsigned stream_next [4]);
+    line_t line;
+    int channel;
+    int length;
+    bit writes;
+    logic [7:0] mask;
+
+    // Short sequential run on one slice, for the prefetchers
+    if (scoreboard::random_percent(8)) begin
+      channel = scoreboard::random_below(4);
+      length = 4 + scoreboard::random_below(9);
+      writes = scoreboard::random_percent(40);
+      for (int index = 0; index < length; index++) begin
+        line = stream_line(stream_next[channel] / 4, channel, stream_next[channel] % 4);
+        if (map_hash) begin
+          line[3:2] = 2'(channel) ^ fold(line[29:4]);
+        end
+        stream_next[channel]++;
+        if (writes) write_line(line, scoreboard::random_line());
+        else read_line(line);
+      end
+      return;
+    end
+
+    line = line_of_half(pool[scoreboard::random_below(pool.size())], 1'(scoreboard::random_below(2)),
+                        2'(scoreboard::random_below(4)));
+    channel = channel_of(line, map_hash);
+    if (scoreboard::random_percent(3)) begin
+      channel = (channel + 1 + scoreboard::random_below(3)) % 4;
+    end else if (scoreboard::random_percent(2)) begin
+      line = PROT_LIMIT_RESET + 30'(scoreboard::random_below(4096));
+      channel = channel_of(line, map_hash);
+    end
+    if (scoreboard::random_percent(55)) begin
+      read_line(line, channel);
+    end else begin
+      mask = scoreboard::random_percent(50) ? 8'hFF : 8'(scoreboard::random_word());
+      write_line(line, scoreboard::random_line(), mask, channel);
+    end
+  endtask
+
+  task automatic test_random();
+    localparam int OPERATIONS = 1200;
+    localparam int BATCH = 100;
+    check_t pool [$];
+    int unsigned stream_next [4];
+    int unsigned base_tag;
+
+    // Settings of this seed
+    base_tag = 32'h300 + 16 * (seed % 64);
+    for (int channel = 0; channel < 4; channel++) begin
+      controller_latency[channel] = 20 + scoreboard::random_below(41);
+      if (latency_override != 0) begin
+        controller_latency[channel] = latency_override;
+      end
+      stream_next[channel] = 4 * (32'h9000 + 64 * channel);
+    end
+    response_ready_percent = 60 + scoreboard::random_below(41);
+    ack_ready_percent = 60 + scoreboard::random_below(41);
+    read_gap_percent = scoreboard::random_below(30);
+    write_gap_percent = scoreboard::random_below(30);
+    controller_read_ready_percent = 80 + scoreboard::random_below(21);
+    controller_write_ready_percent = 80 + scoreboard::random_below(21);
+    note($sformatf("latency %0d %0d %0d %0d, response ready %0d%%, hash %0d", controller_latency[0],
+                   controller_latency[1], controller_latency[2], controller_latency[3], response_ready_percent,
+                   seed % 2 == 0));
+    if (seed % 2 == 0) begin
+      map_write(REGISTER_MAP_CTRL, 64'h1);
+    end
+
+    // Four tags in two sets of every bank, so that sets overflow their two ways
+    for (int tag = 0; tag < 4; tag++) begin
+      for (int set = 3; set < 5; set++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          pool.push_back(make_check(base_tag + tag, set, bank));
+        end
+      end
+    end
+
+    for (int done = 0; done < OPERATIONS; done += BATCH) begin
+      for (int index = 0; index < BATCH; index++) begin
+        random_operation(pool, stream_next);
+      end
+      while (scoreboard::busy_count() > 40) begin
+        @(negedge clk);
+      end
+      if (done == OPERATIONS / 2) begin
+        note("flush in mid-traffic");
+        flush_cache();
+      end
+    end
+    wait_quiet("random traffic");
+    note($sformatf("%0d reads and %0d writes answered", reads_answered[0] + reads_answered[1] +
+                   reads_answered[2] + reads_answered[3], writes_answered[0] + writes_answered[1] +
+                   writes_answered[2] + writes_answered[3]));
+
+    flush_and_audit("random");
+    note("reading back every written line");
+    response_ready_percent = 100;
+    foreach (history[line]) begin
+      if (!unreliable.exists(line)) begin
+        read_line(line);
+      end
+    end
+    wait_quiet("read back");
+    for (int source = 0; source < 8; source++) begin
+      logic [63:0] value;
+      logic [1:0] status;
+      config_read(REGISTER_ERR_COUNT + 8'(source), value, status);
+      if (value[31:0] != 0 || (source >= SOURCE_BANK0 && value[63:32] != 0)) begin
+        scoreboard::fail($sformatf("error count %0d is %h after clean traffic", source, value));
+      end
+    end
+  endtask
+
+  // Correctable tag error on a dirty line, found by the other half's slice
+  task automatic tag_error_correctable(input int unsigned tag);
+    check_t check;
+    line_t line;
+    int unsigned applied_before;
+    check = make_check(tag, 63, 2);
+    line = owned_line(check, 0, 0);
+    read_line(line);
+    wait_quiet("tag error install");
+
+    // Flip one tag bit of the entry as the update marks it dirty
+    applied_before = iecc_tb_inject_pkg::applied;
+    iecc_tb_inject_pkg::match_mask = 28'h027_FFFF;
+    iecc_tb_inject_pkg::match_value = {6'h00, 1'b1, 2'b00, tag_of(check)};
+    iecc_tb_inject_pkg::flip = 28'h000_0010;
+    iecc_tb_inject_pkg::armed = 1'b1;
+    write_line(line, changed_line(line, 1, 64'h0000_0100_0000_0000));
+    wait_quiet("tag error update");
+    iecc_tb_inject_pkg::armed = 1'b0;
+    if (iecc_tb_inject_pkg::applied == applied_before) begin
+      scoreboard::fail("no tag write of a valid entry took the injected error");
+    end
+    clear_events();
+    read_line(owned_line(check, 1, 0));
+    wait_quiet("tag error read");
+    expect_event(SOURCE_BANK0 + 2, EVENT_TAG_CORRECTED, event_line_of_bank(check));
+  endtask
+
+  // Uncorrectable tag error on a clean line
+  task automatic tag_error_uncorrectable(input int unsigned tag);
+    check_t check;
+    int unsigned applied_before;
+    check = make_check(tag, 63, 2);
+    applied_before = iecc_tb_inject_pkg::applied;
+    iecc_tb_inject_pkg::match_mask = 28'h03F_FFFF;
+    iecc_tb_inject_pkg::match_value = {6'h00, 1'b1, 2'b00, tag_of(check)};
+    iecc_tb_inject_pkg::flip = 28'h000_0204;
+    iecc_tb_inject_pkg::armed = 1'b1;
+    read_line(owned_line(check, 0, 0));
+    wait_quiet("fatal tag install");
+    iecc_tb_inject_pkg::armed = 1'b0;
+    if (iecc_tb_inject_pkg::applied == applied_before) begin
+      scoreboard::fail("no tag write of a valid clean entry took the injected error");
+    end
+    clear_events();
+    read_line(owned_line(check, 1, 0));
+    wait_quiet("fatal tag read");
+    expect_event(SOURCE_BANK0 + 2, EVENT_TAG_FATAL, event_line_of_bank(check));
+  endtask
+
+  // Fill that fails twice under a read, then an update of the other half
+  task automatic fill_failure_read(input check_t check);
+    line_t line;
+    line = owned_line(check, int'(check[0]) * 2, 0);
+    injections.push_back(fill_error(check, 2));
+    clear_events();
+    read_given(line, uncorrectable_outcome());
+    wait_quiet("failed fill under a read");
+    expect_event(SOURCE_BANK0 + int'(bank_of(check)), EVENT_FILL_FAILED, event_line_of_bank(check));
+    expect_event(SOURCE_SLICE0 + int'(check[0]) * 2, EVENT_DATA_UNCORRECTABLE, line);
+    write_line(owned_line(check, int'(check[0]) * 2 + 1, 1), scoreboard::random_line());
+    wait_quiet("update after a failed fill");
+    read_line(owned_line(check, int'(check[0]) * 2, 0));
+    read_line(owned_line(check, int'(check[0]) * 2 + 1, 1));
+    wait_quiet("reads after a failed fill");
+  endtask
+
+  // Fill that fails twice under a write, which must be dropped
+  task automatic fill_failure_write(input check_t check);
+    line_t line;
+    line = owned_line(check, int'(check[0]) * 2, 2);
+    injections.push_back(fill_error(check, 2));
+    clear_events();
+    write_line(line, scoreboard::random_line(), 8'hFF, -1, 1'b1, STATUS_ERROR);
+    wait_quiet("failed fill under a write");
+    expect_event(SOURCE_BANK0 + int'(bank_of(check)), EVENT_FILL_FAILED, event_line_of_bank(check));
+    read_line(line);
+    wait_quiet("read after a dropped write");
+  endtask
+
+  // Errors in data, check bytes, controller answers and tags
+  task automatic test_errors();
+    line_t line;
+    data_line_t value;
+    data_line_t flip;
+    logic [63:0] checks;
+
+    note("single-bit data error");
+    line = owned_line(make_check(32'h500, 1, 0), 0, 0);
+    value = scoreboard::final_value(line);
+    flip = '0;
+    flip[64*3 + 17] = 1'b1;
+    injections.push_back(data_error(line, flip, 4'b0000));
+    clear_events();
+    read_given(line, read_outcome(value ^ flip, encode_line(value), 4'b0000));
+    wait_quiet("single-bit data error");
+    expect_event(SOURCE_SLICE0, EVENT_DATA_CORRECTED, line);
+
+    note("double-bit data error");
+    line = owned_line(make_check(32'h501, 1, 0), 0, 1);
+    value = scoreboard::final_value(line);
+    flip = '0;
+    flip[64*6 + 3] = 1'b1;
+    flip[64*6 + 40] = 1'b1;
+    injections.push_back(data_error(line, flip, 4'b0000));
+    clear_events();
+    read_given(line, read_outcome(value ^ flip, encode_line(value), 4'b0000));
+    wait_quiet("double-bit data error");
+    expect_event(SOURCE_SLICE0, EVENT_DATA_UNCORRECTABLE, line);
+
+    note("single-bit errors in stored check bytes");
+    line = owned_line(make_check(32'h502, 1, 1), 2, 0);
+    value = scoreboard::final_value(line);
+    scoreboard::corrupt_check_byte(line, 5, 8'h04);
+    scoreboard::corrupt_check_byte(line, 0, 8'h80);
+    checks = encode_line(value);
+    checks[8*5 +: 8] ^= 8'h04;
+    checks[8*0 +: 8] ^= 8'h80;
+    audit_exempt[line] = 1'b1;
+    clear_events();
+    read_given(line, read_outcome(value, checks, 4'b0000), 2);
+    wait_quiet("check-byte error");
+    expect_event(SOURCE_SLICE0 + 2, EVENT_DATA_CORRECTED, line);
+
+    note("double-bit error in a stored check byte");
+    line = owned_line(make_check(32'h503, 1, 1), 3, 0);
+    value = scoreboard::final_value(line);
+    scoreboard::corrupt_check_byte(line, 7, 8'h11);
+    checks = encode_line(value);
+    checks[8*7 +: 8] ^= 8'h11;
+    audit_exempt[line] = 1'b1;
+    clear_events();
+    read_given(line, read_outcome(value, checks, 4'b0000), 3);
+    wait_quiet("check-byte double error");
+    expect_event(SOURCE_SLICE0 + 3, EVENT_DATA_UNCORRECTABLE, line);
+
+    note("controller error on a data beat");
+    line = owned_line(make_check(32'h504, 2, 0), 1, 3);
+    value = scoreboard::final_value(line);
+    injections.push_back(data_error(line, '0, 4'b0100));
+    clear_events();
+    read_given(line, read_outcome(value, encode_line(value), 4'b0100), 1);
+    wait_quiet("controller error on data");
+    expect_event(SOURCE_SLICE0 + 1, EVENT_CONTROLLER, line);
+
+    note("controller error on one fill, retried");
+    injections.push_back(fill_error(make_check(32'h505, 2, 2), 1));
+    read_line(owned_line(make_check(32'h505, 2, 2), 0, 0));
+    wait_quiet("retried fill");
+
+    note("controller errors on both fill attempts, under a read and under a write");
+    fill_failure_read(make_check(32'h506, 2, 1));
+    fill_failure_write(make_check(32'h507, 2, 3));
+
+    note("correctable tag error");
+    tag_error_correctable(32'h508);
+    note("uncorrectable tag error");
+    tag_error_uncorrectable(32'h509);
+
+    flush_and_audit("errors");
+  endtask
+
+  // Configuration packets, map writes, flush and the error log
+  task automatic test_config();
+    logic [63:0] value;
+    logic [1:0] status;
+    line_t line;
+    line_t base;
+    line_t limit;
+    read_command_t command;
+    write_command_t packet;
+
+    note("register values after reset");
+    for (int index = 0; index <= 5; index++) begin
+      expect_register(8'(index), register_reset_value(8'(index)), 64'hFFFF_FFFF_FFFF_FFFF);
+    end
+    config_read(8'h3F, value, status);
+    if (status != STATUS_ERROR) begin
+      scoreboard::fail($sformatf("read of unknown register 3F answers status %0d", status));
+    end
+
+    note("configuration packets on channels 1 to 3");
+    clear_events();
+    for (int channel = 1; channel < 4; channel++) begin
+      command = '0;
+      command.line = 30'(REGISTER_ID);
+      command.config_packet = 1'b1;
+      read_pending[channel].push_back(command);
+    end
+    wait_quiet("configuration reads on channels 1 to 3");
+    for (int channel = 1; channel < 4; channel++) begin
+      packet = '0;
+      packet.line = 30'(REGISTER_MAP_CTRL);
+      packet.config_packet = 1'b1;
+      packet.data[63:0] = 64'h1;
+      packet.mask = 8'hFF;
+      write_pending[channel].push_back(packet);
+    end
+    wait_quiet("configuration writes on channels 1 to 3");
+    expect_register(REGISTER_MAP_CTRL, 64'h0, 64'h1);
+    for (int channel = 1; channel < 4; channel++) begin
+      expect_event(SOURCE_SLICE0 + channel, EVENT_REJECTED, 30'(REGISTER_MAP_CTRL));
+    end
+
+    note("requests that belong to another channel");
+    clear_events();
+    line = stream_line(32'h500, 1, 2);
+    read_line(line, 0);
+    write_line(line, scoreboard::random_line(), 8'hFF, 0);
+    wait_quiet("wrong channel");
+    expect_event(SOURCE_SLICE0, EVENT_REJECTED, line);
+    read_line(line);
+    wait_quiet("read on the right channel");
+
+    note("requests outside the protected region");
+    base = stream_line(32'h600, 0, 0);
+    limit = stream_line(32'h610, 0, 0);
+    map_write(REGISTER_PROT_BASE, 64'(base));
+    map_write(REGISTER_PROT_LIMIT, 64'(limit));
+    read_line(base - 30'd1);
+    read_line(base);
+    read_line(limit - 30'd1);
+    read_line(limit);
+    write_line(limit, scoreboard::random_line());
+    write_line(base + 30'd1, scoreboard::random_line());
+    write_line(base - 30'd1, scoreboard::random_line());
+    wait_quiet("protected region");
+    map_write(REGISTER_PROT_BASE, 64'(PROT_BASE_RESET));
+    map_write(REGISTER_PROT_LIMIT, 64'(PROT_LIMIT_RESET));
+
+    note("flush");
+    for (int granule = 0; granule < 8; granule++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        write_line(stream_line(32'h700 + granule, slice, granule % 4), scoreboard::random_line(),
+                   8'(scoreboard::random_word()));
+      end
+    end
+    flush_and_audit("flush");
+
+    note("map write that enables the hash while reads are in flight");
+    for (int granule = 0; granule < 8; granule++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        read_line(stream_line(32'h800 + granule, slice, 0));
+        write_line(stream_line(32'h880 + granule, slice, 1), scoreboard::random_line());
+      end
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      while (read_pending[channel].size() != 0 || write_pending[channel].size() != 0) begin
+        @(negedge clk);
+      end
+    end
+    map_write(REGISTER_MAP_CTRL, 64'h1);
+    wait_quiet("map write");
+    expect_register(REGISTER_MAP_CTRL, 64'h1, 64'h1);
+
+    note("traffic under the hash");
+    for (int granule = 0; granule < 8; granule++) begin
+      for (int position = 0; position < 4; position++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          line = stream_line(32'h900 + granule, slice, position);
+          if (position % 2 == 0) read_line(line);
+          else write_line(line, scoreboard::random_line());
+        end
+      end
+    end
+    wait_quiet("hashed traffic");
+    for (int granule = 0; granule < 8; granule++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        read_line(stream_line(32'h900 + granule, slice, 1));
+      end
+    end
+
+    // Send a line whose channel the hash moved to the channel it had before
+    line = stream_line(32'hA00, 0, 0);
+    for (int granule = 32'hA00; channel_of(line, 1'b1) == 2'd0; granule++) begin
+      line = stream_line(granule, 0, 0);
+    end
+    clear_events();
+    read_line(line, 0);
+    wait_quiet("wrong channel under the hash");
+    expect_event(SOURCE_SLICE0, EVENT_REJECTED, line);
+    flush_and_audit("hash");
+
+    note("error log read and clear");
+    clear_events();
+    for (int source = 0; source < 8; source++) begin
+      expect_register(REGISTER_ERR_COUNT + 8'(source), 64'h0, 64'hFFFF_FFFF_FFFF_FFFF);
+      expect_register(REGISTER_ERR_LAST + 8'(source), 64'h0, 64'h8000_0000_0000_0000);
+    end
+  endtask
+
+  // Traffic on every slice over a few granules
+  task automatic push_mixed(input int unsigned read_granule, input int unsigned write_granule, input int granules);
+    for (int granule = 0; granule < granules; granule++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int position = 0; position < 4; position++) begin
+          read_line(stream_line(read_granule + granule, slice, position));
+          write_line(stream_line(write_granule + granule, slice, position), scoreboard::random_line());
+        end
+      end
+    end
+  endtask
+
+  // Reset with transfers outstanding at slow controllers, then accesses from the first cycle
+  task automatic reset_in_traffic(input int unsigned latency, input int unsigned resident_granule,
+                                  input int unsigned cold_granule, input int unsigned write_granule,
+                                  input int unsigned after_granule);
+    int unsigned release_cycle;
+    for (int channel = 0; channel < 4; channel++) begin
+      controller_latency[channel] = latency;
+    end
+    push_mixed(resident_granule, write_granule, 2);
+    for (int granule = 0; granule < 4; granule++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        read_line(stream_line(cold_granule + granule, slice, 3));
+      end
+    end
+    wait_cycles(latency / 2);
+    note($sformatf("asserting reset with %0d requests in flight", scoreboard::busy_count()));
+    assert_reset();
+    wait_cycles(12);
+    for (int channel = 0; channel < 4; channel++) begin
+      controller_latency[channel] = 40;
+    end
+
+    // Queue an access on every port, so that each is driven in the first cycle after reset
+    for (int slice = 0; slice < 4; slice++) begin
+      read_line(stream_line(cold_granule, slice, 2));
+      write_line(stream_line(after_granule, slice, 0), scoreboard::random_line());
+    end
+    release_reset();
+    release_cycle = cycle;
+    wait_reads_accepted(0, reads_accepted[0] + 1);
+    note($sformatf("first read after reset accepted %0d cycles after the release", cycle - release_cycle));
+    wait_quiet("accesses after reset");
+
+    // Read lines whose fills were in flight at the reset
+    for (int granule = 0; granule < 4; granule++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        read_line(stream_line(cold_granule + granule, slice, 3));
+        read_line(stream_line(resident_granule + granule / 2, slice, granule));
+      end
+    end
+    read_line(stream_line(after_granule, 0, 0));
+    wait_quiet("reads after reset");
+  endtask
+
+  // Reset in mid-traffic
+  task automatic test_reset();
+    note("first access in the first cycle after the power-on reset");
+    for (int slice = 0; slice < 4; slice++) begin
+      read_line(stream_line(32'h1000, slice, 0));
+      write_line(stream_line(32'h1100, slice, 0), scoreboard::random_line());
+    end
+    release_reset();
+    wait_quiet("first accesses");
+
+    note("traffic, then a flush");
+    push_mixed(32'h1200, 32'h1300, 4);
+    flush_and_audit("before reset");
+
+    note("map register and error record set before the reset");
+    map_write(REGISTER_PROT_LIMIT, 64'h3000_0000);
+    read_line(stream_line(32'h1200, 1, 0), 0);
+    wait_quiet("rejected read");
+    expect_event(SOURCE_SLICE0, EVENT_REJECTED, stream_line(32'h1200, 1, 0));
+
+    note("reset with reads outstanding at controllers of 400 cycles latency");
+    reset_in_traffic(400, 32'h1200, 32'h1400, 32'h1500, 32'h1600);
+    expect_register(REGISTER_PROT_LIMIT, 64'(PROT_LIMIT_RESET), 64'hFFFF_FFFF_FFFF_FFFF);
+    expect_register(REGISTER_ERR_COUNT, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF);
+    expect_register(REGISTER_ERR_LAST, 64'h0, 64'h8000_0000_0000_0000);
+
+    note("reset while write lines stream on every slice");
+    flush_cache();
+    push_mixed(32'h1700, 32'h1800, 4);
+    wait_cycles(70);
+    note($sformatf("asserting reset with %0d requests in flight", scoreboard::busy_count()));
+    assert_reset();
+    wait_cycles(8);
+    for (int slice = 0; slice < 4; slice++) begin
+      read_line(stream_line(32'h1900, slice, 1));
+    end
+    release_reset();
+    wait_quiet("after second reset");
+    push_mixed(32'h1A00, 32'h1B00, 2);
+    flush_and_audit("after reset");
+  endtask
+
+  // Design review R2: a slice's own writes against its buffers and prefetches
+  task automatic review_own_writes();
+    line_t line;
+    line_t next;
+    int unsigned accepted;
+    line = owned_line(make_check(32'h110, 5, 0), 0, 1);
+    read_line(line);
+    wait_quiet("R2 first read");
+    for (int change = 0; change < 2; change++) begin
+      accepted = writes_accepted[0];
+      write_line(line, changed_line(line, 2 + change, (change == 0) ? 64'h80 : 64'h0000_0400_0000_0080));
+      wait_writes_accepted(0, accepted + 1);
+      read_line(line);
+      wait_quiet("R2 read after write");
+    end
+
+    // Write into the next granule while its prefetch is in flight
+    for (int delay = 0; delay < 24; delay += 3) begin
+      line = stream_line(32'h8880 + 4 * delay, 0, 0);
+      next = stream_line(32'h8880 + 4 * delay + 1, 0, 2);
+      read_line(line);
+      wait_cycles(delay);
+      accepted = writes_accepted[0];
+      write_line(next, changed_line(next, 0, 64'h1));
+      wait_writes_accepted(0, accepted + 1);
+      read_line(next);
+      read_line(stream_line(32'h8880 + 4 * delay + 1, 0, 3));
+      wait_quiet("R2 write racing a prefetch");
+    end
+  endtask
+
+  // Design review R3: set conflicts and misses on a bank full of dirty lines
+  task automatic review_set_conflicts();
+    check_t checks [3];
+    line_t line;
+    for (int index = 0; index < 3; index++) begin
+      checks[index] = make_check(32'h120 + index, 9, 0);
+      if (set_of(checks[index]) != 6'd9 || bank_of(checks[index]) != 2'd0) begin
+        scoreboard::fail("bench error: the three lines do not share a set");
+      end
+    end
+    for (int step = 0; step < 60; step++) begin
+      line = line_of_half(checks[scoreboard::random_below(3)], 1'(scoreboard::random_below(2)),
+                          2'(scoreboard::random_below(4)));
+      if (scoreboard::random_percent(50)) read_line(line);
+      else write_line(line, scoreboard::random_line(), 8'(scoreboard::random_word() | 1));
+    end
+    wait_quiet("R3 three lines in one set");
+
+    for (int set = 16; set < 32; set++) begin
+      write_line(owned_line(make_check(32'h130, set, 0), 0, 0), scoreboard::random_line());
+      write_line(owned_line(make_check(32'h131, set, 0), 1, 0), scoreboard::random_line());
+    end
+    wait_quiet("R3 dirty sets");
+    for (int set = 16; set < 32; set++) begin
+      read_line(owned_line(make_check(32'h132, set, 0), set % 2, 1));
+    end
+    wait_quiet("R3 misses on dirty sets");
+  endtask
+
+  // Design review R4: in-order answers through a shared controller port
+  task automatic review_shared_port();
+    check_t held;
+    check_t missing;
+    held = check_with_home(32'h140, 3, 2, 1);
+    read_line(owned_line(held, 1, 0));
+    wait_quiet("R4 buffer load");
+    missing = check_with_home(32'h148, 3, 0, 1);
+    write_line(owned_line(missing, 1, 0), scoreboard::random_line());
+    read_line(owned_line(held, 1, 1));
+    wait_quiet("R4 write miss then read hit");
+    missing = check_with_home(32'h150, 4, 0, 1);
+    read_line(owned_line(missing, 1, 0));
+    read_line(owned_line(held, 1, 2));
+    read_line(owned_line(held, 1, 3));
+    wait_quiet("R4 read miss then read hits");
+  endtask
+
+  // Design review R8: fills that fail twice
+  task automatic review_failed_fills();
+    fill_failure_read(make_check(32'h170, 7, 0));
+    fill_failure_write(make_check(32'h171, 7, 2));
+  endtask
+
+  // Design review R15: wrong channel, and a hash change
+  task automatic review_map_change();
+    line_t line;
+    clear_events();
+    line = stream_line(32'h600, 2, 0);
+    read_line(line, 0);
+    write_line(line, scoreboard::random_line(), 8'hFF, 0);
+    wait_quiet("R15 wrong channel");
+    expect_event(SOURCE_SLICE0, EVENT_REJECTED, line);
+    map_write(REGISTER_MAP_CTRL, 64'h1);
+    push_mixed(32'h610, 32'h620, 2);
+    wait_quiet("R15 hashed traffic");
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+  endtask
+
+  // Second review case 1: a write after a read of the same line, the read held at the controller
+  task automatic review_write_after_read();
+    check_t check;
+    line_t line;
+    int unsigned accepted;
+    for (int variant = 0; variant < 2; variant++) begin
+      check = make_check(32'h180 + variant, 11, 0);
+      line = owned_line(check, 0, 0);
+      read_line(owned_line(check, 0, 1));
+      wait_quiet("case 1 buffer load");
+      controller_read_hold[0] = 1'b1;
+      accepted = reads_accepted[0];
+      read_line(line);
+      wait_reads_accepted(0, accepted + 1);
+      write_line(line, changed_line(line, 4, 64'h10), (variant == 0) ? 8'hFF : 8'h30);
+      wait_cycles(50);
+      controller_read_hold[0] = 1'b0;
+      wait_quiet("case 1 read and write");
+      read_line(line);
+      wait_quiet("case 1 read back");
+    end
+  endtask
+
+  // Second review case 2: victims that another access holds
+  task automatic review_locked_victims();
+    check_t victim;
+    check_t other;
+    check_t missing;
+    check_t filling;
+    for (int variant = 0; variant < 4; variant++) begin
+      victim = make_check(32'h190, 20 + variant, 0);
+      other = make_check(32'h191, 20 + variant, 0);
+      missing = make_check(32'h192, 20 + variant, 0);
+      write_line(owned_line(victim, 0, 0), scoreboard::random_line());
+      wait_quiet("case 2 dirty victim");
+      read_line(owned_line(other, 1, 0));
+      wait_quiet("case 2 other way");
+      read_line(owned_line(missing, 0, 1));
+      wait_cycles(variant);
+      read_line(owned_line(victim, 1, 1));
+      wait_quiet("case 2 miss and read of its victim");
+    end
+
+    for (int variant = 0; variant < 7; variant++) begin
+      victim = check_with_home(32'h1A0, 40 + variant, 0, 0);
+      missing = check_with_home(32'h1B0, 40 + variant, 0, 1);
+      filling = check_with_home(32'h1C0, 40 + variant, 0, 3);
+      read_line(owned_line(victim, 1, 0));
+      wait_quiet("case 2 victim resident");
+      controller_read_hold[3] = 1'b1;
+      read_line(owned_line(filling, 1, 1));
+      wait_cycles(30);
+      write_line(owned_line(victim, 0, 2), scoreboard::random_line());
+      wait_cycles(4 * variant);
+      read_line(owned_line(missing, 0, 3));
+      wait_cycles(60);
+      controller_read_hold[3] = 1'b0;
+      wait_quiet("case 2 update of a victim while the other way fills");
+    end
+  endtask
+
+  // Second review case 3: a failed update against the slice's buffered copy
+  task automatic review_failed_update();
+    check_t check;
+    line_t line;
+    check = make_check(32'h1D0, 13, 2);
+    line = owned_line(check, 0, 0);
+    read_line(line);
+    wait_quiet("case 3 buffer load");
+    read_line(owned_line(make_check(32'h1D1, 13, 2), 1, 0));
+    wait_quiet("case 3 first eviction read");
+    read_line(owned_line(make_check(32'h1D2, 13, 2), 1, 0));
+    wait_quiet("case 3 second eviction read");
+    injections.push_back(fill_error(check, 2));
+    clear_events();
+    write_line(line, changed_line(line, 0, 64'h0000_0000_0001_0000), 8'hFF, -1, 1'b1, STATUS_ERROR);
+    wait_quiet("case 3 failed update");
+    expect_event(SOURCE_BANK0 + 2, EVENT_FILL_FAILED, event_line_of_bank(check));
+    read_line(line);
+    read_line(owned_line(check, 0, 1));
+    wait_quiet("case 3 reads after the failed update");
+  endtask
+
+  task automatic test_review();
+    note("R7: first access in the first cycle after reset");
+    for (int slice = 0; slice < 4; slice++) begin
+      read_line(stream_line(32'h8000, slice, 0));
+    end
+    release_reset();
+    wait_quiet("R7 first access");
+
+    note("R1 and R5: read and write streams on every slice");
+    push_mixed(32'h8001, 32'h8100, 8);
+    wait_quiet("R1 and R5 streams");
+
+    note("R2: read, write and read of one line, and writes racing a prefetch");
+    review_own_writes();
+
+    note("R3: three lines in one set, and misses on dirty sets");
+    review_set_conflicts();
+
+    note("R4: misses and hits homed on the same channel");
+    review_shared_port();
+
+    note("R6: cold write and read streams");
+    push_mixed(32'h8200, 32'h8300, 6);
+    wait_quiet("R6 cold streams");
+
+    note("R7: tag errors");
+    tag_error_correctable(32'h160);
+    tag_error_uncorrectable(32'h161);
+
+    note("R8: fills that fail twice");
+    review_failed_fills();
+
+    note("case 1: write after a read held at the controller");
+    review_write_after_read();
+
+    note("case 2: victims held by other accesses");
+    review_locked_victims();
+
+    note("case 3: failed update and the slice's buffer");
+    review_failed_update();
+
+    note("R15: wrong channel and hash change");
+    review_map_change();
+
+    flush_and_audit("review");
+
+    note("case 5: reset with reads outstanding at slow controllers");
+    reset_in_traffic(300, 32'h8400, 32'h8500, 32'h8600, 32'h8700);
+    flush_and_audit("review after reset");
+  endtask
+
+  // Run the test named on the command line
+  initial begin
+    int unsigned limit;
+    if ($value$plusargs("test=%s", test_name)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    if ($value$plusargs("cycles=%d", limit)) cycle_limit = limit;
+    if ($value$plusargs("latency=%d", limit)) latency_override = limit;
+    if ($test$plusargs("keep_going")) error_limit = 100;
+    if ($test$plusargs("verbose")) verbose = 1'b1;
+    if ($test$plusargs("trace")) trace = 1'b1;
+    scoreboard::seed_random(seed);
+
+    // Assert the power-on reset before the first clock edge, as a falling edge, so that the reset
+    // synchronizer asserts at once; the reset and review tests release it themselves
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    $display("[0] %s: seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    wait_cycles(16);
+    if (test_name != "reset" && test_name != "review") begin
+      release_reset();
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "cold": test_cold();
+      "random": test_random();
+      "errors": test_errors();
+      "config": test_config();
+      "reset": test_reset();
+      "review": test_review();
+      default: scoreboard::fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet("end of test");
+    if (error_count == 0) begin
+      $display("[%0d] %s: finished", cycle, test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  end
+
+endmodule
