@@ -1,25 +1,24 @@
 // Reset synchronizer
 
-module iecc_sync_reset (
+module iecc_sync_reset #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_async_n,
   output logic rst_sync_n
 );
 
-  logic first_stage;
-  logic second_stage;
+  logic [STAGES-1:0] stage;
 
-  // Assert at once, release on the second edge
+  // Assert at once, release after STAGES edges
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
+      stage <= '0;
     end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
+      stage <= {stage[STAGES-2:0], 1'b1};
     end
   end
 
-  assign rst_sync_n = second_stage;
+  assign rst_sync_n = stage[STAGES-1];
 
 endmodule

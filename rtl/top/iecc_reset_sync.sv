@@ -8,26 +8,23 @@ module iecc_reset_sync (
   output logic       top_rst_n
 );
 
-  localparam int RESET_STAGES = 2;
+  localparam int RESET_STAGES = 4;
 
-  logic             synchronized_n;
-  logic [5:0]       stage [RESET_STAGES];
+  logic [5:0] released_n;
 
-  iecc_sync_reset u_sync (
-    .clk        (clk),
-    .rst_async_n(rst_n),
-    .rst_sync_n (synchronized_n)
-  );
-
-  // Give every destination its own chain of equal length, so that the
-  // partitions and the top leave reset on the same edge
-  always_ff @(posedge clk) begin
-    stage[0] <= {6{synchronized_n}};
-    for (int i = 1; i < RESET_STAGES; i++) begin
-      stage[i] <= stage[i-1];
-    end
+  // Give every destination a chain of its own, asserted at once by the pin,
+  // so that no partition runs on a stale reset in the first cycles and all
+  // of them leave reset on the same edge
+  for (genvar destination = 0; destination < 6; destination++) begin : g_chain
+    iecc_sync_reset #(.STAGES(RESET_STAGES)) u_sync (
+      .clk        (clk),
+      .rst_async_n(rst_n),
+      .rst_sync_n (released_n[destination])
+    );
   end
 
-  assign {top_rst_n, cache_rst_n, slice_rst_n} = stage[RESET_STAGES-1];
+  assign slice_rst_n = released_n[3:0];
+  assign cache_rst_n = released_n[4];
+  assign top_rst_n = released_n[5];
 
 endmodule
