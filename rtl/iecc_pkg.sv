@@ -12,7 +12,7 @@ package iecc_pkg;
   localparam int HOME_CREDITS = 1;
   localparam int SLICE_SCAN_CHAINS = 12;
   localparam int CACHE_SCAN_CHAINS = 20;
-  localparam int TOP_SCAN_CHAINS = 4;
+  localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS + CACHE_SCAN_CHAINS;
 
   // Response and acknowledgement status

@@ -49,7 +49,7 @@ module iecc_tb;
   import iecc_model::*;
   import iecc_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 72;
+  localparam int SCAN_CHAINS = 74;
   localparam int RESET_GRACE_EDGES = 3;
   localparam int RESET_HOLD_EDGES = 4;
   localparam int PROGRESS_LIMIT = 4000;

@@ -237,11 +237,11 @@ module iecc_top
 
   // Top's own scan chains, stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]             top_scan_in;
+  logic [TOP_SCAN_CHAINS-1:0] top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign top_scan_in = scan_in[3:0];
-  assign scan_out[3:0] = 4'b0000;
+  assign top_scan_in = scan_in[TOP_SCAN_CHAINS-1:0];
+  assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
   // Reset
   iecc_reset_sync u_reset (
@@ -257,8 +257,8 @@ module iecc_top
     .clk            (clk),
     .rst_n          (slice_rst_n[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[4 +: SLICE_SCAN_CHAINS]),
-    .scan_out       (scan_out[4 +: SLICE_SCAN_CHAINS]),
+    .scan_in        (scan_in[TOP_SCAN_CHAINS + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TOP_SCAN_CHAINS + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_id       (2'd0),
     .noc_rd_valid   (noc0_rd_valid),
     .noc_rd_ready   (noc0_rd_ready),
@@ -331,8 +331,8 @@ module iecc_top
     .clk            (clk),
     .rst_n          (slice_rst_n[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[16 +: SLICE_SCAN_CHAINS]),
-    .scan_out       (scan_out[16 +: SLICE_SCAN_CHAINS]),
+    .scan_in        (scan_in[TOP_SCAN_CHAINS + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TOP_SCAN_CHAINS + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_id       (2'd1),
     .noc_rd_valid   (noc1_rd_valid),
     .noc_rd_ready   (noc1_rd_ready),
@@ -405,8 +405,8 @@ module iecc_top
     .clk            (clk),
     .rst_n          (slice_rst_n[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[28 +: SLICE_SCAN_CHAINS]),
-    .scan_out       (scan_out[28 +: SLICE_SCAN_CHAINS]),
+    .scan_in        (scan_in[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_id       (2'd2),
     .noc_rd_valid   (noc2_rd_valid),
     .noc_rd_ready   (noc2_rd_ready),
@@ -479,8 +479,8 @@ module iecc_top
     .clk            (clk),
     .rst_n          (slice_rst_n[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[40 +: SLICE_SCAN_CHAINS]),
-    .scan_out       (scan_out[40 +: SLICE_SCAN_CHAINS]),
+    .scan_in        (scan_in[TOP_SCAN_CHAINS + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TOP_SCAN_CHAINS + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_id       (2'd3),
     .noc_rd_valid   (noc3_rd_valid),
     .noc_rd_ready   (noc3_rd_ready),
@@ -560,8 +560,8 @@ module iecc_top
     .clk             (clk),
     .rst_n           (cache_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[52 +: CACHE_SCAN_CHAINS]),
-    .scan_out        (scan_out[52 +: CACHE_SCAN_CHAINS]),
+    .scan_in         (scan_in[TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS +: CACHE_SCAN_CHAINS]),
+    .scan_out        (scan_out[TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS +: CACHE_SCAN_CHAINS]),
     .bank0_in_valid  (bank_in_valid[0]),
     .bank0_in_class  (bank_in_class[0]),
     .bank0_in_flit   (bank_in_flit[0]),
