@@ -1,0 +1,16 @@
+# Team tools
+
+SYNTHESIS_EXE := /usr/local/bin/gatesyn
+ROUTER_EXE := /usr/local/bin/laypnr
+SIMULATOR_EXE := /usr/local/bin/poppy
+EQUIVALENCE_EXE := /usr/local/bin/eqcheck
+
+# Synthesis of one level: $(SYNTHESIZE) LEVEL OUTPUT_DIR SDC SOURCES..
+SYNTHESIZE = $(SYNTHESIS_EXE) $(PROJECT_DIR)/tools/synth.tcl
+SYNTHESIS_INPUTS = tools/synth.tcl
+
+# Scripts run in the router's own session: $(ROUTER_RUN) SCRIPT
+ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Equivalence rules
+include $(dir $(lastword $(MAKEFILE_LIST)))equivalence.mk
