@@ -1,0 +1,84 @@
+# Channel slice constraints
+
+# Mode: func, shift, or flow (functional clock with scan_en left free)
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Clock
+set period [expr {$mode eq "shift" ? 10000 : 1000}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The write-buffer SRAM has a typical view only, so it gets 10% either way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Scan enable, low in functional mode so that the capture paths are timed alone
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Scan enable, high in shift mode so that only the chains are timed
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers and loads
+if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc set_port_budget {outside pattern input output} {
+  set inputs [get_ports -quiet -filter "direction == input" $pattern]
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $input $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $output $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+if {$mode eq "shift"} {
+  # Every port in scan shift
+  set_port_budget $outside {noc_* mc_* xbar_* cfg_* map_* idle err_* slice_id* rst_n scan_*} 5200 5200
+} else {
+  # NoC, north edge, 150 um of wire to the top's north pins
+  set_port_budget $outside noc_* 630 630
+
+  # Controller, south edge, beside the top's south pins
+  set_port_budget $outside mc_* 460 460
+
+  # Crossbar, to and from the stages beside the slice
+  set_port_budget $outside xbar_* 350 650
+
+  # Configuration, map and error reports, to the configuration unit
+  set_port_budget $outside {cfg_* map_* idle err_* slice_id*} 500 600
+
+  # Reset, from the last stage of the top's distribution
+  set_port_budget $outside rst_n 350 0
+
+  # Scan ports
+  set_port_budget $outside {scan_in* scan_out*} 500 500
+
+  # Scan enable, free only in the flow's mode, where it has the whole period because it switches only in shift
+  set_port_budget $outside scan_en [expr {$mode eq "flow" ? 0 : 500}] 0
+}

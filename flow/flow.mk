@@ -1,0 +1,137 @@
+# Physical flow rules
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS := 8
+BUILD := build
+PYTHON ?= python3
+PICTURE_EXE ?= openroad
+STAMP = $(PYTHON) scripts/stamp.py
+
+LEVELS := iecc_slice iecc_check_cache iecc_top
+PARTITIONS := iecc_slice iecc_check_cache
+
+# Slow corner for synthesis, regular threshold first for flops and clock buffers
+LIBRARY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+VT_TAGS := R L
+SLOW_LIBS := $(foreach vt,$(VT_TAGS),\
+  $(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FAST_LIBS := $(foreach vt,$(VT_TAGS),\
+  $(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
+  $(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
+
+# Barred cells: DFFHQx4 has no scan twin, and synthesis leaves scan cells to the swap and
+# clock gates to the RTL's wrapper; the layout may size both
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*DC* DFFHQx4* DFFLQ*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# Sources and macros by level, packages first
+sources = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+RTL_COMMON := rtl/iecc_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+RTL_iecc_slice := $(call sources,$(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv)))
+RTL_iecc_check_cache := $(call sources,$(RTL_COMMON) $(sort $(wildcard rtl/cache/*.sv)))
+RTL_iecc_top := $(call sources,$(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv rtl/cache/*.sv rtl/top/*.sv)))
+MACROS_iecc_slice := fakeregfile_64x64
+MACROS_iecc_check_cache := fakeram_256x128 fakeram7_64x28
+BOXES_iecc_top := $(PARTITIONS)
+
+FLOOR_SCRIPTS_iecc_slice := flow/scripts/macros_slice.tcl flow/scripts/pdn_partition.tcl
+FLOOR_SCRIPTS_iecc_check_cache := flow/scripts/macros_check_cache.tcl flow/scripts/pdn_partition.tcl
+FLOOR_SCRIPTS_iecc_top := flow/scripts/macros_top.tcl flow/scripts/pdn_top.tcl
+FLOOR_SCRIPTS = flow/scripts/macros_common.tcl flow/scripts/floorplan_finish.tcl flow/scripts/scan_swap.tcl flow/scripts/stage_setup.tcl \
+  flow/scripts/write_def.tcl $(FLOOR_SCRIPTS_$(1))
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
+FLOOR_INPUTS_iecc_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/stamps/views)
+
+# Router flow, one level at a time, with its output under build/LEVEL
+define ORFS
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(PROJECT_DIR)/$(BUILD)/$(1) \
+  RESULTS_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/results LOG_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/objects \
+  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(FLOW_THREADS) SIGNOFF_MODE=flow \
+  DONT_USE_CELLS='$(DONT_USE)'
+endef
+
+# Run a saved database through a script of the router: $(call ROUTER_SCRIPT,LEVEL,SCRIPT,ODB,WORDS)
+define ROUTER_SCRIPT
+cd $(PROJECT_DIR) && LEVEL=$(1) DATABASE=$(3) OUTPUT=$(BUILD)/$(1) PROJECT_DIR=$(PROJECT_DIR) $(4) \
+  $(ROUTER_RUN) $(2)
+endef
+
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level))
+.PHONY: $(foreach partition,$(PARTITIONS),views-$(partition))
+
+# Synthesis
+$(foreach level,$(LEVELS),synth-$(level)): synth-%:
+	cd $(PROJECT_DIR) && mkdir -p $(BUILD)/$*/synth && \
+	SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_MACRO_LIBS="$(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)" \
+	SYNTH_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS_$*),$(LEF_DIR)/$(macro).lef)" \
+	SYNTH_BLACKBOXES="$(BOXES_$*)" TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)' SIGNOFF_MODE=flow \
+	$(STAMP) $(BUILD)/$*/stamps/synth --log $(BUILD)/$*/synth/synth.log \
+	  $(foreach file,$(RTL_$*) constraints/$*.sdc $(SYNTHESIS_INPUTS),--file $(file)) \
+	  --value "$(SLOW_LIBS) $(MACROS_$*) $(BOXES_$*) $(SYNTH_DONT_USE)" -- \
+	  $(SYNTHESIZE) $* $(BUILD)/$*/synth constraints/$*.sdc $(RTL_$*)
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/count_cells.py $(BUILD)/$*/synth/$*.v
+
+# Floorplan: outline, pins, macros, taps, grid and the scan swap
+$(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: synth-%
+	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/floorplan --log $(BUILD)/$*/floorplan.log \
+	  --file $(BUILD)/$*/stamps/synth --file flow/$*/config.mk --file flow/pins/$*.tcl \
+	  $(foreach file,$(call FLOOR_SCRIPTS,$*) $(FLOOR_INPUTS_$*) constraints/$*.sdc,--file $(file)) \
+	  --value "$(DONT_USE) $(FLOW_HOME)" -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-floorplan-$*
+
+run-floorplan-%:
+	$(call ORFS,$*) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_def.tcl,$(BUILD)/$*/results/2_floorplan.odb,DEF=$(BUILD)/$*/def/2_floorplan.def)
+
+# Placement, with the chains stitched after global placement
+$(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
+	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/place --log $(BUILD)/$*/place.log \
+	  --file $(BUILD)/$*/stamps/floorplan $(foreach file,$(PLACE_SCRIPTS),--file $(file)) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-place-$*
+
+run-place-%:
+	$(call ORFS,$*) do-place
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_def.tcl,$(BUILD)/$*/results/3_place.odb,DEF=$(BUILD)/$*/def/3_place.def)
+
+# Placed abstracts of a partition for the top: one session a corner
+$(foreach partition,$(PARTITIONS),views-$(partition)): views-%: place-%
+	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/views --log $(BUILD)/$*/views.log \
+	  --file $(BUILD)/$*/stamps/place --file flow/scripts/write_views.tcl -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-views-$*
+
+run-views-%:
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/3_place.odb,\
+	  CORNER=slow FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(SLOW_LIBS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)")
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/3_place.odb,\
+	  CORNER=fast FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(FAST_LIBS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)")
+
+floorplan-iecc_top: $(foreach partition,$(PARTITIONS),views-$(partition))
+
+# Placement checks against the floorplan and scan targets
+$(foreach level,$(LEVELS),check-$(level)): check-%: place-%
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/def/3_place.def
+
+# Pictures of the placed level
+$(foreach level,$(LEVELS),picture-$(level)): picture-%: place-%
+	cd $(PROJECT_DIR) && DEF=$(BUILD)/$*/def/3_place.def IMAGE=$(BUILD)/$*/$*_place.png \
+	  LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach macro,$(MACROS_$*),$(LEF_DIR)/$(macro).lef) \
+	    $(foreach box,$(BOXES_$*),$(BUILD)/$(box)/views/$(box).lef)" \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/scripts/picture.tcl

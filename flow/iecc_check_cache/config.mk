@@ -1,0 +1,49 @@
+# Check-cache partition layout settings
+
+export DESIGN_NAME = iecc_check_cache
+export PLATFORM = asap7
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS_DIR = $(PROJECT_DIR)/flow/scripts
+
+# Netlist, constraints and libraries
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/iecc_check_cache/synth/iecc_check_cache.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/iecc_check_cache.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS_DIR)/stage_setup.tcl
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS)
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+# Floorplan: four banks of 97.632 um, 1.08 um apart, each a logic column between its two data ways.
+# The column's width carries the bank's cells at 52% with their scan flip-flops.
+export DIE_AREA = 0 0 394.848 92.34
+export CORE_AREA = 0.54 0.54 394.308 91.8
+export BANK_LOGIC_COLUMNS = 19.26 79.452 117.972 178.164 216.684 276.876 315.396 375.588
+export SRAM_CHANNEL = 2.0
+export PLAN_UTILIZATION = 52
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins/iecc_check_cache.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/macros_check_cache.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/floorplan_finish.tcl
+export PDN_TCL = $(FLOW_SCRIPTS_DIR)/pdn_partition.tcl
+
+# Routing layers: signals M2 to M6, clocks from M4
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement, with the chains stitched after a first global placement
+export SCAN_CHAINS = 20
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl
+
+# Fake SRAMs have no layout of their own
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,0 +1,47 @@
+# Channel slice layout settings
+
+export DESIGN_NAME = iecc_slice
+export PLATFORM = asap7
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS_DIR = $(PROJECT_DIR)/flow/scripts
+
+# Netlist, constraints and libraries
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/iecc_slice/synth/iecc_slice.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/iecc_slice.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS_DIR)/stage_setup.tcl
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS)
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Floorplan: a quarter of the check cache's width less the channels, and the height that
+# carries the slice's cells at 55% with their scan flip-flops
+export DIE_AREA = 0 0 95.472 133.11
+export CORE_AREA = 0.54 0.54 94.932 132.57
+export PLAN_UTILIZATION = 55
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins/iecc_slice.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/macros_slice.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/floorplan_finish.tcl
+export PDN_TCL = $(FLOW_SCRIPTS_DIR)/pdn_partition.tcl
+
+# Routing layers: signals M2 to M6, clocks from M4
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement, with the chains stitched after a first global placement
+export SCAN_CHAINS = 12
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl
+
+# Fake SRAMs have no layout of their own
+export GDS_ALLOW_EMPTY = fakeregfile.*

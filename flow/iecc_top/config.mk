@@ -1,0 +1,53 @@
+# Check directory top layout settings
+
+export DESIGN_NAME = iecc_top
+export PLATFORM = asap7
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS_DIR = $(PROJECT_DIR)/flow/scripts
+VIEWS = $(foreach partition,iecc_slice iecc_check_cache,$(PROJECT_DIR)/build/$(partition)/views/$(partition))
+
+# Netlist, constraints, libraries, and the partitions as placed abstracts
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/iecc_top/synth/iecc_top.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/iecc_top.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS_DIR)/stage_setup.tcl
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(VIEWS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(VIEWS))
+export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(VIEWS))
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS))
+
+# Floorplan: a port strip of 6.48 um along the south edge, the slices 4.32 um apart, the top
+# band of 52.11 um for the crossbar's tracks, the check cache, and a port strip along the north
+export DIE_AREA = 0 0 397.008 290.52
+export CORE_AREA = 0.54 0.54 396.468 289.98
+export SLICE_X = 1.08 100.872 200.664 300.456
+export SLICE_Y = 6.48
+export SLICE_WIDTH = 95.472
+export CACHE_X = 1.08
+export CACHE_Y = 191.7
+export CHANNEL_LIMIT = 12
+export PLAN_UTILIZATION = 15
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins/iecc_top.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/macros_top.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/floorplan_finish.tcl
+export PDN_TCL = $(FLOW_SCRIPTS_DIR)/pdn_top.tcl
+
+# Routing layers: signals M2 to M7, clocks from M4; power on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# The top's long nets run on M4 and M6 east to west and on M5 and M7 north to south
+export SIGNAL_WIRE_LAYERS = M4 M5 M6 M7
+
+# Placement, the top's own six chains stitched after a first global placement
+export SCAN_CHAINS = 6
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl

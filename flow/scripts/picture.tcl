@@ -1,0 +1,21 @@
+# Layout picture
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Show cell and macro outlines with the pins, without wires or the grid's straps
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Fit the longer side to about 2,000 pixels
+set block [ord::get_db_block]
+set box [$block getDieArea]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $units}}]
+set longest [expr {max([$box dx], [$box dy]) / $units}]
+save_image -area $area -resolution [expr {$longest / 2000.0}] $::env(IMAGE)
+puts "Wrote $::env(IMAGE)"
