@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Slack is
+at the slow corner in functional mode, with scan flip-flops, clock gates,
+5% derates and the 30 ps setup uncertainty of the specification. Runs up
+to placement use an ideal clock. A record of each run that changed the
+design or the flow stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - iecc_slice
+     - placement
+     - -244
+     - -18.5
+     - not judged
+     - not run
+     - not run
+     - 7,614
+     - :doc:`placement-first`
+   * - P1
+     - iecc_check_cache
+     - placement
+     - -68
+     - -1.0
+     - not judged
+     - not run
+     - not run
+     - 23,890
+     - :doc:`placement-first`
+   * - P1
+     - iecc_top
+     - placement
+     - -290
+     - not recorded
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - :doc:`placement-first`
+   * - P2
+     - iecc_slice
+     - placement
+     - +33.1
+     - 0
+     - -1.2
+     - not run
+     - not run
+     - not recorded
+     - :doc:`placement-first`
+   * - P2
+     - iecc_check_cache
+     - placement
+     - +49.9
+     - 0
+     - -1.3
+     - not run
+     - not run
+     - not recorded
+     - :doc:`placement-first`
+   * - P2
+     - iecc_top
+     - placement
+     - +54.6
+     - 0
+     - +11.4
+     - not run
+     - not run
+     - not recorded
+     - :doc:`placement-first`
