@@ -103,20 +103,79 @@ module iecc_intake
     return kind;
   endfunction
 
-  // Read port queue
-  logic        read_push;
-  logic        read_pop;
-  logic [38:0] read_head;
-  logic [1:0]  read_count;
+  // Acceptance order across the two ports. Every request carries the count of
+  // requests of the other port that it must not overtake, and waits after its
+  // queue until they have entered their paths. A read accepted in the same
+  // cycle as the first beat of a write is the older.
+  logic       read_push;
+  logic       write_push;
+  logic       port_in_line;
+  logic       write_line_push;
+  logic       read_take;
+  logic       write_line_take;
+  logic [2:0] reads_accepted;
+  logic [2:0] reads_taken;
+  logic [2:0] lines_accepted;
+  logic [2:0] lines_taken;
 
   assign read_push = noc_rd_valid && noc_rd_ready;
+  assign write_push = noc_wr_valid && noc_wr_ready;
+  assign write_line_push = write_push && !port_in_line;
 
-  iecc_fifo #(.WIDTH(39), .POINTER_BITS(1)) u_read_queue (
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_accepted <= 3'd0;
+      reads_taken <= 3'd0;
+      lines_accepted <= 3'd0;
+      lines_taken <= 3'd0;
+    end else begin
+      reads_accepted <= reads_accepted + 3'(read_push);
+      reads_taken <= reads_taken + 3'(read_take);
+      lines_accepted <= lines_accepted + 3'(write_line_push);
+      lines_taken <= lines_taken + 3'(write_line_take);
+    end
+  end
+
+  // Hold the map used for classification while a request accepted under the
+  // previous map is still unclassified, and accept nothing until it is current.
+  // Requests queued behind a configuration packet that waits for a map write
+  // are classified only after that write, under the map they were accepted with.
+  logic        class_load;
+  logic        class_differs;
+  logic        class_hash;
+  logic [29:0] class_base;
+  logic [29:0] class_limit;
+  logic        class_stale;
+
+  iecc_gated_register #(.WIDTH(61)) u_class_map (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (class_load),
+    .data_in ({map_hash_enable, map_prot_base, map_prot_limit}),
+    .data_out({class_hash, class_base, class_limit})
+  );
+
+  assign class_differs = {class_hash, class_base, class_limit} != {map_hash_enable, map_prot_base, map_prot_limit};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_stale <= 1'b0;
+    end else begin
+      class_stale <= class_differs && !class_load;
+    end
+  end
+
+  // Read port queue
+  logic        read_pop;
+  logic [41:0] read_head;
+  logic [1:0]  read_count;
+
+  iecc_fifo #(.WIDTH(42), .POINTER_BITS(1)) u_read_queue (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (read_push),
-    .push_data({noc_rd_config, noc_rd_id, noc_rd_addr}),
+    .push_data({lines_accepted, noc_rd_config, noc_rd_id, noc_rd_addr}),
     .pop      (read_pop),
     .head_data(read_head),
     .count    (read_count)
@@ -125,7 +184,8 @@ module iecc_intake
   // Mapped read register
   logic       map_valid;
   logic       map_valid_next;
-  logic       read_take;
+  logic [2:0] read_mark;
+  logic       read_in_order;
   logic       read_event_free;
   logic       config_read_go;
 
@@ -134,8 +194,8 @@ module iecc_intake
   assign map_valid_next = read_pop || (map_valid && !read_take);
 
   // Accept a read only with room behind it for every read already inside, so
-  // that a normal read never waits after acceptance and order is fixed at the
-  // port. Both outcomes of the port's own handshake are prepared ahead of it.
+  // that a normal read never waits for room after acceptance. Both outcomes of
+  // the port's own handshake are prepared ahead of it.
   logic [1:0] read_count_kept;
   logic       read_ready_if_push;
   logic       read_ready_if_idle;
@@ -150,7 +210,7 @@ module iecc_intake
     if (!rst_n) begin
       noc_rd_ready <= 1'b0;
     end else begin
-      noc_rd_ready <= !map_hold && (read_push ? read_ready_if_push : read_ready_if_idle);
+      noc_rd_ready <= !map_hold && !class_stale && (read_push ? read_ready_if_push : read_ready_if_idle);
     end
   end
 
@@ -164,39 +224,48 @@ module iecc_intake
     end
   end
 
-  iecc_gated_register #(.WIDTH(40)) u_map (
+  iecc_gated_register #(.WIDTH(43)) u_map (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (read_pop),
-    .data_in ({kind_of(read_head[29:0], read_head[38], slice_id, map_hash_enable, map_prot_base,
-                       map_prot_limit), read_head[29:0], read_head[37:30]}),
-    .data_out({read_kind, read_line, read_id})
+    .data_in ({read_head[41:39], kind_of(read_head[29:0], read_head[38], slice_id, class_hash, class_base,
+                                         class_limit), read_head[29:0], read_head[37:30]}),
+    .data_out({read_mark, read_kind, read_line, read_id})
   );
+
+  // Wait for every older write line to enter the write path. The flag is
+  // registered to keep the compare off the path to the port's ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_in_order <= 1'b0;
+    end else begin
+      read_in_order <= (read_pop ? read_head[41:39] : read_mark) == lines_taken + 3'(write_line_take);
+    end
+  end
 
   always_comb begin
     case (read_kind)
-      KIND_NORMAL: read_valid = map_valid;
-      KIND_REJECT: read_valid = map_valid && read_event_free;
-      default: read_valid = map_valid && config_read_go;
+      KIND_NORMAL: read_valid = map_valid && read_in_order;
+      KIND_REJECT: read_valid = map_valid && read_in_order && read_event_free;
+      default: read_valid = map_valid && read_in_order && config_read_go;
     endcase
   end
 
-  // Write port queue
-  logic         write_push;
+  // Write port queue, each beat marked with the reads accepted up to its cycle
   logic         write_pop;
-  logic [169:0] write_head;
+  logic [172:0] write_head;
   logic [1:0]   write_count;
-  logic         port_in_line;
+  logic [2:0]   write_mark;
   logic         port_in_line_next;
 
-  assign write_push = noc_wr_valid && noc_wr_ready;
+  assign write_mark = read_push ? reads_accepted + 3'd1 : reads_accepted;
 
-  iecc_fifo #(.WIDTH(170), .POINTER_BITS(1)) u_write_queue (
+  iecc_fifo #(.WIDTH(173), .POINTER_BITS(1)) u_write_queue (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (write_push),
-    .push_data({noc_wr_last, noc_wr_mask, noc_wr_data, noc_wr_config, noc_wr_id, noc_wr_addr}),
+    .push_data({write_mark, noc_wr_last, noc_wr_mask, noc_wr_data, noc_wr_config, noc_wr_id, noc_wr_addr}),
     .pop      (write_pop),
     .head_data(write_head),
     .count    (write_count)
@@ -209,7 +278,7 @@ module iecc_intake
 
   assign write_count_kept = write_count - 2'(write_pop);
   assign port_in_line_next = write_push ? !noc_wr_last : port_in_line;
-  assign write_line_allowed = !map_hold && write_room >= 5'd2;
+  assign write_line_allowed = !map_hold && !class_stale && write_room >= 5'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,6 +295,7 @@ module iecc_intake
   end
 
   // Map the first beat and encode every beat
+  logic [2:0]   head_mark;
   logic         head_last;
   logic [1:0]   head_mask;
   logic [127:0] head_data;
@@ -240,15 +310,15 @@ module iecc_intake
   logic [7:0]   line_id;
   logic         head_drop;
   logic         stage_valid;
+  logic [2:0]   beat_mark;
   logic         beat_take;
   logic         stage_free;
   logic         write_event_free;
   logic         config_write_busy;
 
-  assign {head_last, head_mask, head_data, head_config, head_id, head_line} = write_head;
+  assign {head_mark, head_last, head_mask, head_data, head_config, head_id, head_line} = write_head;
   assign head_first = line_beat == 2'd0;
-  assign head_kind = head_first ? kind_of(head_line, head_config, slice_id, map_hash_enable,
-                                          map_prot_base, map_prot_limit)
+  assign head_kind = head_first ? kind_of(head_line, head_config, slice_id, class_hash, class_base, class_limit)
                                 : line_kind;
 
   // Only the first beat of a rejected or configuration write goes on
@@ -282,25 +352,33 @@ module iecc_intake
     end
   end
 
-  iecc_gated_register #(.WIDTH(190)) u_stage (
+  iecc_gated_register #(.WIDTH(193)) u_stage (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (write_pop && !head_drop),
-    .data_in ({head_kind, head_first, head_last, line_beat, head_first ? head_line : line_address,
+    .data_in ({head_mark, head_kind, head_first, head_last, line_beat, head_first ? head_line : line_address,
                head_first ? head_id : line_id, head_data, head_mask,
                secded64_encode(head_data[127:64]), secded64_encode(head_data[63:0])}),
-    .data_out({beat_kind, beat_first, beat_last, beat_index, beat_line, beat_id, beat_data, beat_mask,
-               beat_check})
+    .data_out({beat_mark, beat_kind, beat_first, beat_last, beat_index, beat_line, beat_id, beat_data,
+               beat_mask, beat_check})
   );
+
+  // A first beat waits for every older read to enter the read path, or to enter it in this cycle
+  logic [2:0] reads_ahead;
+  logic       beat_in_order;
+
+  assign reads_ahead = beat_mark - reads_taken;
+  assign beat_in_order = !beat_first || reads_ahead == 3'd0 || (reads_ahead == 3'd1 && read_take);
 
   // A second configuration write waits until the first has been answered
   always_comb begin
-    beat_valid = stage_valid;
+    beat_valid = stage_valid && beat_in_order;
     if (beat_first && beat_kind == KIND_REJECT && !write_event_free) beat_valid = 1'b0;
     if (beat_first && beat_kind == KIND_CONFIG && config_write_busy) beat_valid = 1'b0;
   end
 
   assign beat_take = beat_valid && beat_ready;
+  assign write_line_take = beat_take && beat_first;
 
   // Configuration requests, one outstanding at a time
   typedef enum logic [1:0] {
@@ -461,13 +539,39 @@ module iecc_intake
     end
   end
 
-  // Requests that wait behind a configuration packet are not counted
-  logic read_busy;
-  logic write_busy;
+  // Leave out the requests that wait for a configuration write in progress,
+  // directly or behind it, because they cannot move until it is answered.
+  // The oldest request of the other port is among them when it waits for the
+  // configuration packet, and every request behind it then waits as well.
+  logic       read_config_held;
+  logic       write_config_held;
+  logic [2:0] read_oldest_mark;
+  logic       write_oldest_first;
+  logic [2:0] write_oldest_mark;
+  logic       read_excluded;
+  logic       write_excluded;
+  logic       read_busy;
+  logic       write_busy;
 
-  assign read_busy = (read_count != 2'd0 || map_valid) && !(map_valid && read_kind == KIND_CONFIG);
+  assign read_config_held = map_valid && read_kind == KIND_CONFIG && config_for_write;
+  assign write_config_held = stage_valid && beat_first && beat_kind == KIND_CONFIG && config_write_busy;
+
+  assign read_oldest_mark = map_valid ? read_mark : read_head[41:39];
+  assign write_oldest_first = stage_valid ? beat_first : head_first;
+  assign write_oldest_mark = stage_valid ? beat_mark : head_mark;
+
+  assign read_excluded = read_config_held ||
+                         (write_config_held && read_oldest_mark != lines_taken);
+  assign write_excluded = write_config_held ||
+                          (read_config_held && (stage_valid || write_count != 2'd0) && write_oldest_first &&
+                           write_oldest_mark != reads_taken);
+
+  assign read_busy = (read_count != 2'd0 || map_valid) && !read_excluded;
   assign write_busy = (write_count != 2'd0 || stage_valid || line_beat != 2'd0 || port_in_line) &&
-                      !(stage_valid && beat_first && beat_kind == KIND_CONFIG && config_write_busy);
-  assign idle = !read_busy && !write_busy;
+                      !write_excluded;
+  assign idle = !read_busy && !write_busy && !read_event_pending && !write_event_pending;
+
+  // Take a new map once nothing accepted before it waits unclassified, and during reset
+  assign class_load = read_count == 2'd0 && write_count == 2'd0 && (class_differs || !rst_n);
 
 endmodule

@@ -58,6 +58,7 @@ module iecc_line_buffers
   logic [LINE_BUFFERS-1:0]        bad;
   logic [LINE_BUFFERS-1:0][27:0]  key;
   logic [LINE_BUFFERS-1:0][255:0] bytes;
+  logic [LINE_BUFFERS-1:0][31:0]  merged;
   logic [INDEX_BITS-1:0]          current;
 
   // Prefetch of the next granule
@@ -69,9 +70,11 @@ module iecc_line_buffers
   logic [29:0]                    next_line;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LINE_BUFFERS-1:0]        match;
+  logic [LINE_BUFFERS-1:0]        arriving;
   logic                           match_any;
   logic                           match_ready;
   logic [INDEX_BITS-1:0]          match_index;
+  logic [LINE_BUFFERS-1:0][63:0]  offered_bytes;
   logic                           miss;
   logic                           demand_found;
   logic [INDEX_BITS-1:0]          demand_victim;
@@ -82,7 +85,9 @@ module iecc_line_buffers
   logic [INDEX_BITS-1:0]          prefetch_victim;
   logic                           prefetch_allocate;
   logic                           fetch_found;
+  logic                           fetch_direct;
   logic [INDEX_BITS-1:0]          fetch_index;
+  logic [27:0]                    fetch_key;
   logic                           fetch_take;
 
   // Compare the leaving update with both keys that may be allocated now
@@ -94,23 +99,41 @@ module iecc_line_buffers
   assign merge_prefetch = merge_key == prefetch_key;
   assign next_line = granule_ahead(lookup_line, slice_id, map_hash_enable, 26'd1);
 
-  // Match the lookup, never against a buffer whose fetch is discarded
+  // Match the lookup, never against a buffer whose fetch is discarded. A fetch
+  // whose row with the lookup's bytes arrives in this cycle counts as loaded,
+  // unless the row is uncorrectable, which takes the slower way through the buffer.
   always_comb begin
     match_any = 1'b0;
     match_ready = 1'b0;
     match_index = '0;
     for (int b = 0; b < LINE_BUFFERS; b++) begin
       match[b] = state[b] != BUFFER_EMPTY && !discard[b] && key[b] == lookup_key;
+      arriving[b] = state[b] == BUFFER_FETCHING && data_valid && data_tag == 8'(b) &&
+                    data_row == lookup_line[1] && data_status != STATUS_UNCORRECTABLE && !bad[b];
       if (match[b]) begin
         match_any = 1'b1;
-        match_ready = state[b] == BUFFER_VALID;
+        match_ready = state[b] == BUFFER_VALID || arriving[b];
         match_index = INDEX_BITS'(b);
       end
     end
   end
 
+  // Offer each buffer's bytes of the lookup's line, arriving bytes where they
+  // are not merged from own updates, and select by the match last
+  always_comb begin
+    for (int b = 0; b < LINE_BUFFERS; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (arriving[b] && !merged[b][8*lookup_line[1:0] + k]) begin
+          offered_bytes[b][8*k +: 8] = data_payload[64*lookup_line[0] + 8*k +: 8];
+        end else begin
+          offered_bytes[b][8*k +: 8] = bytes[b][64*lookup_line[1:0] + 8*k +: 8];
+        end
+      end
+    end
+  end
+
   assign lookup_hit = lookup_valid && match_ready;
-  assign lookup_bytes = bytes[match_index][64*lookup_line[1:0] +: 64];
+  assign lookup_bytes = offered_bytes[match_index];
   assign lookup_bad = bad[match_index];
   assign miss = lookup_valid && !match_any;
   assign promote = lookup_hit && match_index != current;
@@ -183,11 +206,17 @@ module iecc_line_buffers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (demand_allocate || promote) prefetch_key <= next_line[29:2];
-  end
+  iecc_gated_register #(.WIDTH(28)) u_prefetch_key (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (demand_allocate || promote),
+    .data_in (next_line[29:2]),
+    .data_out(prefetch_key)
+  );
 
-  // Fetch the current buffer first
+  // Send a buffer left pending, the current one first, or else a demand miss
+  // straight from the lookup, so that it needs no cycle as a pending buffer.
+  // The pending one goes first because the miss is known only late in the cycle.
   always_comb begin
     fetch_found = 1'b0;
     fetch_index = '0;
@@ -203,16 +232,18 @@ module iecc_line_buffers
     end
   end
 
-  assign fetch_valid = fetch_found;
+  assign fetch_direct = demand_allocate && !fetch_found;
+  assign fetch_valid = fetch_found || demand_allocate;
   assign fetch_take = fetch_valid && fetch_ready;
+  assign fetch_key = fetch_found ? key[fetch_index] : lookup_key;
 
   always_comb begin
     fetch_flit = '0;
     fetch_flit[159:157] = OP_READ;
-    fetch_flit[156:155] = key[fetch_index][2:1];
+    fetch_flit[156:155] = fetch_key[2:1];
     fetch_flit[154] = 1'b1;
-    fetch_flit[153:128] = {key[fetch_index][0], key[fetch_index][27:3]};
-    fetch_flit[7:0] = 8'(fetch_index);
+    fetch_flit[153:128] = {fetch_key[0], fetch_key[27:3]};
+    fetch_flit[7:0] = 8'(fetch_found ? fetch_index : demand_victim);
   end
 
   // Per-buffer state and contents
@@ -229,7 +260,7 @@ module iecc_line_buffers
     logic        buffer_clk;
     logic [27:0]  key_stored;
     logic [255:0] bytes_stored;
-    logic [31:0]  merged;
+    logic [31:0]  merged_stored;
 
     assign demand_here = demand_allocate && demand_victim == INDEX_BITS'(b);
     assign allocate_here = demand_here || (prefetch_allocate && prefetch_victim == INDEX_BITS'(b));
@@ -249,11 +280,11 @@ module iecc_line_buffers
         discard[b] <= 1'b0;
         bad[b] <= 1'b0;
       end else if (allocate_here) begin
-        state[b] <= BUFFER_PENDING;
+        state[b] <= (demand_here && fetch_direct && fetch_take) ? BUFFER_FETCHING : BUFFER_PENDING;
         discard[b] <= 1'b0;
         bad[b] <= 1'b0;
       end else begin
-        if (fetch_take && fetch_index == INDEX_BITS'(b)) state[b] <= BUFFER_FETCHING;
+        if (fetch_take && !fetch_direct && fetch_index == INDEX_BITS'(b)) state[b] <= BUFFER_FETCHING;
         if (fill_end) begin
           state[b] <= (discard[b] || invalidate_here) ? BUFFER_EMPTY : BUFFER_VALID;
           discard[b] <= 1'b0;
@@ -277,26 +308,27 @@ module iecc_line_buffers
     always_ff @(posedge buffer_clk) begin
       if (allocate_here) begin
         key_stored <= allocate_key;
-        merged <= allocate_merge ? merge_mask : 32'd0;
+        merged_stored <= allocate_merge ? merge_mask : 32'd0;
         for (int k = 0; k < 32; k++) begin
           if (allocate_merge && merge_mask[k]) bytes_stored[8*k +: 8] <= merge_bytes[8*k +: 8];
         end
       end else begin
         for (int k = 0; k < 16; k++) begin
-          if (fill_here && !merged[16*data_row + k]) begin
+          if (fill_here && !merged_stored[16*data_row + k]) begin
             bytes_stored[128*data_row + 8*k +: 8] <= data_payload[8*k +: 8];
           end
         end
         for (int k = 0; k < 32; k++) begin
           if (merge_here && merge_mask[k]) bytes_stored[8*k +: 8] <= merge_bytes[8*k +: 8];
         end
-        if (merge_here) merged <= merged | merge_mask;
-        if (invalidate_here && state[b] == BUFFER_PENDING) merged <= 32'd0;
+        if (merge_here) merged_stored <= merged_stored | merge_mask;
+        if (invalidate_here && state[b] == BUFFER_PENDING) merged_stored <= 32'd0;
       end
     end
 
     assign key[b] = key_stored;
     assign bytes[b] = bytes_stored;
+    assign merged[b] = merged_stored;
   end
 
   // Nothing outstanding at the banks

@@ -56,7 +56,9 @@ module iecc_mc_arbiter (
   output logic [5:0]   home_rsp_id,
   output logic [127:0] home_rsp_data,
   output logic         home_rsp_error,
-  output logic         home_rsp_last
+  output logic         home_rsp_last,
+
+  output logic         idle
 );
 
   localparam int RD_BITS = 28 + 6;
@@ -111,11 +113,14 @@ module iecc_mc_arbiter (
     return (head_valid && head_addr == addr) || (skid_valid && skid_addr == addr);
   endfunction
 
-  // Choose a read command, round robin per command
-  assign rd_own_eligible = own_rd_valid &&
+  // Choose a read command, round robin per command. The read and write paths
+  // never offer one line on both channels at once. A read is also held while
+  // the other unit offers a write of its line, which only an overlap of the
+  // check region with protected data can cause, so that the write goes first.
+  assign rd_own_eligible = own_rd_valid && !(home_wr_valid && home_wr_addr == own_rd_addr) &&
                            !pending_line(own_rd_addr, wr_head_valid, wr_head[WR_BITS-1 -: 28],
                                          wr_skid_valid, wr_skid[WR_BITS-1 -: 28]);
-  assign rd_home_eligible = home_rd_valid &&
+  assign rd_home_eligible = home_rd_valid && !(own_wr_valid && own_wr_addr == home_rd_addr) &&
                             !pending_line(home_rd_addr, wr_head_valid, wr_head[WR_BITS-1 -: 28],
                                           wr_skid_valid, wr_skid[WR_BITS-1 -: 28]);
   assign rd_grant_home = rd_home_eligible && (rd_prefer_home || !rd_own_eligible);
@@ -245,5 +250,11 @@ module iecc_mc_arbiter (
   assign home_rsp_valid = rsp_head_valid && rsp_to_home;
   assign {own_rsp_id, own_rsp_data, own_rsp_error, own_rsp_last} = rsp_head;
   assign {home_rsp_id, home_rsp_data, home_rsp_error, home_rsp_last} = rsp_head;
+
+  assign idle = !rd_head_valid && !wr_head_valid && !rsp_head_valid && !wr_locked;
+
+  // Check that one line is never offered on both channels in one cycle
+  one_line_one_channel: assert property (@(posedge clk) disable iff (!rst_n)
+    !(mc_rd_valid && mc_wr_valid && mc_rd_addr == mc_wr_addr));
 
 endmodule

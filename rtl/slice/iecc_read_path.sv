@@ -518,7 +518,7 @@ module iecc_read_path
     .data_out({noc_rsp_id, noc_rsp_data, noc_rsp_status, noc_rsp_last})
   );
 
-  // Nothing held between acceptance and correction
-  assign idle = tracker_count == 5'd0;
+  // Nothing held between acceptance and the last beat on the NoC
+  assign idle = order_count == 5'd0 && !noc_rsp_valid;
 
 endmodule

@@ -241,6 +241,7 @@ module iecc_slice
   logic              prefetch_idle;
   logic              port_idle;
   logic              home_idle;
+  logic              arbiter_idle;
 
   iecc_intake u_intake (
     .clk                (clk),
@@ -570,17 +571,28 @@ module iecc_slice
     .home_rsp_id   (home_rsp_id),
     .home_rsp_data (home_rsp_data),
     .home_rsp_error(home_rsp_error),
-    .home_rsp_last (home_rsp_last)
+    .home_rsp_last (home_rsp_last),
+    .idle          (arbiter_idle)
   );
 
-  // Idle once nothing accepted is outstanding, counting a request taken this cycle
+  // Idle once nothing accepted is outstanding, counting a request taken this
+  // cycle. The units and the ports are sampled together one cycle ahead, so
+  // that the reset stays off the long AND. The configuration unit waits 8
+  // cycles after raising map_hold, which covers the two cycles.
+  logic units_idle;
+  logic port_taken;
+
+  always_ff @(posedge clk) begin
+    units_idle <= intake_idle && read_idle && write_idle && buffers_idle && prefetch_idle && port_idle &&
+                  home_idle && arbiter_idle;
+    port_taken <= (noc_rd_valid && noc_rd_ready) || (noc_wr_valid && noc_wr_ready);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= intake_idle && read_idle && write_idle && buffers_idle && prefetch_idle &&
-              port_idle && home_idle && !(noc_rd_valid && noc_rd_ready) &&
-              !(noc_wr_valid && noc_wr_ready);
+      idle <= units_idle && !port_taken;
     end
   end
 

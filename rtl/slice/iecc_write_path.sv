@@ -679,7 +679,12 @@ module iecc_write_path
   assign most_used = buffer_count_next > ack_count_next ? buffer_count_next : ack_count_next;
   assign write_room = 5'd16 - (most_used > done_used_next ? most_used : done_used_next);
 
-  // Nothing held toward the bank or the controller
-  assign idle = buffer_count == 5'd0 && !gather_valid && slot_busy == '0 && !own_wr_valid;
+  // Nothing held toward the bank, the controller or the NoC. Acknowledgements
+  // queued behind a configuration write wait for its answer and are left out.
+  logic ack_waiting;
+
+  assign ack_waiting = ack_head != ack_tail && !(config_pending && ack_head[3:0] == config_ack);
+  assign idle = buffer_count == 5'd0 && !gather_valid && slot_busy == '0 && !own_wr_valid && !ack_waiting &&
+                !noc_ack_valid;
 
 endmodule

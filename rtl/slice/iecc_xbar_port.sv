@@ -99,14 +99,30 @@ module iecc_xbar_port
     end
   end
 
+  // Choose the flit among the other sources first, and the fetch last, because
+  // a demand fetch is decided late in the cycle
+  logic [1:0]   other_select;
+  logic [159:0] other_flit;
+  logic         fetch_chosen;
+
   always_comb begin
-    case (select)
-      SOURCE_FILL: select_flit = fill_flit;
-      SOURCE_FETCH: select_flit = fetch_flit;
-      SOURCE_UPDATE: select_flit = update_flit;
-      default: select_flit = touch_flit;
+    other_select = SOURCE_TOUCH;
+    if (locked) other_select = locked_source;
+    else if (fill_valid) other_select = SOURCE_FILL;
+    else if (update_valid && credit[update_flit[156:155]] != 2'd0) other_select = SOURCE_UPDATE;
+  end
+
+  always_comb begin
+    case (other_select)
+      SOURCE_FILL: other_flit = fill_flit;
+      SOURCE_FETCH: other_flit = fetch_flit;
+      SOURCE_UPDATE: other_flit = update_flit;
+      default: other_flit = touch_flit;
     endcase
   end
+
+  assign fetch_chosen = !locked && !fill_valid && fetch_valid && credit[fetch_flit[156:155]] != 2'd0;
+  assign select_flit = fetch_chosen ? fetch_flit : other_flit;
 
   assign load = select_valid && (!xbar_out_valid || xbar_out_ready);
   assign fill_ready = load && select == SOURCE_FILL;
@@ -216,9 +232,9 @@ module iecc_xbar_port
   assign ack_tag = in_flit[135:128];
   assign ack_status = in_flit[137:136];
 
-  // No flit waiting and every request credit back
+  // No flit waiting either way and every request credit back
   always_comb begin
-    idle = !xbar_out_valid;
+    idle = !xbar_out_valid && !in_valid;
     for (int b = 0; b < BANKS; b++) begin
       if (credit[b] != 2'(REQ_CREDITS)) idle = 1'b0;
     end
