@@ -31,12 +31,12 @@
     "plusargs": [
       "+test=workload",
       "+test=cold",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seed=1 +mix_config",
+      "+test=random +seed=2 +mix_config",
+      "+test=random +seed=3 +mix_config +map_writes",
       "+test=random +seed=4",
       "+test=random +seed=5 +latency=120",
-      "+test=random +seed=6",
+      "+test=random +seed=6 +map_writes",
       "+test=errors",
       "+test=config",
       "+test=reset",

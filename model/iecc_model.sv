@@ -51,8 +51,14 @@ package iecc_model;
   // Uncontended check-cache hit, from the slice request register to the last flit registered
   localparam int HIT_LIMIT_CYCLES = 12;
 
-  // Slice cycles that a line-buffer miss adds outside that round trip, beyond those of a line-buffer hit
-  localparam int HIT_PATH_ADJUST_CYCLES = 0;
+  // Uncontended reads from noc_rd to mc_rd acceptance, by the slice's stages (first and second row of a half)
+  localparam int BUFFER_HIT_CYCLES = 7;
+  localparam int CACHE_HIT_FIRST_ROW_CYCLES = 17;
+  localparam int CACHE_HIT_SECOND_ROW_CYCLES = 18;
+
+  // Remove the slice's own cycle from lookup to request register, which only the check-cache path has, so that
+  // the difference of the two paths is the bank round trip alone
+  localparam int HIT_PATH_ADJUST_CYCLES = -1;
 
   // Outcome of a read as the NoC must see it
   typedef struct packed {
@@ -357,6 +363,21 @@ package iecc_model;
   function automatic read_outcome_t clean_outcome(input data_line_t data);
     /* verilator no_inline_task */
     return read_outcome(data, encode_line(data), 4'b0000);
+  endfunction
+
+  // Outcome of a configuration read, the value in word 0 and zeros elsewhere
+  function automatic read_outcome_t register_outcome(input logic [63:0] value, input logic [1:0] status);
+    read_outcome_t outcome;
+    outcome.data = '0;
+    outcome.data[63:0] = value;
+    outcome.word_defined = (status == STATUS_CLEAN) ? 8'hFF : 8'h00;
+    outcome.status = status;
+    return outcome;
+  endfunction
+
+  // Whether the hash moves a line to another channel
+  function automatic logic hash_moves(input line_t line);
+    return fold(line[29:4]) != 2'b00;
   endfunction
 
   // Outcome of a rejected read, four beats of zeros

@@ -53,6 +53,15 @@ module iecc_tb;
   localparam int RESET_GRACE_EDGES = 3;
   localparam int RESET_HOLD_EDGES = 4;
   localparam int PROGRESS_LIMIT = 4000;
+  localparam int QUIET_CYCLES = 300;
+
+  // Bank lookup of a read, from noc_rd acceptance (slice request register at 5, lookup at bank cycle 4)
+  localparam int LOOKUP_CYCLES = 9;
+
+  // Offsets swept by the races of protocol finding F2
+  localparam int F2_STEPS = 21;
+  localparam int F2_FILL_DELAY = 30;
+  localparam int F2_UPDATE_DELAY = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -249,6 +258,15 @@ module iecc_tb;
     last_progress = cycle;
     if (verbose) begin
       note($sformatf("%s done after %0d cycles", label, cycle - started));
+    end
+  endtask
+
+  // Wait until nothing is outstanding and the controller ports have been still for a number of cycles
+  // The ports do not show check-cache traffic alone, so the count also runs from the last answer.
+  task automatic wait_idle(input string label, input int unsigned still_cycles);
+    wait_quiet(label);
+    while (cycle - last_controller_activity < still_cycles || cycle - last_progress < still_cycles) begin
+      @(negedge clk);
     end
   endtask
 
@@ -550,6 +568,14 @@ module iecc_tb;
     return outcome;
   endfunction
 
+  // Time one read of slice 0 from noc0_rd to mc0_rd, with no fill, writeback or prefetch in flight
+  task automatic time_read(input line_t line, input int unsigned still_cycles, output int cycles);
+    wait_idle("before a timed read", still_cycles);
+    read_line(line);
+    wait_quiet("timed read");
+    cycles = int'(controller_read_accepted_at[0]) - int'(noc_read_accepted_at[0]);
+  endtask
+
   // Workload: reads and writes at once on every slice, check lines resident
   task automatic test_workload();
     localparam int GRANULES = 82;
@@ -557,8 +583,9 @@ module iecc_tb;
     localparam int WINDOW_LENGTH = 1000;
     int unsigned read_granule;
     int unsigned write_granule;
-    int cache_cycles;
-    int buffer_cycles;
+    int cache_cycles [2];
+    int buffer_cycles [2];
+    int row_latency [2];
     int hit_latency;
     real read_rate;
     real write_rate;
@@ -584,21 +611,34 @@ module iecc_tb;
     end
     wait_quiet("warm");
 
-    // Time a line-buffer miss that hits the check cache, then a line-buffer hit
-    // The difference is the round trip as the NoC sees it, including any slice stages that only the miss
-    // path has.
-    note("timing a check-cache hit against a line-buffer hit on slice 0");
-    read_line(stream_line(read_granule + 40, 0, 1));
-    wait_quiet("cache hit");
-    cache_cycles = int'(controller_read_accepted_at[0]) - int'(noc_read_accepted_at[0]);
-    read_line(stream_line(read_granule + 40, 0, 2));
-    wait_quiet("buffer hit");
-    buffer_cycles = int'(controller_read_accepted_at[0]) - int'(noc_read_accepted_at[0]);
-    hit_latency = cache_cycles - buffer_cycles + HIT_PATH_ADJUST_CYCLES;
-    note($sformatf("NoC to controller: %0d cycles through the check cache, %0d from a line buffer",
-                   cache_cycles, buffer_cycles));
-    if (buffer_cycles <= 0 || cache_cycles <= buffer_cycles) begin
-      scoreboard::fail("the check-cache hit could not be told apart from a line-buffer hit");
+    // Time a line-buffer miss that hits the check cache, then a line-buffer hit of the same half-line, for a
+    // line of the first row (line 1) and one of the second row (line 2) of a half
+    note("timing check-cache hits against line-buffer hits on slice 0, with the block quiet");
+    time_read(stream_line(read_granule + 40, 0, 1), QUIET_CYCLES, cache_cycles[0]);
+    time_read(stream_line(read_granule + 40, 0, 0), QUIET_CYCLES, buffer_cycles[0]);
+    time_read(stream_line(read_granule + 50, 0, 2), QUIET_CYCLES, cache_cycles[1]);
+    time_read(stream_line(read_granule + 50, 0, 3), QUIET_CYCLES, buffer_cycles[1]);
+    hit_latency = 0;
+    for (int row = 0; row < 2; row++) begin
+      row_latency[row] = cache_cycles[row] - buffer_cycles[row] + HIT_PATH_ADJUST_CYCLES;
+      note($sformatf("row %0d: NoC to controller %0d cycles through the check cache, %0d from a line buffer",
+                     row, cache_cycles[row], buffer_cycles[row]));
+      note($sformatf("row %0d: bank round trip %0d cycles", row, row_latency[row]));
+      if (buffer_cycles[row] <= 0 || cache_cycles[row] <= buffer_cycles[row]) begin
+        scoreboard::fail("the check-cache hit could not be told apart from a line-buffer hit");
+      end
+      if (buffer_cycles[row] > BUFFER_HIT_CYCLES) begin
+        scoreboard::fail($sformatf("a line-buffer hit reaches mc0_rd after %0d cycles, the slice's stages give %0d",
+                                   buffer_cycles[row], BUFFER_HIT_CYCLES));
+      end
+      if (row_latency[row] > hit_latency) begin
+        hit_latency = row_latency[row];
+      end
+    end
+    if (cache_cycles[0] > CACHE_HIT_FIRST_ROW_CYCLES || cache_cycles[1] > CACHE_HIT_SECOND_ROW_CYCLES) begin
+      scoreboard::fail($sformatf("check-cache hits reach mc0_rd after %0d and %0d cycles, the stages give %0d and %0d",
+                                 cache_cycles[0], cache_cycles[1], CACHE_HIT_FIRST_ROW_CYCLES,
+                                 CACHE_HIT_SECOND_ROW_CYCLES));
     end
 
     note("streaming reads and writes on every slice");
@@ -719,14 +759,182 @@ module iecc_tb;
     end
   endtask
 
+  // Whole line or random words
+  function automatic logic [7:0] random_mask();
+    return scoreboard::random_percent(50) ? 8'hFF : 8'(scoreboard::random_word());
+  endfunction
+
+  // Register value that a configuration read returns under the map that software has set
+  function automatic logic [63:0] register_value(input logic [7:0] index);
+    case (index)
+      REGISTER_MAP_CTRL: return 64'(map_hash);
+      REGISTER_CHECK_BASE: return 64'(map_check_base);
+      REGISTER_PROT_BASE: return 64'(map_prot_base);
+      REGISTER_PROT_LIMIT: return 64'(map_prot_limit);
+      default: return register_reset_value(index);
+    endcase
+  endfunction
+
+  // Configuration read among the traffic of channel 0, checked when it returns
+  // FLUSH is left out because its busy bit depends on timing; an unknown index takes its place.
+  task automatic queue_register_read();
+    read_command_t command;
+    logic [7:0] index;
+    index = 8'(scoreboard::random_below(6));
+    command = '0;
+    command.config_packet = 1'b1;
+    command.kind = EXPECT_GIVEN;
+    if (index == REGISTER_FLUSH) begin
+      index = 8'h3F;
+      command.given = register_outcome(64'h0, STATUS_ERROR);
+    end else begin
+      command.given = register_outcome(register_value(index), STATUS_CLEAN);
+    end
+    command.line = 30'(index);
+    read_pending[0].push_back(command);
+  endtask
+
+  // Line of a channel that lies outside the protected region
+  function automatic line_t unprotected_line(input int channel);
+    line_t line;
+    line = map_prot_limit + 30'(scoreboard::random_below(4096));
+    line[3:2] = 2'(channel) ^ (map_hash ? fold(line[29:4]) : 2'b00);
+    return line;
+  endfunction
+
+  // Reads and a write of one line, presented together behind a request that waits on the same channel: a
+  // configuration read on channel 0, or a rejected read or write
+  task automatic ordering_burst(ref check_t pool [$]);
+    line_t line;
+    int channel;
+    int shape;
+    line = line_of_half(pool[scoreboard::random_below(pool.size())], 1'(scoreboard::random_below(2)),
+                        2'(scoreboard::random_below(4)));
+    channel = channel_of(line, map_hash);
+
+    // Queue the request that waits
+    case (scoreboard::random_below(4))
+      0: if (channel == 0) queue_register_read(); else read_line(line ^ 30'h4, channel);
+      1: read_line(line ^ 30'h4, channel);
+      2: read_line(unprotected_line(channel), channel);
+      default: write_line(line ^ 30'h4, scoreboard::random_line(), 8'hFF, channel);
+    endcase
+
+    // Queue the line's reads and write
+    shape = scoreboard::random_below(3);
+    if (shape != 1) begin
+      read_line(line, channel);
+    end
+    write_line(line, scoreboard::random_line(), random_mask(), channel);
+    if (shape != 2) begin
+      read_line(line, channel);
+    end
+  endtask
+
+  // Wait until a channel has taken everything queued for it
+  task automatic wait_channel_taken(input int channel);
+    while (read_pending[channel].size() != 0 || write_pending[channel].size() != 0 || read_presented[channel] ||
+           write_presented[channel]) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Reads and writes of one line presented in the same cycle on both ports of a channel, some of them while a
+  // configuration read or a rejected request ahead of them waits
+  task automatic aligned_pairs(ref check_t pool [$], input int count);
+    line_t line;
+    int channel;
+    int unsigned saved_read_gap;
+    int unsigned saved_write_gap;
+    saved_read_gap = read_gap_percent;
+    saved_write_gap = write_gap_percent;
+    read_gap_percent = 0;
+    write_gap_percent = 0;
+    for (int pair = 0; pair < count; pair++) begin
+      line = line_of_half(pool[scoreboard::random_below(pool.size())], 1'(scoreboard::random_below(2)),
+                          2'(scoreboard::random_below(4)));
+      channel = channel_of(line, map_hash);
+      wait_channel_taken(channel);
+
+      // Put a request ahead that waits for its answer
+      case (pair % 4)
+        1: if (channel == 0) queue_register_read(); else read_line(line ^ 30'h4, channel);
+        2: read_line(unprotected_line(channel), channel);
+        3: write_line(line ^ 30'h4, scoreboard::random_line(), 8'hFF, channel);
+        default: ;
+      endcase
+      wait_channel_taken(channel);
+
+      // Present a read and a write of the line together, and a second read behind them
+      read_line(line, channel);
+      write_line(line, scoreboard::random_line(), random_mask(), channel);
+      read_line(line, channel);
+    end
+    read_gap_percent = saved_read_gap;
+    write_gap_percent = saved_write_gap;
+  endtask
+
+  // Let what is queued be accepted, and present nothing new
+  task automatic hold_traffic();
+    for (int channel = 0; channel < 4; channel++) begin
+      wait_channel_taken(channel);
+    end
+  endtask
+
+  // Map writes issued while the traffic of a batch runs
+  // Software holds the NoC's traffic for a hash change only, because the NoC routes by the same map. Requests
+  // already accepted are still in flight when the write is accepted.
+  task automatic map_write_in_traffic(input int batch);
+    logic [7:0] index;
+    logic [63:0] value;
+    case (batch)
+      2, 8: begin
+        index = REGISTER_PROT_LIMIT;
+        value = 64'(map_prot_limit);
+      end
+      4: begin
+        index = REGISTER_CHECK_BASE;
+        value = 64'(map_check_base);
+      end
+      7, 10: begin
+        hold_traffic();
+        index = REGISTER_MAP_CTRL;
+        value = 64'(!map_hash);
+      end
+      default: return;
+    endcase
+    map_write(index, value);
+    note($sformatf("map write of register %h answered, %0d requests outstanding when it was accepted", index,
+                   outstanding_at_config_write));
+    if (outstanding_at_config_write == 0) begin
+      scoreboard::fail($sformatf("bench error: the map write of register %h met no traffic", index));
+    end
+  endtask
+
+  // Whether a read under the current map finds the line where its writes went
+  function automatic bit readable_now(input line_t line);
+    foreach (history[line][index]) begin
+      if (channel_of(line, history[line][index].hash) != channel_of(line, map_hash)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic test_random();
     localparam int OPERATIONS = 1200;
     localparam int BATCH = 100;
     check_t pool [$];
     int unsigned stream_next [4];
     int unsigned base_tag;
+    int unsigned tag;
+    bit mix_config;
+    bit map_writes;
+    int unsigned skipped;
 
     // Settings of this seed
+    mix_config = $test$plusargs("mix_config");
+    map_writes = $test$plusargs("map_writes");
     base_tag = 32'h300 + 16 * (seed % 64);
     for (int channel = 0; channel < 4; channel++) begin
       controller_latency[channel] = 20 + scoreboard::random_below(41);
@@ -741,25 +949,43 @@ module iecc_tb;
     write_gap_percent = scoreboard::random_below(30);
     controller_read_ready_percent = 80 + scoreboard::random_below(21);
     controller_write_ready_percent = 80 + scoreboard::random_below(21);
-    note($sformatf("latency %0d %0d %0d %0d, response ready %0d%%, hash %0d", controller_latency[0],
-                   controller_latency[1], controller_latency[2], controller_latency[3], response_ready_percent,
-                   seed % 2 == 0));
+    note($sformatf("latency %0d %0d %0d %0d, response ready %0d%%, hash %0d, configuration reads %0d, map writes %0d",
+                   controller_latency[0], controller_latency[1], controller_latency[2], controller_latency[3],
+                   response_ready_percent, seed % 2 == 0, mix_config, map_writes));
     if (seed % 2 == 0) begin
       map_write(REGISTER_MAP_CTRL, 64'h1);
     end
 
     // Four tags in two sets of every bank, so that sets overflow their two ways
-    for (int tag = 0; tag < 4; tag++) begin
-      for (int set = 3; set < 5; set++) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          pool.push_back(make_check(base_tag + tag, set, bank));
+    // With map writes the pool keeps to lines that the hash leaves on their channel, so that they stay readable
+    // across a hash change; the sequential runs still move.
+    for (int set = 3; set < 5; set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        tag = base_tag;
+        for (int count = 0; count < 4; tag++) begin
+          if (!map_writes || !hash_moves(line_of_half(make_check(tag, set, bank), 1'b0, 2'd0))) begin
+            pool.push_back(make_check(tag, set, bank));
+            count++;
+          end
         end
       end
     end
 
     for (int done = 0; done < OPERATIONS; done += BATCH) begin
       for (int index = 0; index < BATCH; index++) begin
-        random_operation(pool, stream_next);
+        if (mix_config && scoreboard::random_percent(6)) begin
+          ordering_burst(pool);
+        end else if (mix_config && scoreboard::random_percent(2)) begin
+          queue_register_read();
+        end else begin
+          random_operation(pool, stream_next);
+        end
+      end
+      if (mix_config && done % (4 * BATCH) == 2 * BATCH) begin
+        aligned_pairs(pool, 24);
+      end
+      if (map_writes) begin
+        map_write_in_traffic(done / BATCH);
       end
       while (scoreboard::busy_count() > 40) begin
         @(negedge clk);
@@ -773,16 +999,32 @@ module iecc_tb;
     note($sformatf("%0d reads and %0d writes answered", reads_answered[0] + reads_answered[1] +
                    reads_answered[2] + reads_answered[3], writes_answered[0] + writes_answered[1] +
                    writes_answered[2] + writes_answered[3]));
+    note($sformatf("order: %0d read and write pairs in one cycle, %0d reads behind a write, %0d writes behind a read",
+                   same_cycle_pairs, reads_behind_writes, writes_behind_reads));
+    note($sformatf("order: %0d requests behind a configuration read, %0d behind a rejected request",
+                   accepted_behind_config, accepted_behind_rejected));
+    if (mix_config && (accepted_behind_config == 0 || accepted_behind_rejected == 0 || same_cycle_pairs == 0)) begin
+      scoreboard::fail("bench error: the traffic missed an ordering case");
+    end
 
     flush_and_audit("random");
     note("reading back every written line");
     response_ready_percent = 100;
+    skipped = 0;
     foreach (history[line]) begin
-      if (!unreliable.exists(line)) begin
-        read_line(line);
+      if (unreliable.exists(line)) begin
+        continue;
       end
+      if (!readable_now(line)) begin
+        skipped++;
+        continue;
+      end
+      read_line(line);
     end
     wait_quiet("read back");
+    if (skipped != 0) begin
+      note($sformatf("%0d lines that the hash moved were not read back", skipped));
+    end
     for (int source = 0; source < 8; source++) begin
       logic [63:0] value;
       logic [1:0] status;
@@ -804,6 +1046,7 @@ module iecc_tb;
     wait_quiet("tag error install");
 
     // Flip one tag bit of the entry as the update marks it dirty
+    clear_events();
     applied_before = iecc_tb_inject_pkg::applied;
     iecc_tb_inject_pkg::match_mask = 28'h027_FFFF;
     iecc_tb_inject_pkg::match_value = {6'h00, 1'b1, 2'b00, tag_of(check)};
@@ -815,17 +1058,19 @@ module iecc_tb;
     if (iecc_tb_inject_pkg::applied == applied_before) begin
       scoreboard::fail("no tag write of a valid entry took the injected error");
     end
-    clear_events();
     read_line(owned_line(check, 1, 0));
     wait_quiet("tag error read");
     expect_event(SOURCE_BANK0 + 2, EVENT_TAG_CORRECTED, event_line_of_bank(check));
   endtask
 
   // Uncorrectable tag error on a clean line
+  // The event comes from whichever access reads the entry first, often the owner's replay just after the fill
+  // installs the line, so the records are cleared before the injection is armed.
   task automatic tag_error_uncorrectable(input int unsigned tag);
     check_t check;
     int unsigned applied_before;
     check = make_check(tag, 63, 2);
+    clear_events();
     applied_before = iecc_tb_inject_pkg::applied;
     iecc_tb_inject_pkg::match_mask = 28'h03F_FFFF;
     iecc_tb_inject_pkg::match_value = {6'h00, 1'b1, 2'b00, tag_of(check)};
@@ -837,7 +1082,6 @@ module iecc_tb;
     if (iecc_tb_inject_pkg::applied == applied_before) begin
       scoreboard::fail("no tag write of a valid clean entry took the injected error");
     end
-    clear_events();
     read_line(owned_line(check, 1, 0));
     wait_quiet("fatal tag read");
     expect_event(SOURCE_BANK0 + 2, EVENT_TAG_FATAL, event_line_of_bank(check));
@@ -1364,6 +1608,171 @@ module iecc_tb;
     wait_quiet("case 3 reads after the failed update");
   endtask
 
+  // Wait until a held controller is offered a check-line fill
+  task automatic wait_fill_offered(input int channel, input string label);
+    int unsigned started;
+    started = cycle;
+    while (!(mc_rd_valid[channel] && mc_rd_id[channel][5])) begin
+      @(negedge clk);
+      if (cycle - started > 2000) begin
+        scoreboard::fail($sformatf("%s: no fill read reaches mc%0d_rd", label, channel));
+        return;
+      end
+    end
+  endtask
+
+  // Protocol model finding F1: the oldest read needs a check-line buffer while younger reads wait on both
+  // Slice 0 first holds granule G as its current half-line and G + 1 as the prefetched one. Then a read of a
+  // third half-line X is accepted, followed by reads of the two buffered ones, and X must take a buffer that a
+  // younger read waits on. Variants 0 to 3 load the buffers first (a timed buffer hit of G + 1 shows the
+  // prefetch, and moves the pair on to G + 1 and G + 2); variants 4 to 7 send the three reads while the
+  // prefetch may still be in flight. Odd variants leave X out of the check cache.
+  task automatic review_buffer_pin();
+    int unsigned base;
+    int unsigned far;
+    int unsigned first;
+    int unsigned second;
+    int unsigned accepted;
+    int unsigned started;
+    int cycles;
+    for (int variant = 0; variant < 8; variant++) begin
+      base = 32'h12000 + 64 * variant;
+      far = base + ((variant % 2 == 0) ? 16 : 24);
+
+      // Make the half-lines resident through the other half's slice
+      for (int granule = 0; granule < 3; granule++) begin
+        read_line(stream_line(base + granule, 1, 0));
+      end
+      if (variant % 2 == 0) begin
+        read_line(stream_line(far, 1, 0));
+      end
+      wait_idle("F1 lines resident", 100);
+
+      // Load the two buffers of slice 0
+      accepted = reads_accepted[0];
+      read_line(stream_line(base, 0, 0));
+      if (variant < 4) begin
+        time_read(stream_line(base + 1, 0, 0), 100, cycles);
+        if (cycles > BUFFER_HIT_CYCLES) begin
+          scoreboard::fail($sformatf("F1: granule %h was not prefetched (its read took %0d cycles)", base + 1,
+                                     cycles));
+        end
+        wait_idle("F1 buffers loaded", 100);
+        first = base + 1;
+        second = base + 2;
+      end else begin
+        wait_reads_accepted(0, accepted + 1);
+        wait_cycles(3 * (variant - 4));
+        first = base;
+        second = base + 1;
+      end
+
+      // Queue the oldest read, then one read of each buffered half-line
+      read_line(stream_line(far, 0, 1));
+      if (variant % 4 < 2) begin
+        read_line(stream_line(first, 0, 2));
+        read_line(stream_line(second, 0, 3));
+      end else begin
+        read_line(stream_line(second, 0, 3));
+        read_line(stream_line(first, 0, 2));
+      end
+      started = cycle;
+      wait_quiet("F1 reads");
+      note($sformatf("F1 variant %0d: three reads answered in %0d cycles", variant, cycle - started));
+    end
+  endtask
+
+  // Protocol model finding F2, first case: a fill installed in the cycle of a lookup of another line of its set
+  // In bank 1, one way holds a resident line and an update of a second line misses and reserves the other way.
+  // Its fill read waits at a held controller, which is then released, and a read that misses on a third line of
+  // the set is accepted at a different offset for every set. The update must survive: the updated line is read
+  // back at once, and the flush audit at the end of the run checks its check bytes.
+  task automatic review_fill_race();
+    check_t resident;
+    check_t updated;
+    check_t missing;
+    line_t line;
+    int home;
+    int lookup;
+    for (int step = 0; step < F2_STEPS; step++) begin
+      resident = make_check(32'h280, 8 + step, 1);
+      updated = make_check(32'h281, 8 + step, 1);
+      missing = make_check(32'h282, 8 + step, 1);
+      line = owned_line(updated, 2, 0);
+      read_line(owned_line(resident, 3, 0));
+      wait_idle("F2 resident line", 40);
+
+      // Hold the fill of the update, then release it and send the read after a delay
+      home = int'(home_of(updated));
+      controller_read_hold[home] = 1'b1;
+      write_line(line, scoreboard::random_line());
+      wait_fill_offered(home, "F2 update miss");
+      controller_read_hold[home] = 1'b0;
+      wait_cycles(F2_FILL_DELAY + step);
+      read_line(owned_line(missing, 3, 1));
+      wait_quiet("F2 fill and lookup");
+
+      // Lookup cycle of the read by the slice's stages, against the last fill beat at the controller
+      lookup = int'(noc_read_accepted_at[3]) + LOOKUP_CYCLES - int'(fill_data_done_at[home]);
+      if (verbose) begin
+        note($sformatf("F2 fill case, set %0d: lookup %0d cycles after the last fill beat", 8 + step, lookup));
+      end
+      read_line(line);
+      wait_quiet("F2 read of the updated line");
+    end
+  endtask
+
+  // Protocol model finding F2, second case: an update hit, and in the next cycle a miss of a third line of its set
+  // In bank 0 a clean line is resident in one way, and a read of another line holds the other way reserved
+  // behind a held controller, so that the resident line is the only victim. The resident line is then updated,
+  // and a read that misses on a third line is accepted at a different offset from the write for every set.
+  task automatic review_update_race();
+    check_t updated;
+    check_t reserving;
+    check_t missing;
+    line_t line;
+    int home;
+    int unsigned accepted;
+    int unsigned write_cycle;
+    int lookup;
+    for (int step = 0; step < F2_STEPS; step++) begin
+      updated = make_check(32'h290, 8 + step, 0);
+      reserving = make_check(32'h291, 8 + step, 0);
+      missing = make_check(32'h292, 8 + step, 0);
+      line = owned_line(updated, 0, 0);
+      read_line(owned_line(updated, 0, 1));
+      wait_idle("F2 resident line", 40);
+
+      // Reserve the other way behind a held fill
+      home = int'(home_of(reserving));
+      controller_read_hold[home] = 1'b1;
+      read_line(owned_line(reserving, 0, 2));
+      wait_fill_offered(home, "F2 reserving miss");
+
+      // Update the resident line, and send the missing read after a delay
+      accepted = writes_accepted[0];
+      write_line(line, scoreboard::random_line());
+      wait_writes_accepted(0, accepted + 1);
+      write_cycle = cycle;
+      wait_cycles(F2_UPDATE_DELAY + step);
+      accepted = reads_accepted[1];
+      read_line(owned_line(missing, 1, 0));
+      wait_reads_accepted(1, accepted + 1);
+      wait_cycles(80);
+      controller_read_hold[home] = 1'b0;
+      wait_quiet("F2 update and miss");
+
+      // Lookup cycle of the read by the slice's stages, against the write's first beat at the controller
+      lookup = int'(noc_read_accepted_at[1]) + LOOKUP_CYCLES - int'(data_write_started_at[0]);
+      if (verbose) begin
+        note($sformatf("F2 update case, set %0d: lookup %0d cycles after the write data left, %0d after the NoC write",
+                       8 + step, lookup, int'(noc_read_accepted_at[1]) + LOOKUP_CYCLES - int'(write_cycle)));
+      end
+      read_line(line);
+      wait_quiet("F2 read of the updated line");
+    end
+  endtask
+
   task automatic test_review();
     note("R7: first access in the first cycle after reset");
     for (int slice = 0; slice < 4; slice++) begin
@@ -1404,6 +1813,15 @@ module iecc_tb;
 
     note("case 3: failed update and the slice's buffer");
     review_failed_update();
+
+    note("F1: oldest read behind two buffered half-lines");
+    review_buffer_pin();
+
+    note("F2: fill installed during a lookup of its set");
+    review_fill_race();
+
+    note("F2: update hit followed by a miss in its set");
+    review_update_race();
 
     note("R15: wrong channel and hash change");
     review_map_change();

@@ -101,10 +101,18 @@ module iecc_tb_controller
       held_wr_addr = wr_addr;
       held_wr_data = wr_data;
 
+      // Note any transfer, so that a test can wait for the block to go quiet
+      if ((wr_valid && wr_ready) || (rd_valid && rd_ready) || (rsp_valid && rsp_ready)) begin
+        last_controller_activity = cycle;
+      end
+
       // Take write beats, and commit the line on its last beat
       if (wr_valid && wr_ready) begin
         if (write_beat == 0) begin
           write_address = wr_addr;
+          if (!in_check_region(wr_addr, map_check_base)) begin
+            data_write_started_at[CHANNEL] = cycle;
+          end
         end else if (wr_addr != write_address) begin
           scoreboard::fail($sformatf("mc%0d_wr_addr changes within a line", CHANNEL));
         end
@@ -151,6 +159,9 @@ module iecc_tb_controller
       // Return read data in order, four contiguous beats
       if (rsp_valid && rsp_ready) begin
         if (response_beat == 3) begin
+          if (rsp_id[5]) begin
+            fill_data_done_at[CHANNEL] = cycle;
+          end
           void'(queue.pop_front());
           response_beat = 0;
         end else begin

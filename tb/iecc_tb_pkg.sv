@@ -127,7 +127,19 @@ package iecc_tb_pkg;
   int unsigned controller_fill_reads [4] = '{0, 0, 0, 0};
   int unsigned controller_data_writes [4] = '{0, 0, 0, 0};
   int unsigned controller_check_writes [4] = '{0, 0, 0, 0};
+  int unsigned fill_data_done_at [4] = '{0, 0, 0, 0};
+  int unsigned data_write_started_at [4] = '{0, 0, 0, 0};
   int unsigned last_progress = 0;
+  int unsigned last_controller_activity = 0;
+
+  // Ordering cases that the traffic reached
+  int unsigned same_cycle_pairs = 0;
+  int unsigned reads_behind_writes = 0;
+  int unsigned writes_behind_reads = 0;
+  int unsigned accepted_behind_config = 0;
+  int unsigned accepted_behind_rejected = 0;
+  int unsigned outstanding_at_config_write = 0;
+  int unsigned read_accept_cycle [line_t];
 
   // Random numbers of the run's own, so that a seed repeats exactly
   int unsigned random_state = 32'h1ECC_2024;
@@ -241,6 +253,58 @@ package iecc_tb_pkg;
       return line_value(line, 32'hFFFF_FFFF);
     endfunction
 
+    // Requests accepted and not yet answered, on every channel
+    static function automatic int unsigned outstanding_count();
+      int unsigned count;
+      count = 0;
+      for (int channel = 0; channel < 4; channel++) begin
+        count += read_outstanding[channel].size() + write_outstanding[channel].size();
+      end
+      return count;
+    endfunction
+
+    // Count the ordering cases that a newly accepted request meets on its channel
+    static function automatic void note_order(input int channel, input line_t line, input bit is_write);
+      bit behind_config;
+      bit behind_rejected;
+      bit behind_other;
+      behind_config = 1'b0;
+      behind_rejected = 1'b0;
+      behind_other = 1'b0;
+      foreach (read_outstanding[channel][index]) begin
+        if (read_outstanding[channel][index].rejected) begin
+          behind_rejected = 1'b1;
+        end else if (read_outstanding[channel][index].command.config_packet) begin
+          behind_config = 1'b1;
+        end else if (is_write && read_outstanding[channel][index].command.line == line) begin
+          behind_other = 1'b1;
+        end
+      end
+      foreach (write_outstanding[channel][index]) begin
+        if (write_outstanding[channel][index].rejected) begin
+          behind_rejected = 1'b1;
+        end else if (!is_write && !write_outstanding[channel][index].command.config_packet &&
+                     write_outstanding[channel][index].command.line == line) begin
+          behind_other = 1'b1;
+        end
+      end
+      accepted_behind_config += behind_config;
+      accepted_behind_rejected += behind_rejected;
+      if (is_write) begin
+        writes_behind_reads += behind_other;
+        if (read_accept_cycle.exists(line) && read_accept_cycle[line] == cycle) begin
+          same_cycle_pairs++;
+        end
+      end else begin
+        reads_behind_writes += behind_other;
+        if (history.exists(line) && history[line].size() != 0 &&
+            history[line][history[line].size()-1].first_cycle == cycle) begin
+          same_cycle_pairs++;
+        end
+        read_accept_cycle[line] = cycle;
+      end
+    endfunction
+
     // Read accepted by the block
     static function automatic void read_accepted(input int channel, input read_command_t command, input logic [7:0] id);
       read_expect_t expectation;
@@ -251,6 +315,9 @@ package iecc_tb_pkg;
                                       map_prot_base, map_prot_limit);
       if (!expectation.rejected && !command.config_packet && unreliable.exists(command.line)) begin
         fail($sformatf("bench reads line %h, whose check bytes a reset discarded", command.line));
+      end
+      if (!expectation.rejected && !command.config_packet) begin
+        note_order(channel, command.line, 1'b0);
       end
       read_outstanding[channel].push_back(expectation);
       reads_accepted[channel]++;
@@ -269,7 +336,11 @@ package iecc_tb_pkg;
       expectation.rejected = rejected(command.line, command.config_packet, 2'(channel), map_hash,
                                       map_prot_base, map_prot_limit);
       write_serial++;
+      if (command.config_packet && !expectation.rejected) begin
+        outstanding_at_config_write = outstanding_count();
+      end
       if (!expectation.rejected && !command.config_packet) begin
+        note_order(channel, command.line, 1'b1);
         record.serial = expectation.serial;
         record.first_cycle = cycle;
         record.data = command.data;
@@ -324,6 +395,7 @@ package iecc_tb_pkg;
       read_expect_t expectation;
       read_outcome_t outcome;
       string reason;
+      string kind_name;
       last_progress = cycle;
       reads_answered[channel]++;
       if (read_outstanding[channel].size() == 0) begin
@@ -336,8 +408,9 @@ package iecc_tb_pkg;
         return;
       end
 
-      // Configuration reads
-      if (expectation.command.config_packet && !expectation.rejected) begin
+      // Configuration reads that the test sequence waits for
+      if (expectation.command.config_packet && !expectation.rejected &&
+          expectation.command.kind == EXPECT_CAPTURE) begin
         capture_value.push_back(data[63:0]);
         capture_status.push_back(beat_status[1:0]);
         if (beat_status != {4{beat_status[1:0]}}) begin
@@ -359,8 +432,15 @@ package iecc_tb_pkg;
         outcome = clean_outcome(line_value(expectation.command.line, expectation.accept_cycle));
       end
       if (!outcome_matches(data, beat_status, outcome, reason)) begin
-        fail($sformatf("channel %0d %sread of line %h (id %h, accepted at %0d): %s", channel,
-                       expectation.rejected ? "rejected " : "", expectation.command.line, id,
+        kind_name = "";
+        if (expectation.rejected) begin
+          kind_name = "rejected ";
+        end
+        if (expectation.command.config_packet) begin
+          kind_name = {kind_name, "configuration "};
+        end
+        fail($sformatf("channel %0d %sread of line %h (id %h, accepted at %0d): %s", channel, kind_name,
+                       expectation.command.line, id,
                        expectation.accept_cycle, reason));
       end
     endfunction
