@@ -4,9 +4,10 @@ Design review
 The architecture plan was reviewed against the requirements before design
 work began, and the fixed plan was then reviewed a second time. Every row
 below is a fault that was shown with a concrete failing case. Rows R1 to R15
-come from the first review and S1 to S5 from the second. The last column
-names the testbench run (``+test=...``), model or flow step that covers the
-case.
+come from the first review and S1 to S5 from the second. F1 and F2 are the
+counterexamples of the protocol models, which are described in the
+specification, section Protocol models. The last column names the
+testbench run (``+test=...``), model or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +88,9 @@ case.
      - The clock trunk was on M7, which runs north to south, and a 40 um
        band has only 1,094 east-west tracks.
      - moderate
-     - The spine runs east-west on M6 with a non-default rule, the band is
-       52 um high and the outline about 340 by 228 um.
+     - The spine runs east-west on M6 with a non-default rule and the band
+       is 52 um high, which made the outline grow (397.0 by 290.5 um as
+       placed in run P2).
      - global route of the top
    * - R11
      - The partition clock budgets left no room for the clock gates and the
@@ -165,3 +167,24 @@ case.
        is reset with the block and discards outstanding transfers and
        partial lines before ``rst_n`` is released.
      - ``+test=reset`` with a long controller latency
+   * - F1
+     - Slice 0 accepts a read of half-line C1, then one of C0. The only
+       check-line buffer loads C0 and may not be replaced while the younger
+       read waits on it, and the older read may not issue before it, so
+       the slice deadlocks. Two buffers deadlock alike with three reads.
+     - serious
+     - A buffer is held only for the read that can issue next. The fetch
+       for the oldest read may replace any loaded buffer that has no fetch
+       in flight, and younger reads fetch again.
+     - ``+test=review``, ``make model``
+   * - F2
+     - A fill is installed and its lock released in the cycle in which a
+       read of another line of the set is granted. The read's compare sees
+       the tags from before the install and takes the filled way as empty,
+       so an acknowledged update is lost without a writeback.
+     - serious
+     - Tag writes take the tag SRAM port, and in a cycle with a tag write
+       the lookup grants nothing and a stalled compare does not read the
+       tags again. The victim is invalidated one cycle after the compare,
+       under its reservation.
+     - ``+test=review``, ``make model``

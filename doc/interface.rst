@@ -45,9 +45,9 @@ groups of channels 0 to 3, then the controller groups of channels 0 to 3.
      - Scan enable, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 44 each
-     - Scan chains: bits 3 to 0 the top's own, bits ``4+8s`` to ``11+8s``
-       slice ``s``, bits 43 to 36 the check cache
+     - 74 each
+     - Scan chains: bits 5 to 0 the top's own, bits ``6+12s`` to
+       ``17+12s`` slice ``s``, bits 73 to 54 the check cache
    * - ``noc<c>_rd_valid``, ``noc<c>_rd_ready``
      - in, out
      - 1, 1
@@ -207,7 +207,9 @@ Status codes
 
 The status of a read is the worst of its eight words, in the order of the
 table. The slice corrects the whole line before its first beat leaves, and
-``noc<c>_rsp_status`` gives the line's status on every beat.
+``noc<c>_rsp_status`` gives the line's status on every beat. A read whose
+check line could not be filled returns the data as read with status
+UNCORRECTABLE, or ERROR where the controller reported an error.
 
 Controller channels
 -------------------
@@ -215,11 +217,25 @@ Controller channels
 The block sends read commands on ``mc<c>_rd`` and write lines on
 ``mc<c>_wr``, four beats with the address on every beat and ``last`` on the
 fourth. A write line is never interleaved with another on ``mc<c>_wr``.
-The block never presents a command while a command to the same line waits
-on the other port, so the order in which the controller accepts them is the
-order that the block intends.
 ``mc<c>_rd_id[5]`` is 1 for the home agent's check-line fills, with its slot
-in bits 4 to 0, and 0 for data reads, with the tracker entry in bits 3 to 0.
+number in the low bits, and 0 for data reads, with the tracker entry in bits
+3 to 0.
+
+The block never presents a read and a write of one line on ``mc<c>_rd`` and
+``mc<c>_wr`` in the same cycle. A command is held while an older command to
+the same line waits on the other port, and a read of a line also waits
+while the write path or the home agent offers a write of that line, so the
+order in which the controller accepts them is the order that the block
+intends. The slice's own reads and writes of one line never meet there,
+because the read and write paths order them first. Only a check region
+that overlaps protected data can make a check-line access meet a data
+access, and the write then goes first.
+
+The home agent holds ``mc<c>_rsp_ready`` low in a cycle in which a
+writeback row arrives from the crossbar, because the rows of its slots
+share one write port. Fill data can therefore wait, for at most the time
+given in the specification, section Home agent. Data reads are not held
+this way.
 
 The controller must meet these rules.
 
@@ -345,17 +361,19 @@ ignored.
 
 * A configuration read returns one line of four beats. Beat 0 carries the
   register value in bits 63 to 0, and all other bits are 0. The status is
-  CLEAN, or ERROR for an unknown index.
+  CLEAN, or ERROR with a value of 0 for an unknown index.
 * A configuration write is four beats. The value is in bits 63 to 0 of beat
-  0, and beat 0 must have ``mask[0]`` set, or the write has no effect. The
-  acknowledgement (CLEAN) is sent after the write has taken effect, for a
-  map write after the block has been idle and the value applied, and for
-  FLUSH after the flush has completed. A write to an unknown index has no
-  effect and is acknowledged with ERROR.
+  0. A write whose beat 0 has ``mask[0]`` clear has no effect and is
+  acknowledged with CLEAN. The acknowledgement (CLEAN) is sent after the
+  write has taken effect, for a map write after the block has been idle and
+  the value applied, and for FLUSH after the flush has completed. A write
+  to ID has no effect and is acknowledged with CLEAN, and a write to an
+  unknown index has no effect and is acknowledged with ERROR. Writing 0 to
+  FLUSH starts nothing and is acknowledged at once.
 * Configuration packets keep their places in the read and write orders of
   channel 0. One is served at a time, and later ones wait. A configuration
-  write is executed only after every older write on channel 0 has gone to
-  the controller.
+  write is passed to the configuration unit only after every older write on
+  channel 0 has left the write buffer.
 * On channels 1 to 3 a configuration packet is rejected. A read returns four
   beats of zeros with status ERROR, and a write is dropped and acknowledged
   with ERROR.
@@ -411,12 +429,38 @@ ignored.
 
 Bits not listed read as 0 and are ignored on write.
 
-A map write (MAP_CTRL, CHECK_BASE, PROT_BASE, PROT_LIMIT) runs as follows.
-The configuration unit raises ``map_hold`` to every slice, and the slices
-stop accepting NoC reads and writes. Requests accepted before that complete
-under the old map. When every slice and the check cache report idle, the
-value is applied, ``map_hold`` falls, intake resumes and the write is
-acknowledged. You must hold the NoC's own traffic while the hash changes.
+The configuration unit answers a packet on ``cfg_rsp`` as follows, counting
+from the cycle in which it accepts the packet on ``cfg_req``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Packet
+     - Answer
+   * - Read, any index
+     - 2 cycles later
+   * - Write to ID, ERR_COUNT, ERR_LAST, an unknown index, or 0 to FLUSH
+     - 2 cycles later
+   * - Write of 1 to FLUSH
+     - ``flush_req`` rises and is held until ``flush_done``, and the answer
+       follows in the next cycle
+   * - Map write (MAP_CTRL, CHECK_BASE, PROT_BASE, PROT_LIMIT)
+     - 20 cycles later at the earliest
+
+A map write runs as follows. ``map_hold`` to every slice rises 2 cycles
+after the configuration unit accepts the packet. The unit ignores ``idle``
+for the next 8 cycles, because the slices sample ``map_hold`` and report
+``idle`` through registers of their own. It then waits until every slice,
+the check cache and the crossbar have reported idle for 4 consecutive
+cycles, and the new value is in force from the second cycle after the
+fourth. The answer follows 5 cycles after that, in the cycle in which
+``map_hold`` falls. Requests accepted before ``map_hold`` complete under the
+old map. You must hold the NoC's own traffic while the hash changes.
+
+When an error event of a source and a write that clears its counters or its
+record fall in one cycle, the clear is applied first, and the event is then
+counted and recorded.
 
 Error events
 ~~~~~~~~~~~~
@@ -452,7 +496,8 @@ Error events
    * - 6
      - TAG_FATAL
      - bank
-     - A tag entry was uncorrectable and written back invalid
+     - A tag entry was uncorrectable and written back invalid. The check
+       line logged is that of the access that read the entry.
    * - 7
      - REJECTED
      - slice
@@ -483,7 +528,7 @@ digit (``noc_rd_*``, ``noc_wr_*``, ``noc_rsp_*``, ``noc_ack_*``,
      - Clock, synchronized reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 8, 8
+     - 1, 12, 12
      - Scan
    * - ``slice_id``
      - in
@@ -558,10 +603,27 @@ digit (``noc_rd_*``, ``noc_wr_*``, ``noc_rsp_*``, ``noc_ack_*``,
      - 1, 3, [35:6]
      - One error event
 
-``idle`` is high when no read, write, update, fetch, prefetch or home-agent
-work is outstanding and nothing from this slice is in flight on the
-crossbar. It ignores the one configuration packet that the slice has passed
-on. Every output that leaves the slice comes from a register, or from
+The slice registers the map inputs once before use. It stops accepting
+reads and new write lines from the cycle after it samples ``map_hold``,
+and a write line whose first beat was accepted finishes. The requests
+already accepted are classified under the map that was in force when they
+were accepted. The slice keeps that map for classification until the last
+of them has left the port queues, and accepts no request until its map is
+the current one.
+
+``idle`` is low whenever the slice holds anything that it has accepted.
+That includes requests in the port queues, write lines begun on the NoC,
+read data and write acknowledgements that wait for the NoC, commands and
+write beats in the controller arbiter's registers, updates, fetches and
+prefetches without their answers, home-agent work, a flit in the crossbar
+input register and pending error events. It leaves out only what waits for
+a configuration write that the configuration unit is executing: that write
+itself, the acknowledgements queued behind it, and the requests of channel
+0 that wait in the port queues behind a configuration packet held for it,
+together with every request accepted after them. ``idle`` follows the
+slice's state two cycles later.
+
+Every output that leaves the slice comes from a register, or from
 combinational logic on registered state only.
 
 Check-cache ports
@@ -583,7 +645,7 @@ Check-cache ports
      - Clock, synchronized reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 8, 8
+     - 1, 20, 20
      - Scan
    * - ``bank<b>_in_valid``, ``bank<b>_in_class``
      - in
@@ -638,6 +700,9 @@ Crossbar
 The crossbar carries one 160-bit flit a cycle on each link, with two register
 stages in each direction: a source stage beside the source and a
 destination stage beside the destination, after a round-robin 4:1 arbiter.
+The source stage is a two-entry buffer, so that the ready it returns comes
+from a register, and it raises that ready one cycle after the reset ends.
+An uncontended flit and a credit pulse each take 2 cycles.
 The arbiter grants whole messages and holds its grant until the flit with
 ``last`` set. Slices and banks always accept what arrives, so the
 destination stages never stall. On delivery the crossbar replaces ``port``
@@ -743,9 +808,10 @@ answer. Bits not listed are sent as 0 and ignored.
    * - Class
      - Rule
    * - request
-     - Each slice holds 2 message credits for each bank, 0 at reset. Each
-       bank sends two credit pulses to every slice after its tag
-       initialization, and one more whenever it frees a message's space.
+     - Each slice holds ``REQ_CREDITS`` (2) message credits for each bank,
+       0 at reset. Each bank sends that many credit pulses to every slice
+       after its tag initialization, and one more whenever it frees a
+       message's space.
    * - data
      - Not credited. The bank reserves space before it sends FILL_REQ or
        WB_DATA.
@@ -753,9 +819,10 @@ answer. Bits not listed are sent as 0 and ignored.
      - Not credited. The slice reserves space before it sends READ or
        UPDATE.
    * - home
-     - Each bank holds 1 message credit for each slice, 0 at reset. Each
-       slice sends one credit pulse to every bank after reset, and one more
-       whenever its home agent frees a message's space.
+     - Each bank holds ``HOME_CREDITS`` (2) message credits for each slice,
+       0 at reset. Each slice sends that many credit pulses to every bank
+       after reset, one a cycle, and one more whenever its home agent frees
+       a message's space, after the fill data or WB_ACK has been sent.
 
 On its own output a slice gives data-class messages priority over requests,
 and it never interleaves the flits of two messages.
@@ -765,7 +832,8 @@ address (``id[5]`` set) and sends the four beats back as FILL flits, with
 the error flag of each beat. It turns WB_DATA into a controller write of the
 home line address. Beats 0 and 1 carry mask ``11`` when half 0 is dirty,
 beats 2 and 3 when half 1 is dirty, and a beat with mask ``00`` is still
-sent. WB_ACK follows once the last beat has been accepted.
+sent. WB_ACK follows once the last beat has been accepted. The credit
+parameters are those of the common package (``iecc_pkg``).
 
 Ordering and shared resources
 -----------------------------
@@ -796,8 +864,21 @@ its bank orders every access to it through the lock table.
        controller in acceptance order, and they are acknowledged in that
        order. Memory ends with the later write merged over the earlier one
        word by word, with matching check bytes.
+   * - Reads and writes of one channel, to any lines
+     - Each enters its path in acceptance order across the two NoC ports,
+       rejected and configuration requests included (specification,
+       section Order of reads and writes).
    * - Read accepted in the same cycle as the first beat of a write
      - The read is the older.
+   * - Read and write of one line at the controller ports
+     - Never presented in the same cycle. The older is presented first, and
+       a clash between a check-line access and a data access sends the
+       write first.
+   * - Three reads to three half-lines with two check-line buffers, the two
+       younger half-lines loaded first
+     - The oldest read's fetch replaces a loaded buffer, and the younger
+       reads fetch their half-lines again. All three are answered in order
+       (protocol-model finding F1).
    * - The two slices update the two halves of one check line
      - The bank takes them one after the other in arrival order. Each
        writes only the rows of its own half, so the result does not depend
@@ -816,6 +897,11 @@ its bank orders every access to it through the lock table.
    * - A miss to a set with a way awaiting a fill
      - The reserved way is never hit and never chosen as a victim. When
        both ways await fills, the miss waits.
+   * - A fill installed, or an update hit writing its dirty bit, in the
+       cycle in which another line of the set is looked up
+     - The lookup grants nothing in that cycle and is granted later, so its
+       compare sees the installed line and the dirty bit. The installed
+       line is never taken as an empty way (protocol-model finding F2).
    * - A victim whose line holds a lock entry or is being granted in the
        same cycle
      - It is not chosen. The miss takes the other way or waits.
@@ -827,7 +913,7 @@ its bank orders every access to it through the lock table.
    * - Map write during traffic
      - Intake stops on every slice. Requests accepted before complete under
        the old map, and those accepted after the acknowledgement use the
-       new one.
+       new one. A write line begun before ``map_hold`` finishes.
    * - Hash change while the NoC still sends
      - A request that arrives at a slice that is no longer its channel is
        rejected with ERROR. Lines written under the old hash are not found
@@ -875,14 +961,17 @@ its bank orders every access to it through the lock table.
 Reset at the ports
 ------------------
 
-The synchronized reset reaches the partitions two clock edges after
-``rst_n`` falls and is released four edges after ``rst_n`` rises. Every
-``valid`` and ``ready`` output is low from the first edge at which the logic
-behind it samples the reset until the first edge at which it samples it
-released, so no port accepts a transfer while that logic is in reset.
-Transfers outstanding when the reset takes effect are dropped without a
-response. The NoC and controller port logic outside must be reset with the
-block and discard its own part of them, partial lines included.
+The pin clears the reset chains of the top at once, so every unit samples
+its reset at the first rising edge after ``rst_n`` falls, and every
+``valid`` and ``ready`` output is low from that edge until the logic behind
+it samples the reset released. The chains release on the fourth rising
+edge after ``rst_n`` rises, and a ``ready`` output rises one cycle later at
+the earliest. No port therefore accepts a transfer while the logic behind
+it is in reset. Transfers outstanding when the reset takes effect are
+dropped without a response. The NoC and controller port logic outside must
+be reset with the block and discard its own part of them, partial lines
+included. The reset sequence and its minimum length are given in the
+specification, section Reset.
 
 A request presented from the first cycle after the reset ends is accepted
 when ``ready`` rises and is served normally. Reads and writes that need the

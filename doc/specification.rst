@@ -7,8 +7,8 @@ a (72,64) SEC-DED check byte, which is kept in DRAM itself in 64-byte check
 lines. One check line covers eight data lines (512 bytes). Four identical
 channel slices carry the traffic of channels 0 to 3, a check cache of four
 banks holds recently used check lines, and a 4x4 crossbar joins the slices
-to the banks. The block runs on one 1.0 GHz clock in ASAP7 and holds about
-108,000 cells and 24 SRAM macros.
+to the banks. The block runs on one 1.0 GHz clock in ASAP7 and holds 24
+SRAM macros. Its cell counts are given in section Sizing.
 
 Every port, message and register is specified in the interface
 description.
@@ -43,7 +43,7 @@ set. A slice therefore learns its channel number from the tie input
      - 21,000
 
 The top contains the crossbar, the configuration unit, the reset
-synchronizer and its distribution, and a buffer at every port.
+synchronizers and a buffer at every port.
 
 Address map and check lines
 ---------------------------
@@ -93,7 +93,7 @@ Each slice contains these units, in data-flow order.
      - 16 lines in two 64x64 two-port SRAMs side by side (128 bits a beat),
        with a 16-entry address table for read-after-write detection.
    * - Check-line buffers
-     - ``LINE_BUFFERS`` half-line buffers (2 planned, 1 to 3 accepted): the
+     - ``LINE_BUFFERS`` half-line buffers (2, see section Sizing): the
        current half-line and the prefetched next one of this channel. A hit
        in the prefetched buffer promotes it and starts the next prefetch.
    * - Cache prefetch
@@ -107,10 +107,10 @@ Each slice contains these units, in data-flow order.
        entry.
    * - Home agent
      - Serves fills and writebacks of check lines whose home is this
-       channel, from its own queue.
+       channel, from message slots of its own.
    * - Controller arbiter
      - Shares the controller ports between the slice's own traffic and the
-       home agent.
+       home agent, from registers on every controller port.
 
 Each check-cache bank contains a request queue, a data queue, an 8-entry
 lock table, two 256x128 data ways, two 64x28 tag SRAMs, the tag SEC-DED
@@ -121,29 +121,55 @@ fill and writeback sequencer. Banks are selected by ``C[1:0]``, sets by
 Operation
 ---------
 
+Order of reads and writes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads and writes arrive on separate NoC ports, and each waits in its own
+queue and register before it enters its path. A read enters the read path
+when it takes its tracker entry, or, for a configuration or rejected read,
+its place in the response order. A write enters the write path with its
+first beat. Every request waits before it enters its path until every
+request of the other port that was accepted before it has entered its own.
+Each read and each write line carries a count of the other port's requests
+accepted before it for this purpose. A read accepted in the same cycle as
+the first beat of a write counts as the older. A write line that waits
+behind an older read loses no cycle when that read enters its path in the
+same cycle.
+
+The order of acceptance is therefore kept even while a configuration read
+waits for its answer or a rejected request waits for the error-event
+register. Note that a configuration read that waits for the answer to an
+earlier configuration packet also holds the reads and writes of channel 0
+that arrive after it, for example during a flush.
+
 Reads
 ~~~~~
 
-Every accepted read takes a place in the response order, which holds 32
+Every accepted read takes a place in the response order, which holds 16
 reads. A read that goes to the controller also takes the next of the 16
-entries of the read tracker, while rejected reads and configuration reads
-need none. The check bytes of a read come from a check-line buffer that
-holds its half-line, or from a fetch of that half-line from the bank. They
-are copied into the tracker entry, and the check-line buffer is free again
-as soon as its last read has issued. Reads issue to the controller in the
-order they were accepted.
+entries of the read tracker. Rejected reads and configuration reads take
+no tracker entry.
+
+Reads look up their check bytes one at a time, the oldest first. The
+check bytes come from a check-line buffer that holds the read's half-line,
+or from a fetch of that half-line from the bank, and are copied into the
+tracker entry. No buffer is held for a younger read. The fetch for the
+oldest read takes an empty buffer, or else a loaded one other than the
+current buffer, or else the current one, and never a buffer with a fetch
+in flight. A younger read whose half-line was replaced fetches it again
+when its turn comes (section Protocol models, F1). Reads issue to the
+controller in the order they were accepted.
 
 The returning beats are corrected from the tracker entry, and the tracker
 entry is free once the last beat is corrected. The slice collects a whole
 corrected line (it holds two) before the first beat leaves, so that every
-beat carries the status of the line. Read data leaves on the NoC in
-acceptance order.
+beat carries the status of the line, the worst of its eight words. A read
+whose check line could not be filled gets status uncorrectable with the
+data as read. Read data leaves on the NoC in acceptance order.
 
 A read that matches a line in the write buffer waits, before it takes its
 check bytes, until that line has gone to the controller. The update of that
-line has then been merged into the check-line buffers, and the controller
-arbiter never lets a read of a line pass a write beat of that line that
-still waits in it.
+line has then been merged into the check-line buffers.
 
 Read data waits for nothing except ``noc_rsp_ready``. You must make sure
 that the NoC accepts read data without waiting on this block's other
@@ -156,12 +182,11 @@ Writes
 A write's four beats go into the write buffer, and its eight check bytes are
 encoded as the beats arrive. Complete writes are gathered, in buffer order,
 into updates of one half-line each. A gather closes when the next write is
-for another half-line, when it holds four lines, or when 8 cycles have
-passed without a new write joining it. Up to four updates can await their
-acknowledgements. The data goes to the controller in buffer order, each
-line only after the bank has acknowledged its update, and the NoC
-acknowledgement follows once the controller arbiter has taken the last
-beat.
+for another half-line, when it holds four lines, or 8 cycles after the last
+write joined it. Up to four updates can await their acknowledgements. The
+data goes to the controller in buffer order, each line only after the bank
+has acknowledged its update. A write is released, and its NoC
+acknowledgement sent, once the controller arbiter has taken its last beat.
 
 Every update that the slice sends is also merged, under its byte mask, into
 every check-line buffer and every fetch in flight that holds the same
@@ -171,8 +196,24 @@ A write never overtakes an older read of the same data line. Its update and
 its data wait until every older read of that line has issued to the
 controller, and such a write does not join a gather that already holds older
 writes. Without this rule the older read would be corrected with the new
-check bytes. A read accepted in the same cycle as the first beat of a write
-counts as the older.
+check bytes.
+
+Home agent
+~~~~~~~~~~
+
+The home agent has ``HOME_CREDITS`` message slots for each bank, each with a
+four-row buffer. It turns a fill request into a controller read and a
+writeback into a controller write, and frees the slot, returning its
+credit, once the fill data or the writeback acknowledgement has been sent.
+
+This departs from the architecture (Check directory architecture, section
+Crossbar and message classes), in which the home agent always accepts fill
+data. As built, the rows of all slots share one write port, so in a cycle in which a writeback row
+arrives from the crossbar the home agent holds ``mc_rsp_ready`` low, and
+controller fill data waits. The wait depends on nothing but the home
+agent's own writeback rows. At most ``4 x HOME_CREDITS`` writebacks, four
+rows each, can arrive before one of them frees its slot, so fill data waits
+for at most 32 cycles with ``HOME_CREDITS`` = 2.
 
 Check cache
 ~~~~~~~~~~~
@@ -185,20 +226,27 @@ second entry is released at the tag compare, unless the access misses on a
 dirty victim, whose line it then holds until the writeback is acknowledged.
 A later fill of that line therefore cannot overtake its writeback.
 
-A miss reserves the set and way that its fill will overwrite and
-invalidates the victim's tag at once. A reserved way is never hit and never
-chosen as a victim, and a miss to a set whose two ways both await fills
-waits. A way whose line holds a lock entry, or is being granted in the same
-cycle, is never chosen as a victim either. An update reads, merges and
-writes each 128-bit row of its half under the byte mask, because the data
-ways have no write mask, and sets the dirty bit of that half. A writeback
-writes only the dirty halves.
+A miss reserves the set and way that its fill will overwrite, and the
+victim's tag is invalidated in the next cycle, the resolve stage. A reserved
+way is never hit and never chosen as a victim, and a miss to a set whose
+two ways both await fills waits. A victim is an empty way first, else the
+LRU way, and never a way whose line holds a lock entry or is being granted
+in the same cycle. An update reads, merges and writes each 128-bit row of
+its half under the byte mask, because the data ways have no write mask, and
+sets the dirty bit of that half. A writeback writes only the dirty halves.
+
+Tag writes (the install of a fill, the dirty bit of an update and the
+invalidation of a victim) take the single port of the tag SRAMs. In a cycle
+with a tag write the lookup grants nothing, and a stalled compare does not
+read the tags again, so that every compare sees every tag write made up to
+the end of its own tag read (section Protocol models, F2).
 
 A fill that returns a controller error is retried once. If the retry fails
 too, the line is not installed. Waiting reads then get status uncorrectable,
 waiting updates get an error acknowledgement (the slice drops that write's
 data, reports the error on its write acknowledgement and invalidates its
-buffered copies of the half-line), and the event is logged.
+buffered copies of the half-line), and the event is logged. Requests that
+park on the failed line while its waiters are answered get the same error.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -211,23 +259,24 @@ until the whole block is idle, applies the value and restarts intake. You
 must hold the NoC's own traffic while you change the hash, because the NoC
 routes by the same map. A flush walks every set of every bank, ahead of
 queued requests but behind replays and woken requests, and writes back
-every dirty check line. Its acknowledgement is sent when the last one has
-been written. A configuration write takes effect only after every older
-write on channel 0 has gone to the controller.
+every dirty check line. The order of configuration packets, the map-write
+sequence and its cycle counts are given in the interface description,
+section Configuration.
 
 Latency
 -------
 
-A check-cache hit without contention returns its first beat 9 cycles after
-the slice launches the request and its second beat at 10, against the limit
-of 12 cycles.
+A check-cache hit without contention returns its first row 9 cycles after
+the slice launches the request and its second row at 10, against the limit
+of 12 cycles. The bank looks up and grants in the cycle of its input
+register.
 
 .. list-table::
    :header-rows: 1
    :widths: 15 55 30
 
    * - Cycle
-     - Register
+     - Register or step
      - Level
    * - 0
      - Slice request register
@@ -239,33 +288,97 @@ of 12 cycles.
      - Crossbar destination stage
      - top
    * - 3
-     - Bank input register
+     - Bank input register, lock lookup and grant, tag read launched
      - check cache
    * - 4
-     - Lock lookup and grant, tag read launched
+     - Tag compare on the raw tag bits beside the tag SEC-DED check, first
+       row of the hit way launched
      - check cache
    * - 5
-     - Tag compare, data read of the hit way launched
+     - Resolve (a nonzero syndrome cancels), first row queued for output,
+       second row launched
      - check cache
    * - 6
-     - Bank output register, first beat
+     - Bank output register, first row
      - check cache
    * - 7, 8
      - Crossbar source and destination stages
      - top
    * - 9
-     - Slice response register, first beat
+     - Slice response register, first row
      - slice
    * - 10
-     - Slice response register, second beat
+     - Slice response register, second row
      - slice
 
 The tag compare uses the raw tag bits in parallel with the tag syndrome, and
-a nonzero syndrome cancels the data read. The path from the tag SRAM to the
+only the hit way's enable waits for it. The path from the tag SRAM to the
 data way is then the SRAM's access (240 ps with the 10% derate on its
 typical view), a 19-bit compare and the way select, about 0.6 ns at the slow
-corner. The two spare cycles are kept for an extra crossbar stage in each
-direction if the placed wires need it.
+corner, an estimate because the SRAM has only a typical view. The two spare
+cycles are kept for an extra crossbar stage in each direction if the placed
+wires need it.
+
+Slice stages
+~~~~~~~~~~~~
+
+A read whose check bytes are in a check-line buffer and a read that must
+fetch them from the check cache share the slice's stages up to the lookup.
+Cycle 0 is the cycle in which ``noc_rd`` accepts the read, and no other
+traffic is assumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Line-buffer hit
+     - Check-cache hit
+   * - 0
+     - Read accepted on ``noc_rd``
+     - Read accepted on ``noc_rd``
+   * - 1
+     - Read queue, mapped read register loads
+     - Read queue, mapped read register loads
+   * - 2
+     - Tracker entry allocated
+     - Tracker entry allocated
+   * - 3
+     - Write-buffer search, lookup register loads
+     - Write-buffer search, lookup register loads
+   * - 4
+     - Lookup hits, check bytes copied into the tracker entry
+     - Lookup misses, READ loaded into the slice request register
+   * - 5
+     - Issue register loads
+     - Slice request register (cycle 0 of the bank table)
+   * - 6
+     - Arbiter register loads
+     - Crossbar and bank
+   * - 7
+     - ``mc_rd_valid``, accepted
+     - Crossbar and bank
+   * - 14
+     - none
+     - Slice response register, first row (cycle 9 of the bank table). The
+       check bytes of lines 0 and 1 of the half are copied from it.
+   * - 15
+     - none
+     - Second row. The check bytes of lines 2 and 3 are copied from it.
+   * - 17, 18
+     - none
+     - ``mc_rd_valid``, accepted, for lines 0 and 1 and for lines 2 and 3
+
+A check-cache hit therefore reaches the controller port 10 cycles (first
+row) or 11 cycles (second row) after a line-buffer hit of the same read. Of
+these, one cycle is the slice's own, from the lookup to the request
+register, and the rest is the round trip of the bank table, 9 or 10
+cycles. When the testbench derives the round trip from the two reads, it
+must subtract that one cycle. The workload run of the testbench measures 7
+cycles from ``noc0_rd`` to ``mc0_rd`` for a line-buffer hit and 17 and 18
+for a check-cache hit, a round trip of 10 cycles against the limit of 12. A
+miss goes one cycle later when a prefetch of the line buffers still waits
+for the crossbar port, because that one is sent first.
 
 Queues and credits
 ------------------
@@ -273,12 +386,47 @@ Queues and credits
 Each slice moves one beat a cycle each way, which is one line every four
 cycles on each of its read and write paths.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Slice queue
+     - Depth
+     - Holds
+   * - NoC read and write queues
+     - 2 each
+     - Requests between the port and their paths
+   * - Read tracker
+     - 16 reads
+     - Check bytes of reads sent to the controller
+   * - Response order
+     - 16 reads
+     - Every accepted read, in order
+   * - Corrected lines
+     - 2 lines (8 beats)
+     - Read data waiting for the NoC
+   * - Write buffer
+     - 16 lines
+     - Write data until the controller takes it
+   * - Completed writes
+     - 4 lines
+     - Encoded check bytes of complete writes, waiting to join a gather
+   * - Update slots
+     - 4 updates
+     - Updates awaiting their acknowledgement
+   * - Write acknowledgements
+     - 16
+     - A place for every accepted write, in write order
+   * - Touch queue
+     - 2
+     - Cache prefetch touches
+
 The read tracker must hold every read from acceptance until its last beat
 has been corrected. With a controller read latency ``L`` and a line every
-four cycles, it needs ``(L + 4) / 4`` entries. Its 16 entries cover a latency of up to 60
-cycles. The testbench's controller model answers in 40 cycles, which needs
-11 entries, and the other five cover the slice's own stages and a check-line
-fetch of about 12 cycles.
+four cycles, it needs ``(L + 4) / 4`` entries. Its 16 entries cover a
+latency of up to 60 cycles. The testbench's controller model answers in 40
+cycles, which needs 11 entries, and the other five cover the slice's own
+stages and a check-line fetch of about 12 cycles.
 
 A miss takes about 85 cycles from the request to the installed line, through
 the home slice and its controller. A stream on one channel crosses a granule
@@ -291,7 +439,8 @@ its check lines take one line of home-channel bandwidth for every eight data
 lines (8 / 9 = 0.89).
 
 The crossbar has two message classes in each direction, with separate
-buffers and credits.
+buffers and credits. The credit counts are the parameters ``REQ_CREDITS``
+(2) and ``HOME_CREDITS`` (2) of the common package (``iecc_pkg``).
 
 .. list-table::
    :header-rows: 1
@@ -303,13 +452,13 @@ buffers and credits.
      - Sizing
    * - Slice to bank
      - request
-     - 2 messages a slice for each bank
-     - A bank holds 4 x 2 = 8 request messages. A credit returns when the
-       bank frees the message's slot, for a hit about 8 cycles after the
-       message left the slice, so two credits carry two hits every 8 cycles
-       to each bank. A slice that streams reads and
-       writes at once sends about four messages (a read, an update and two
-       touches) every 16 cycles, spread over the banks.
+     - ``REQ_CREDITS`` messages a slice for each bank
+     - A bank holds 4 x 2 = 8 request messages, each with room for two
+       update rows. A credit returns when the bank frees the message's
+       slot, for a hit about 8 cycles after the message left the slice, so
+       two credits carry two hits every 8 cycles to each bank. A slice that
+       streams reads and writes at once sends about four messages (a read,
+       an update and two touches) every 16 cycles, spread over the banks.
    * - Slice to bank
      - data
      - none
@@ -320,30 +469,33 @@ buffers and credits.
      - The slice reserves space before it sends a request.
    * - Bank to slice
      - home
-     - 1 message a bank for each slice
-     - The home agent holds one message for each bank, with a four-row
-       buffer. A slot is freed, and its credit returned, once its fill data
-       or WB_ACK has been sent. Fill data is therefore always accepted.
+     - ``HOME_CREDITS`` messages a bank for each slice
+     - The home agent holds two messages for each bank, eight in all, each
+       with a four-row buffer (section Home agent).
 
-A bank's eight request slots take the messages of the four slices. The
-bank chooses replays first, then requests woken by a released lock, then
-the flush walk, then the queue in arrival order. Its output alternates
+The bank chooses replays first, then requests woken by a released lock,
+then the flush walk, then the queue in arrival order. Its output alternates
 between the response and home classes and never interleaves two messages.
 
 Fill data and acknowledgements never wait behind requests. Controller read
 data is either a slice's own read, whose check bytes are already in the
 tracker and which waits only for the NoC, or fill data, which the home agent
-always accepts. Because reads issue in order, no read data can wait for a
-check line that is behind it on the same controller port.
+accepts within the bound given in section Home agent. Because reads issue
+in order, no read data can wait for a check line that is behind it on the
+same controller port.
 
 Floorplan
 ---------
 
-The die is a rectangle of about 340 by 228 um with its long edges north and
-south. From south to north it holds a port buffer strip, the four slices in
-a row above their controller pins, the top band with the crossbar, the
-configuration unit and the clock spine, the check cache with banks 0 to 3
-from west to east, and a second port buffer strip under the NoC pins.
+The die is 397.0 by 290.5 um (1.37:1) as placed in placement run P2, with
+its long edges north and south. From south to north it holds a port buffer
+strip, the four slices in a row above their controller pins, the top band
+with the crossbar, the configuration unit and the clock spine, the check
+cache with banks 0 to 3 from west to east, and a second port buffer strip
+under the NoC pins. The architecture's first outline of about 340 by 228 um
+(3:2) was sized for the estimated cells. The partitions came out at two to
+three times their estimates (section Sizing), the slices grew taller rather
+than wider, and the aspect fell from 3:2 to 1.37:1.
 
 .. list-table::
    :header-rows: 1
@@ -354,21 +506,25 @@ from west to east, and a second port buffer strip under the NoC pins.
      - Size (um)
    * - South port buffer strip
      - along the south edge
-     - 340 by 6
+     - 397.0 by 6.48
    * - Slices 0 to 3
-     - south band, west to east, each above its controller pins
-     - 84 by 72 each
+     - south band, west to east, 4.32 um apart, each above its controller
+       pins
+     - 95.47 by 133.11 each
    * - Top band
      - between slices and check cache
-     - 340 by 52
+     - 397.0 by 52.11
    * - Check cache, banks 0 to 3
      - north band, west to east
-     - 325 by 90
+     - 394.85 by 92.34
    * - North port buffer strip
      - along the north edge
-     - 340 by 6
+     - 397.0 by 6.48
 
-Plain channels between partitions are at most 12 um.
+The die height is 6.48 + 133.11 + 52.11 + 92.34 + 6.48 = 290.52 um, and its
+width is the check cache's 394.85 um with 1.08 um at each side, 397.01 um.
+Plain channels between partitions are 4.32 um between slices, within the
+12 um limit.
 
 Top band height
 ~~~~~~~~~~~~~~~
@@ -397,67 +553,69 @@ technology LEF gives M4 a pitch of 0.048 um and M6 a pitch of 0.064 um.
    * - Wires across the bisection
      - 1,430
      - 8 x 160 + 150
-   * - Band height
+   * - Band height needed
      - 52.3 um
      - 1,430 / 27.34
+   * - Band height as placed
+     - 52.11 um
+     - 193 rows of 0.27 um
 
-The band is 52 um high, which uses 75.4% of its M4 and M6 tracks. The
-remaining quarter is left for power, the clock spine with its non-default
-rule, and detours. M2 is left to the band's own cells and is not counted
-on. A band of 40 um would give only 1,094 tracks.
+The band as placed uses 75.3% of its M4 and M6 tracks. The remaining quarter
+is left for power, the clock spine with its non-default rule, and detours.
+M2 is left to the band's own cells and is not counted on. The first global
+route of the top with routed partition views overflowed by one or two
+tracks on 833 edges of M2, M4 and M6, and the top's routing now keeps a
+smaller share of every routing cell in reserve above M2. Its global route
+has not been repeated since, so the band height is not yet confirmed by
+routing.
 
 Outline
 ~~~~~~~
 
-The partitions' sizes follow from their cell areas and the starting
-utilizations of 55% in the slices and 52% in the check cache. Utilization
-here is the area of the standard cells and macros over the partition's core
-area, so a partition's core area is its cell area plus its macro area,
-divided by its utilization.
+Utilization is the standard-cell area over the free core, the core (0.54 um
+inside the outline) less the macros with their halos of 2 um at the sides
+and 1 um above and below. The partitions were sized so that the free core
+carries the synthesized cells, with their scan flip-flops, at the starting
+utilizations of 55% in the slices and 52% in the check cache.
 
-The slices stand in a row under the check cache, so the slice width is a
-quarter of the die width and the slice height follows from its area. The
-check cache's height is set by the data ways, which stand upright (84 um)
-with a 3 um keep-out above and below, and its width follows from its area.
-The planned sizes correspond to about 0.15 um2 a cell. They are corrected
-with the cell areas of the first synthesis.
+The check cache is four banks of 97.632 um, 1.08 um apart. A bank is its two
+data ways (16.72 um each), a 2 um channel beside each and a logic column of
+60.19 um, whose 60.19 by 91.26 um carries the bank's cells at 52%. Its
+height is a data way (84 um) above its tag SRAM (6 um), 1.26 um apart, with
+the core margins, 92.34 um. The slice's width is a quarter of the check
+cache's width less the 4.32 um channels, 95.47 um. Its height, 133.11 um, is
+the one at which the free core carries the slice's cells at 55%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 15 15 15
+   :widths: 22 16 16 16 15 15
 
    * - Partition
-     - Macro area (um2)
-     - Cell area (um2)
-     - Utilization
-     - Core area (um2)
-     - Size (um)
-   * - Slice, planned
-     - 468
-     - 2,850
+     - Core (um2)
+     - Macros with halos (um2)
+     - Free core (um2)
+     - Starting utilization
+     - Placement run P2
+   * - Slice
+     - 12,463
+     - 742
+     - 11,721
      - 55%
-     - 6,033
-     - 84 by 72
-   * - Slice, first synthesis
-     - 468
-     - from the first synthesis
-     - 55%
-     - 
-     - 
-   * - Check cache, planned
-     - 11,938
-     - 3,150
+     - 58.7%
+   * - Check cache
+     - 35,935
+     - 15,448
+     - 20,488
      - 52%
-     - 29,015
-     - 325 by 90
-   * - Check cache, first synthesis
-     - 11,938
-     - from the first synthesis
-     - 52%
-     - 
-     - 
+     - 54.5%
 
-The macro areas are taken from the kit's LEFs.
+The slice's outline was set before its RTL grew again, so placement run P2
+found it at 58.7%. In the first routed run, after the clock tree, the slice
+(37,535 cells) stood at 69% and the check cache at 56% before hold repair.
+The latest synthesis gives 6,489 um2 of standard cells in the slice and
+8,984 um2 in the check cache before scan insertion.
+
+The macro sizes are taken from the kit's LEFs.
 
 .. list-table::
    :header-rows: 1
@@ -480,41 +638,73 @@ The macro areas are taken from the kit's LEFs.
      - 2 a slice, 8 in all
      - write buffer
 
-The die height is then 6 + 72 + 52 + 90 + 6 = 226 um, with 1 um at each
-edge (228 um), and its width is 4 x 84 um with 2 um at each edge (340 um),
-which gives the required aspect of about 3:2. The check cache is centered,
-with 7.5 um to each side edge.
-
 Macros and pins
 ~~~~~~~~~~~~~~~
 
 Every macro has all its signal pins on one long edge (M4), with the clock
 pin at one end of it. In each bank the two data ways stand at the bank's
-west and east sides, with their pins facing the bank logic between them.
-They are flipped so that their clock pins face south. The west way is
-placed R180 and the east way MX. The tag SRAMs sit in the logic column
-beside the data-way pins, and the write-buffer SRAMs sit on the south side
-of each slice.
+west and east sides, against the north edge, with their pins facing the
+logic column between them. They are flipped so that their clock pins face
+south. The west way is placed R180 and the east way MX. Each tag SRAM sits
+below its data way, turned the same way, with its pins facing the same
+column. The two write-buffer SRAMs of a slice stand back to back at the
+middle of its south edge, with their pins facing west and east.
 
 Each NoC bus runs north to south on M7 over the check cache, straight above
-its own slice. One channel's NoC ports take 366 wires, 28% of the 1,312 M7
-tracks above an 84 um slice. The slices' NoC, crossbar and configuration
-pins are on their north edges and their controller pins on their south
-edges. About 1,000 pins share a slice's north edge, which has 1,750 M5
-tracks. Each bank's crossbar pins are on the check cache's south edge below
-the bank.
+its own slice. One channel's NoC ports take 366 wires, about 25% of the
+1,491 M7 tracks above a 95.47 um slice. The slices' NoC, crossbar and
+configuration pins are on their north edges (971 pins against 1,989 M5
+tracks) and their controller and scan pins on their south edges. Each
+bank's crossbar pins are on the check cache's south edge below the bank.
+
+Placed and routed results
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack is at the slow corner with 5% derates and the 30 ps setup
+uncertainty, and hold at the fast corner. Every figure is an estimate,
+because the SRAMs have only a typical timing view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Placement run P2, setup WNS
+     - First routed run, setup WNS after extraction
+     - First routed run, hold WNS
+   * - Slice
+     - +33.1 ps
+     - +16.7 ps
+     - +10.0 ps
+   * - Check cache
+     - +49.9 ps
+     - +25.7 ps
+     - +10.5 ps
+   * - Top, partitions as placed views
+     - +54.6 ps
+     - not routed
+     - +11.4 ps at placement
+
+In the first routed run both partitions finished detailed routing with no
+violations, on the slice RTL of 37,535 cells, which has changed since. Hold
+repair after the clock tree added 5,041 buffers in the slice and 9,779 in
+the check cache, mostly on scan paths and SRAM inputs. The first top run
+with routed partition views stopped at global route on a setup slack of
+-123.5 ps at ``u_slice2/noc_wr_last``, because the band's registers were
+clocked 662 ps late against the slices' clock pins at 296 ps.
 
 Clocking
 --------
 
 The clock enters at the southwest corner, beside the DDR PLL. One unbranched
-spine with a non-default rule runs from the entry to a tap in the middle of
-the top band. It rises on M7 along the west edge to the band (about 105 um)
-and runs east along the band on M6 (about 170 um). A balanced tree in the
-band feeds one clock pin on each partition and the band's own registers. Each slice's
-clock pin is at the middle of its north edge. The check cache's pin is in
-the middle of bank 1's logic column, so that it does not fall between two
-macros.
+spine of BUFx24 LVT repeaters, with a non-default rule of twice the width
+and spacing, runs from the entry east along the south port strip on M6
+(about 200 um) and north on M7 up the channel between slices 1 and 2 (about
+165 um) to a tap in the middle of the top band. A balanced tree in the band
+feeds one clock pin on each partition and the band's own registers. Each
+slice's clock pin is at the middle of its north edge. The check cache's pin
+is on its south edge in bank 1's logic column, so that it does not fall
+between two macros.
 
 The target at the slow corner is about 500 ps of insertion to every
 flip-flop and SRAM clock pin, against the limit of 595 ps.
@@ -547,6 +737,12 @@ flip-flop and SRAM clock pin, against the limit of 595 ps.
 A slice's tree to about 150 clock gates takes two buffer levels and the gate
 itself, about 230 ps. The check cache's own spine from bank 1 to banks 0 and
 3 adds about 75 ps. These set the split between the top and the partitions.
+The partitions' trees are built of BUFx12f and BUFx16f LVT buffers, and
+every SRAM clock pin has its own buffer beside its leaf driver. In the first
+routed run the slice's insertion was 219 to 243 ps (mean 225) and the check
+cache's 262 to 300 ps (mean 270), inside their budgets. In the first top run
+the spine, then of RVT buffers, took 254 ps, and the top's clock has not
+been measured since it moved to LVT repeaters.
 
 Skew is counted with the 5% early and late derate on the unshared part of
 the two clock paths. Only the spine is shared by all sinks, so the unshared
@@ -578,134 +774,161 @@ Port budgets
 
 Port delays count from the mean clock arrival at the port registers, as the
 sign-off convention states, so insertion delay is not charged to the
-budgets. A path across a partition boundary has 970 ps (the period less the
-30 ps setup uncertainty). The partition keeps what its input or output delay
-leaves of that.
+budgets. A partition's port delay is the top's budget at the far end, plus
+the top's wire and buffer time to the partition pin, plus 30 ps for the
+spread between the mean clock arrivals of the two levels (half the 60 ps
+nominal spread). What the period leaves of that delay is left inside the
+partition, which also takes its 30 ps setup uncertainty from it.
+
+The top's budget is the requirements' 500 ps at the NoC pins and 400 ps at
+the controller pins. Where the far end is a top register, the budget on an
+input is that register's clock-to-output (about 60 ps at the slow corner)
+and the share of the period kept for its own logic, 290 ps beside the
+partition and 350 ps at the configuration unit. On an output it is the
+top's wire, input logic and setup behind the pin, 620 ps at a crossbar
+stage and 450 ps at the configuration unit. The two sides of every
+register-to-register crossing add up to the period, for example 350 + 650
+ps on the crossbar.
 
 The wire shares come from the floorplan, at about 0.5 ps a micrometre for a
-repeated M6 or M7 wire at the slow corner, and 30 ps for a port buffer. A
-flip-flop's clock-to-output is about 65 ps and its setup about 28 ps there.
-The NoC pins are about 150 um from a slice's north edge (strip, check cache
-and band), and the controller pins about 7 um from its south edge. The
-crossbar stages sit in the band beside the partition that they serve.
+repeated M6 or M7 wire at the slow corner. The NoC pins are about 150 um
+from a slice's north edge (strip, check cache and band), the controller
+pins about 8 um from its south edge, and the configuration unit up to
+200 um away in the middle of the band. The crossbar stages sit in the band
+beside the partition that they serve. Every port has a minimum delay of 0,
+a 5 fF load, and a BUFx4_ASAP7_75t_R driver.
 
-.. list-table:: Slice ports
+.. list-table:: Slice ports in functional mode
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 32 20 12 12 12 12
 
    * - Port group
+     - Far end
      - Top budget (ps)
-     - Wire (ps)
-     - Slice delay (ps)
+     - Wire and spread (ps)
+     - Delay (ps)
      - Left inside (ps)
-   * - ``noc_rd_*``, ``noc_wr_*`` inputs, ``noc_rsp_ready``, ``noc_ack_ready``
+   * - ``noc_*``, inputs and outputs
+     - top north pins, 150 um of M7
      - 500
-     - 110
-     - input 610
-     - 360
-   * - ``noc_rd_ready``, ``noc_wr_ready``, ``noc_rsp_*``, ``noc_ack_*`` outputs
+     - 100 + 30
+     - 630
+     - 370
+   * - ``mc_*``, inputs and outputs
+     - top south pins
+     - 400
+     - 30 + 30
+     - 460
+     - 540
+   * - ``xbar_in_*``, ``xbar_out_ready``
+     - crossbar stage register beside the slice
+     - 290
+     - 30 + 30
+     - input 350
+     - 650
+   * - ``xbar_out_*`` outputs
+     - crossbar source stage beside the slice
+     - 620
+     - 0 + 30
+     - output 650
+     - 350
+   * - ``cfg_req_ready``, ``cfg_rsp_*``, ``map_*``, ``slice_id``
+     - configuration unit register
+     - 350
+     - 120 + 30
+     - input 500
      - 500
-     - 110
-     - output 610
-     - 360
-   * - ``mc_rd_ready``, ``mc_wr_ready``, ``mc_rsp_*`` inputs
-     - 400
-     - 40
-     - input 440
-     - 530
-   * - ``mc_rd_*``, ``mc_wr_*`` outputs, ``mc_rsp_ready``
-     - 400
-     - 40
-     - output 440
-     - 530
-   * - ``xbar_in_*``, ``xbar_in_credit``, ``xbar_out_ready``
-     - 390
-     - 10
-     - input 400
-     - 570
-   * - ``xbar_out_*`` outputs, ``xbar_out_credit``
-     - 390
-     - 10
-     - output 400
-     - 570
-   * - ``cfg_req_ready``, ``cfg_rsp_*``, ``map_*``
-     - 320
-     - 80
-     - input 400
-     - 570
    * - ``cfg_req_*`` outputs, ``idle``, ``err_*``
-     - 320
-     - 80
-     - output 400
-     - 570
+     - configuration unit register
+     - 450
+     - 120 + 30
+     - output 600
+     - 400
    * - ``rst_n``
-     - 180
-     - 20
-     - input 200
-     - 770
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in functional mode
-     - 500
-     - 150
+     - last reset stage beside the slice
+     - 290
+     - 30 + 30
+     - input 350
      - 650
-     - 320
+   * - ``scan_in``, ``scan_out``
+     - top scan ports straight across
+     - 500
+     - none
+     - 500
+     - 500
+   * - ``scan_en``, held low
+     - top scan port
+     - 500
+     - none
+     - input 500
+     - 500
 
-.. list-table:: Check-cache ports
+.. list-table:: Check-cache ports in functional mode
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 32 20 12 12 12 12
 
    * - Port group
+     - Far end
      - Top budget (ps)
-     - Wire (ps)
-     - Cache delay (ps)
+     - Wire and spread (ps)
+     - Delay (ps)
      - Left inside (ps)
-   * - ``bank*_in_*``, ``bank*_in_credit``, ``bank*_out_ready``
-     - 390
-     - 10
-     - input 400
-     - 570
-   * - ``bank*_out_*`` outputs, ``bank*_out_credit``
-     - 390
-     - 10
-     - output 400
-     - 570
-   * - ``flush_req``
-     - 320
-     - 80
-     - input 400
-     - 570
-   * - ``flush_done``, ``idle``, ``err_*``
-     - 320
-     - 80
-     - output 400
-     - 570
-   * - ``rst_n``
-     - 180
-     - 20
-     - input 200
-     - 770
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in functional mode
-     - 500
-     - 150
+   * - ``bank*_in_*``, ``bank*_out_ready``
+     - crossbar stage register below the bank
+     - 290
+     - 30 + 30
+     - input 350
      - 650
-     - 320
+   * - ``bank*_out_*`` outputs
+     - crossbar source stage below the bank
+     - 620
+     - 0 + 30
+     - output 650
+     - 350
+   * - ``flush_req``
+     - configuration unit register
+     - 350
+     - 120 + 30
+     - input 500
+     - 500
+   * - ``flush_done``, ``idle``, ``err_*``
+     - configuration unit register
+     - 450
+     - 120 + 30
+     - output 600
+     - 400
+   * - ``rst_n``
+     - last reset stage beside the check cache
+     - 290
+     - 30 + 30
+     - input 350
+     - 650
+   * - ``scan_in``, ``scan_out``
+     - top scan ports straight across
+     - 500
+     - none
+     - 500
+     - 500
+   * - ``scan_en``, held low
+     - top scan port
+     - 500
+     - none
+     - input 500
+     - 500
 
-The top's own ports take the budgets of the requirements: 500 ps in and out
-on the NoC ports and 400 ps on the controller ports. In scan shift every
-port has half the 10 ns period outside (5,000 ps), at every level. Minimum
-delays are 0 at the partitions, and hold between partitions is repaired in
-the top.
+In scan shift every port of both partitions has 5,000 ps at the top pins,
+170 ps of wire and buffers and the 30 ps spread, a delay of 5,200 ps in and
+out, and 4,800 ps left inside. The same figures stand in the partitions'
+sign-off configurations.
 
 The NoC and controller groups are the only ones whose top budget is fixed
-by the requirements. For the others the top needs about 100 ps (its
-register and the wire), and the rest is left as margin on its side for
-detours and hold buffers in the band. Every slice port is registered at the
-boundary, so 360 ps inside is enough. The reset gets 770 ps inside for its
-buffer tree to every flip-flop. ``scan_en`` in functional mode is the
-tightest group, because its tree reaches every flip-flop and clock gate
-within 320 ps.
+by the requirements, and they leave the least inside. The map inputs are
+registered at the slice boundary and the NoC inputs are registered before
+any arithmetic, because placement run P1 failed on a 28-bit add and a
+30-bit compare straight behind those ports.
 
 The crossbar's longest path lies inside the top, from slice 0's source
-stage to bank 3's destination stage: about 300 um (150 ps), the 4:1
+stage to bank 3's destination stage: about 350 um (about 175 ps), the 4:1
 arbiter and the register, well within the cycle.
 
 Power
@@ -744,23 +967,26 @@ all.
 Test
 ----
 
-Every flip-flop is scanned, and clock gates (``ICGx1`` or larger, with the
-test enable on ``scan_en``) sit behind a wrapper. Chains hold at most about
-1,000 flip-flops. Each partition has eight chains and the top has four of
-its own, and the top connects the partitions' chains to its own scan ports,
-44 in each direction. The scan-shift mode runs at 100 MHz with ``scan_en``
-held at 1.
+Every flip-flop except the 24 of the reset synchronizers is scanned, and
+clock gates (``ICGx1`` or larger, with the test enable on ``scan_en``) sit
+behind a wrapper. Chains hold at most about 1,000 flip-flops. Each slice
+has 12 chains, the check cache 20 and the top 6 of its own, and the top
+connects the partitions' chains to its own scan ports, 74 in each
+direction. The floorplan check of placement run P2 found at most 916
+flip-flops a chain in the slice, 935 in the check cache and 840 at the top.
+The scan-shift mode runs at 100 MHz with ``scan_en`` held at 1.
 
 Reset
 -----
 
-The block has one reset, ``rst_n``, active low. At the pin it is
-asynchronous. The top synchronizes it once (asserted at once, released on
-the second clock edge) and passes it through two register stages to each
-partition and to its own logic, so that every unit enters and leaves reset
-on the same edge. Inside the partitions the reset is synchronous, because
-ASAP7 has no scan flip-flop with an asynchronous reset. You must hold
-``rst_n`` low for at least 8 cycles with the clock running.
+The block has one reset, ``rst_n``, active low and asynchronous at the pin.
+The top gives each of its six destinations (the four slices, the check
+cache and its own logic) a chain of four flip-flops of its own. The pin
+clears every chain at once, and every chain releases on the fourth rising
+edge after ``rst_n`` rises, so every unit leaves reset on the same edge.
+Inside the partitions the reset is synchronous, because ASAP7 has no scan
+flip-flop with an asynchronous reset. You must hold ``rst_n`` low for at
+least 4 rising edges with the clock running, and 8 are recommended.
 
 The block has one clock domain, so a reset always resets all of it. A reset
 does the following:
@@ -804,62 +1030,191 @@ Protocol models
 ---------------
 
 The check-line protocol is model-checked with two Murphi models, which
-``make model`` runs. The message model covers two slices, one bank with
-three lock entries and one home channel, with each controller port as an
-in-order queue, and treats a message that a state does not expect as an
-error. The pipeline model covers one bank cycle by cycle with its lock
-table, parking, way reservation and tag initialization. Both check
-ownership of the half-lines, the check bytes that every read is corrected
-with, order, and freedom from deadlock.
+``make model`` runs outside CI. Both abstract the data to one marked write
+at a time, so that any two writes that a fault could confuse differ, and
+both treat a message that a state does not expect as an error. They
+check ownership of the half-lines, the check bytes that every read and
+every bank line holds, the order of answers, and freedom from deadlock (the
+property that traffic drains).
 
-**Findings (to be filled from the models' results):** what the models
-found, what their writer had to decide, what each leaves out and the test
-that each counterexample became.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Model
+     - Covers
+     - Leaves out
+   * - Message model
+     - Slice 0 with a read tracker of 2, a write buffer of 2 lines and one
+       check-line buffer, in-order issue, the write-after-read hold, the
+       merge of updates into buffers and fetches, and the invalidation
+       after a failed update. Slice 1 as a source of one read or update at
+       a time, and of touches, for its own half. One bank with one way,
+       three lock entries, parking and dirty victims, over two check lines.
+       Slice 0 as the home channel, with its controller port as an
+       in-order queue of two that carries its data reads and the fills, and
+       fills that fail. Two request credits for slice 0, one for slice 1 and
+       one home credit.
+     - The bank's cycle timing (an access is one step), a second way or
+       set, tag errors, the distance of the cache prefetch, gathers of more
+       than one line, configuration, map writes, flushes and reset.
+   * - Pipeline model
+     - One bank cycle by cycle: lookup and grant, tag compare and resolve,
+       the lock table with four entries, parking, way reservation, the
+       victim choice, dirty victims and their writebacks, failed fills, and
+       tag initialization from random contents. One set of two ways and
+       three lines, two slices with one request credit and one request
+       outstanding each, and one home credit.
+     - Tag errors, the row-by-row timing of the data ways, the output
+       queue and the crossbar, a second set, the flush walk, and more than
+       one credit.
+
+The pipeline model at the size above explores 4,252,063 states in 81 s
+without an error. The message model, with slice 0 writing one line, slice
+1 using only the other line and a write buffer of one line, explores
+9,010,756 states in 207 s without an error. At the size in its file (two
+lines written by slice 0, both also used by slice 1, and a write buffer of
+two lines) it has not been run to completion within five minutes, so that
+size is not checked.
+
+F1. The oldest read can be left without a check-line buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model found a deadlock through the property that traffic
+drains, with a tracker of 2, ``LINE_BUFFERS`` = 1 and a controller port of
+two. Slice 0 accepts read R1 of its half of check line C1, then read R2 of
+its half of C0. The only buffer fetches C0 and becomes valid. R1 needs C1,
+but the buffer may not be replaced while R2 waits on it, under the rule
+then stated that a buffer is free once its last read has issued, and R2 may
+not issue before R1. Nothing else can move. The same deadlock forms
+with ``LINE_BUFFERS`` = 2 and three reads to three half-lines, the two
+younger ones holding both buffers.
+
+The rule decided is that a buffer is held only for the read that can issue
+next. The fetch for the oldest read without check bytes may replace any
+loaded buffer, even one that younger reads need, and those reads fetch
+again when they reach the head. A buffer with a fetch in flight is never
+replaced. The test sends three reads to three half-lines with
+``LINE_BUFFERS`` = 2, the two younger half-lines prefetched before the
+oldest one's.
+
+F2. The tag compare used tags read before a fill was installed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model's first run, which had only the stalls that the
+architecture states, broke the invariant that no acknowledged update is lost. An update
+of line 0 misses, reserves way 0 and requests its fill. A read of line 1 of
+the same set waits in the request queue. In cycle t the fill of line 0 is
+installed in way 0 (valid, half 0 dirty) and line 0's lock entry is
+released, and in the same cycle the read of line 1 is granted and its tag
+read returns the entries as they were before the install. In cycle t+1 the
+compare sees two invalid ways. Way 0 is no longer reserved and line 0
+holds no lock, so way 0 is taken as free, and line 0 is dropped without a
+writeback. The same hazard exists for the dirty bit that an update hit
+writes in its complete stage, and for a stalled compare that repeats its
+tag read.
+
+The rule decided is that the tag compare must see every tag write made up
+to the end of its tag read cycle. In a cycle with a tag write the lookup
+grants nothing, and a stalled compare does not repeat its read. The victim
+is invalidated in the resolve stage, one cycle after the compare, and
+until then its reservation keeps the way out of hit and victim choice. The
+tests install a fill in the same cycle as the lookup of another line of its
+set, and follow an update hit in the next cycle with a miss of a third line
+of that set.
 
 Sizing
 ------
 
-Cells are counted at the first synthesis, and ``LINE_BUFFERS`` is then set
-within 1 to 3 to bring a slice nearest 19,000 cells, provided that the
-workload figures still hold. With one buffer there is no prefetched
-buffer, and each new granule waits for its fetch. A check-line buffer holds 32 check bytes, its
-half-line address and state (about 290 flip-flops), a 256-bit masked merge,
-its share of the read select and two address compares, about 900 cells.
-The read tracker, the cache prefetch and the split channels came in after
-the first estimate, so the estimate is checked at that synthesis.
+Cells are counted by synthesis at the slow corner with RVT and LVT cells,
+registers kept and before scan insertion. The ceiling of each level is
+twice its estimate, and the sign-off size check allows 1.5 times the
+ceiling (57,000 cells for a slice, 63,000 for the check cache and 33,000
+for the top).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 13 13 13 13 13 13
 
    * - Level
-     - Estimate (cells)
-     - First synthesis (cells)
-   * - Slice, ``LINE_BUFFERS`` = 1
-     - about 18,100
-     - to be measured
-   * - Slice, ``LINE_BUFFERS`` = 2
+     - Estimate
+     - Ceiling
+     - First synthesis (run P1)
+     - Placement run P2
+     - Latest synthesis
+     - Registers, latest
+   * - Slice
      - 19,000
-     - to be measured
-   * - Slice, ``LINE_BUFFERS`` = 3
-     - about 19,900
-     - to be measured
+     - 38,000
+     - 47,473
+     - 33,968
+     - 37,526
+     - 13,297
    * - Check cache
      - 21,000
-     - to be measured
+     - 42,000
+     - 72,070
+     - 55,611
+     - 55,611
+     - 18,695
    * - Top, own logic
      - 11,000
-     - to be measured
-   * - Block, with four slices
+     - 22,000
+     - 14,935
+     - 15,289
+     - 15,289
+     - 5,064
+   * - Block, four slices
      - 108,000
-     - to be measured
+     - none
+     - 276,897
+     - 206,772
+     - 221,004
+     - none
+
+The partitions are off their estimates. In the latest synthesis the slice
+is 2.0 times its estimate and 474 cells below its ceiling, and the check
+cache is 2.6 times its estimate and beyond its ceiling. The latest slice
+synthesis is the first with eight home-agent slots, and the first routed
+run used the slice at 37,535 cells. Two things that the estimates left out
+account for most of the difference.
+
+* The queues are register-heavy. In the slice the home agent's slots hold
+  4,096 flip-flops of rows with ``HOME_CREDITS`` = 2, the read tracker
+  1,024 of check bytes, and the corrected-line buffer another 1,024. In
+  the check cache every bank holds its eight request messages with their
+  two update rows, 2,048 flip-flops a bank with ``REQ_CREDITS`` = 2. A
+  trial synthesis with ``REQ_CREDITS`` = 1 gave 42,174 cells against
+  55,034 with 2 on the same RTL, and ``REQ_CREDITS`` stays at 2 until the
+  workload run shows that 1 holds the rates. In the top most of the registers are the crossbar's 160-bit
+  stages.
+* Synthesis maps the registers to ``DFFHQNx1``, whose only output is
+  inverted, so a register that must keep its polarity needs an inverter. The
+  slice's latest synthesis holds 13,282 such flip-flops and 5,305
+  ``INVx1`` inverters.
+
+Nothing was added to reach a size and no function was cut to meet one.
+
+``LINE_BUFFERS`` may be set from 1 to 3 to bring a slice nearest 19,000
+cells, provided that the workload figures still hold. A check-line buffer
+holds 32 check bytes, its half-line address and state (about 290
+flip-flops), a 256-bit masked merge, its share of the read select and two
+address compares, about 900 cells by estimate. Every setting leaves the
+slice far above 19,000 cells, and 1 would come nearest. With one buffer
+there is no prefetched buffer, and each new granule waits for its fetch. A
+trial run of the slice alone against an ideal bank model gave 0.874 read
+beats a cycle with check lines resident and 0.73 and 0.83 for cold reads
+and writes, which misses the bounds of 0.95 and 0.80, while 2 and 3 pass.
+``LINE_BUFFERS`` is therefore 2, the smallest setting that holds the
+rates.
 
 Performance targets
 -------------------
 
 The workload run of the top-level testbench uses a controller model with a
 read latency of 40 cycles. It prints four figures, each the smallest rate
-over the four slices in its streaming window.
+over the four slices in its streaming window, and the check-cache round
+trip.
 
 .. list-table::
    :header-rows: 1
@@ -875,3 +1230,6 @@ over the four slices in its streaming window.
      - streams whose check lines are not resident, with the check cache
        full of dirty lines
      - at least 0.80
+   * - ``hit_latency_cycles``
+     - one read on a quiet block, timed as in section Slice stages
+     - at most 12
