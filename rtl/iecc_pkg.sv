@@ -9,7 +9,7 @@ package iecc_pkg;
   localparam int ROW_BITS = 128;
   localparam int FIELD_BITS = 26;
   localparam int REQ_CREDITS = 2;
-  localparam int HOME_CREDITS = 1;
+  localparam int HOME_CREDITS = 2;
   localparam int SLICE_SCAN_CHAINS = 12;
   localparam int CACHE_SCAN_CHAINS = 20;
   localparam int TOP_SCAN_CHAINS = 6;

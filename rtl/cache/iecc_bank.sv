@@ -91,7 +91,10 @@ module iecc_bank
   logic [7:0]       entry_way;
   logic [7:0]       entry_retried;
   logic [7:0]       entry_flush;
+  logic [7:0]       entry_read;
   logic [7:0]       slot_busy;
+  logic             drop;
+  logic [2:0]       drop_slot;
   logic             resolve_valid;
   logic [2:0]       resolve_action;
   logic             resolve_victim_valid;
@@ -211,6 +214,7 @@ module iecc_bank
   logic [1:0]       answer_slice;
   logic [7:0]       answer_tag;
   logic [1:0]       late_slice;
+  logic [1:0]       drop_slice;
   logic [15:0]      update_mask;
   logic [127:0]     update_row;
 
@@ -281,6 +285,15 @@ module iecc_bank
   logic [1:0]       stream_capture_row;
   logic             stream_go;
   logic             stream_done;
+  logic             stream_answer;
+  logic [7:0]       answer_pending;
+  logic [7:0]       entry_answer_failed;
+  logic [7:0]       entry_answer_half;
+  logic [7:0][1:0]  entry_answer_slice;
+  logic [7:0][7:0]  entry_answer_tag;
+  logic             home_choice_answer;
+  logic             home_start_answer;
+  logic             answer_done;
 
   // Output
   logic             enqueue;
@@ -370,6 +383,8 @@ module iecc_bank
     .answer_tag  (answer_tag),
     .late_slot   (s_slot),
     .late_slice  (late_slice),
+    .drop_slot   (drop_slot),
+    .drop_slice  (drop_slice),
     .update_slot (s_valid ? s_slot : p_slot),
     .update_index(s_valid),
     .update_mask (update_mask),
@@ -462,6 +477,8 @@ module iecc_bank
     .resolve_failed        (p_failed),
     .resolve_free_slot     (resolve_free_slot),
     .resolve_corrected     (p_error & p_correctable & ~p_tag_retry),
+    .resolve_touch         (p_op == OP_TOUCH[1:0]),
+    .resolve_read          (p_op == OP_READ[1:0]),
     .free_valid            (s_valid),
     .free_slot             (s_slot),
     .install_valid         (install_go),
@@ -472,6 +489,9 @@ module iecc_bank
     .retry_entry           (fill_target),
     .wb_ack_valid          (wb_ack_valid),
     .wb_ack_entry          (wb_ack_entry),
+    .answer_valid          (answer_done),
+    .answer_entry          (stream_entry),
+    .answer_failed         (entry_answer_failed[stream_entry]),
     .entry_valid           (entry_valid),
     .entry_kind            (entry_kind),
     .entry_line            (entry_line),
@@ -479,7 +499,10 @@ module iecc_bank
     .entry_way             (entry_way),
     .entry_retried         (entry_retried),
     .entry_flush           (entry_flush),
-    .slot_busy             (slot_busy)
+    .entry_read            (entry_read),
+    .slot_busy             (slot_busy),
+    .drop                  (drop),
+    .drop_slot             (drop_slot)
   );
 
   // Claim the data-way slots of a granted read or update
@@ -754,7 +777,8 @@ module iecc_bank
     end else begin
       other_enable = stream_go;
       other_way = entry_way[stream_entry];
-      other_addr = {entry_line[stream_entry][5:0], stream_issue[1:0]};
+      other_addr = {entry_line[stream_entry][5:0],
+                    stream_answer ? {entry_answer_half[stream_entry], stream_issue[0]} : stream_issue[1:0]};
     end
 
     way_enable[0] = (c_read_go && raw_hit[0]) || (other_enable && !other_way);
@@ -859,13 +883,14 @@ module iecc_bank
         if (p_miss_go && !victim_dirty && (p_entry == 3'(e))) begin
           fill_request_pending[e] <= 1'b1;
         end
-        if (stream_done && victim_has_partner[stream_entry] && (victim_partner[stream_entry] == 3'(e))) begin
+        if (stream_done && !stream_answer && victim_has_partner[stream_entry]
+            && (victim_partner[stream_entry] == 3'(e))) begin
           fill_request_pending[e] <= 1'b1;
         end
         if (fill_retry && (fill_target == 3'(e))) begin
           fill_request_pending[e] <= 1'b1;
         end
-        if (home_start && !home_start_wb && (home_start_entry == 3'(e))) begin
+        if (home_start && !home_start_wb && !home_start_answer && (home_start_entry == 3'(e))) begin
           fill_request_pending[e] <= 1'b0;
         end
         if (resolve_victim_valid && (p_spare == 3'(e))) begin
@@ -900,7 +925,49 @@ module iecc_bank
     end
   end
 
-  // Choose the next home message a cycle ahead, writebacks first, each only with a credit for its slice
+  // Keep what the answer of a read that missed needs, so that its request slot is free at once
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (p_miss_go && (p_op == OP_READ[1:0]) && (p_entry == 3'(e))) begin
+        entry_answer_half[e] <= p_half;
+        entry_answer_slice[e] <= answer_slice;
+        entry_answer_tag[e] <= answer_tag;
+      end
+    end
+  end
+
+  // Answer such a read once its line is installed, or with status uncorrectable once its fill fails
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_pending <= 8'd0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        if (install_go && entry_read[install_entry] && (install_entry == 3'(e))) begin
+          answer_pending[e] <= 1'b1;
+        end
+        if (fill_fail && entry_read[fill_target] && (fill_target == 3'(e))) begin
+          answer_pending[e] <= 1'b1;
+        end
+        if (home_start && home_start_answer && (home_start_entry == 3'(e))) begin
+          answer_pending[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (install_go && (install_entry == 3'(e))) begin
+        entry_answer_failed[e] <= 1'b0;
+      end
+      if (fill_fail && (fill_target == 3'(e))) begin
+        entry_answer_failed[e] <= 1'b1;
+      end
+    end
+  end
+
+  // Choose the next late answer or home message a cycle ahead. Answers go first, then writebacks, and
+  // a home message only with a credit for its slice.
   always_comb begin
     for (int e = 0; e < 8; e++) begin
       wb_ready[e] = wb_pending[e] && (home_credit[entry_home[e]] != 2'd0);
@@ -912,16 +979,20 @@ module iecc_bank
     if (!rst_n) begin
       home_choice_valid <= 1'b0;
     end else begin
-      home_choice_valid <= (home_state == HOME_IDLE) && !home_start && (|wb_ready || |fill_request_ready);
+      home_choice_valid <= (home_state == HOME_IDLE) && !home_start
+                           && (|answer_pending || |wb_ready || |fill_request_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    home_choice_wb <= |wb_ready;
-    home_choice_entry <= (|wb_ready) ? lowest_index(wb_ready) : lowest_index(fill_request_ready);
+    home_choice_answer <= |answer_pending;
+    home_choice_wb <= !(|answer_pending) && |wb_ready;
+    home_choice_entry <= (|answer_pending) ? lowest_index(answer_pending)
+                         : (|wb_ready) ? lowest_index(wb_ready) : lowest_index(fill_request_ready);
   end
 
   assign home_wants = home_choice_valid;
+  assign home_start_answer = home_choice_answer;
   assign home_start_wb = home_choice_wb;
   assign home_start_entry = home_choice_entry;
   assign home_start_dest = entry_home[home_choice_entry];
@@ -936,15 +1007,17 @@ module iecc_bank
       end
     end else begin
       for (int s = 0; s < 4; s++) begin
-        home_credit[s] <= home_credit[s] + {1'b0, credit_in[s]} - {1'b0, home_start && (home_start_dest == 2'(s))};
+        home_credit[s] <= home_credit[s] + {1'b0, credit_in[s]}
+                          - {1'b0, home_start && !home_start_answer && (home_start_dest == 2'(s))};
       end
     end
   end
 
-  // Stream the four rows of a writeback straight from the data way
-  assign stream_go = (home_state == HOME_STREAM) && !stream_issue[2] && !fill_wants && !port_busy[1]
-                     && (output_space != 3'd0);
-  assign stream_done = stream_capture && (stream_capture_row == 2'd3);
+  // Stream the four rows of a writeback, or the two rows of a late answer, straight from the data way
+  assign stream_go = (home_state == HOME_STREAM) && !stream_issue[2] && !(stream_answer && stream_issue[1])
+                     && !fill_wants && !port_busy[1] && (output_space != 3'd0);
+  assign stream_done = stream_capture && (stream_capture_row == (stream_answer ? 2'd1 : 2'd3));
+  assign answer_done = stream_done && stream_answer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -952,7 +1025,7 @@ module iecc_bank
       stream_capture <= 1'b0;
     end else begin
       stream_capture <= stream_go;
-      if (home_start && home_start_wb) begin
+      if (home_start && (home_start_wb || home_start_answer)) begin
         home_state <= HOME_STREAM;
       end else if (stream_done) begin
         home_state <= HOME_IDLE;
@@ -963,6 +1036,7 @@ module iecc_bank
   always_ff @(posedge clk) begin
     if (home_start) begin
       stream_entry <= home_start_entry;
+      stream_answer <= home_start_answer;
       stream_issue <= 3'd0;
     end else if (stream_go) begin
       stream_issue <= stream_issue + 3'd1;
@@ -993,13 +1067,19 @@ module iecc_bank
       enqueue_flit.last = 1'b1;
       enqueue_flit.field = {16'd0, p_answer_failed ? STATUS_ERROR : STATUS_CLEAN, answer_tag};
       enqueue_flit.payload = 128'd0;
-    end else if (home_start) begin
+    end else if (home_start && !home_start_answer) begin
       enqueue_class = CLASS_HOME;
       enqueue_flit.op = home_start_wb ? OP_WB_DATA : OP_FILL_REQ;
       enqueue_flit.port = home_start_dest;
       enqueue_flit.last = !home_start_wb;
       enqueue_flit.field = {1'b0, entry_line[home_start_entry]};
       enqueue_flit.payload = {126'd0, home_start_wb ? victim_dirty_halves[home_start_entry] : 2'b00};
+    end else if (stream_capture && stream_answer) begin
+      enqueue_flit.port = entry_answer_slice[stream_entry];
+      enqueue_flit.last = stream_done;
+      enqueue_flit.field = {16'd0, entry_answer_failed[stream_entry] ? STATUS_UNCORRECTABLE : STATUS_CLEAN,
+                            entry_answer_tag[stream_entry]};
+      enqueue_flit.payload = entry_answer_failed[stream_entry] ? 128'd0 : read_data;
     end else if (stream_capture) begin
       enqueue_class = CLASS_HOME;
       enqueue_flit.op = OP_WB_DATA;
@@ -1021,7 +1101,8 @@ module iecc_bank
   assign response_cancel_count = !response_cancel ? 2'd0
                                  : (p_op == OP_READ[1:0]) ? 2'd2
                                  : (p_op == OP_UPDATE[1:0]) ? 2'd1 : 2'd0;
-  assign output_take = (grant ? response_need : 3'd0) + {2'd0, home_start} + {2'd0, stream_go};
+  assign output_take = (grant ? response_need : 3'd0) + {2'd0, home_start && !home_start_answer}
+                       + {2'd0, stream_go};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1049,9 +1130,11 @@ module iecc_bank
     .empty        (output_empty)
   );
 
-  // Return request credits as slots are freed, after the initial ones
-  assign free_now = resolve_valid && (p_kind != KIND_PROBE) && (resolve_action == RESOLVE_COMPLETE)
-                    && resolve_free_slot;
+  // Return request credits as slots are freed, after the initial ones. A touch or a read frees its
+  // slot once it misses, and a touch behind an access a cycle after it parks.
+  assign free_now = resolve_valid && (p_kind != KIND_PROBE)
+                    && (((resolve_action == RESOLVE_COMPLETE) && resolve_free_slot)
+                        || ((resolve_action == RESOLVE_MISS) && (p_op != OP_UPDATE[1:0])));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1067,7 +1150,8 @@ module iecc_bank
         end else begin
           credit_pending[s] <= credit_pending[s] - {2'd0, credit_pending[s] != 3'd0}
                                + {2'd0, free_now && (answer_slice == 2'(s))}
-                               + {2'd0, s_valid && (late_slice == 2'(s))};
+                               + {2'd0, s_valid && (late_slice == 2'(s))}
+                               + {2'd0, drop && (drop_slice == 2'(s))};
         end
       end
     end
@@ -1173,11 +1257,13 @@ module iecc_bank
   assign flush_complete = (flush_state == FLUSH_DONE);
 
   // Report one error event a cycle. A failing fill holds its last row for a cycle behind a tag event.
+  // A corrected entry is logged with its own line. An uncorrectable tag cannot be trusted, so the
+  // check line of the access that read the entry is logged instead.
   assign error_way = !p_error[0];
   assign tag_event = p_retry;
   assign tag_event_type = |(p_error & (~p_correctable | p_tag_retry)) ? ERR_TAG_FATAL : ERR_TAG_CORRECTED;
-  assign tag_event_line = {p_correctable[error_way] ? p_corrected[error_way][18:0] : p_raw[error_way][18:0],
-                           p_line[5:0], bank_id};
+  assign tag_event_line = (tag_event_type == ERR_TAG_FATAL) ? {p_line, bank_id}
+                                                             : {p_corrected[error_way][18:0], p_line[5:0], bank_id};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1204,7 +1290,8 @@ module iecc_bank
     end else begin
       idle <= !in_valid && !input_valid && !(|slot_busy) && !(|entry_valid) && fill_empty
               && !c_valid && !p_valid && !q_valid && !s_valid && output_empty
-              && (home_state == HOME_IDLE) && !(|fill_request_pending) && !(|wb_pending) && !install_pending
+              && (home_state == HOME_IDLE) && !(|fill_request_pending) && !(|wb_pending) && !(|answer_pending)
+              && !install_pending
               && (credit_pending[0] == 3'd0) && (credit_pending[1] == 3'd0)
               && (credit_pending[2] == 3'd0) && (credit_pending[3] == 3'd0)
               && !init_active && (flush_state == FLUSH_IDLE)

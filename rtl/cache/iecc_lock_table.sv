@@ -58,6 +58,8 @@ module iecc_lock_table
   input  logic             resolve_failed,
   input  logic             resolve_free_slot,
   input  logic [1:0]       resolve_corrected,
+  input  logic             resolve_touch,
+  input  logic             resolve_read,
 
   // Slot freed after the last row write of an update
   input  logic             free_valid,
@@ -72,6 +74,9 @@ module iecc_lock_table
   input  logic [2:0]       retry_entry,
   input  logic             wb_ack_valid,
   input  logic [2:0]       wb_ack_entry,
+  input  logic             answer_valid,
+  input  logic [2:0]       answer_entry,
+  input  logic             answer_failed,
 
   // Entry state
   output logic [7:0]       entry_valid,
@@ -81,7 +86,12 @@ module iecc_lock_table
   output logic [7:0]       entry_way,
   output logic [7:0]       entry_retried,
   output logic [7:0]       entry_flush,
-  output logic [7:0]       slot_busy
+  output logic [7:0]       entry_read,
+  output logic [7:0]       slot_busy,
+
+  // Touch freed after parking behind an access
+  output logic             drop,
+  output logic [2:0]       drop_slot
 );
 
   // Classes of the registered candidate
@@ -96,6 +106,10 @@ module iecc_lock_table
   // Entries
   logic [7:0][2:0]  entry_owner;
   logic [7:0]       entry_way_known;
+  logic [7:0]       entry_touch;
+  logic             touch_release;
+  logic [2:0]       touch_release_entry;
+  logic             touch_release_failed;
 
   // Request slots
   logic [7:0][2:0]  slot_state;
@@ -129,6 +143,9 @@ module iecc_lock_table
   logic [7:0]       locked_members;
   logic             park;
   logic [2:0]       park_entry;
+  logic [7:0]       access_members;
+  logic             touch_behind_access;
+  logic             drop_pending;
   logic [7:0]       free_entries;
   logic [2:0]       first_free;
   logic [2:0]       second_free;
@@ -275,6 +292,32 @@ module iecc_lock_table
   assign park = candidate_valid && (candidate_kind == KIND_REQUEST) && |locked_members;
   assign park_entry = lowest_index(locked_members);
 
+  // Free a touch that parked behind an access in the next cycle, because that access leaves the line
+  // resident. A touch still parks behind a victim's writeback. The choice is registered to keep it off
+  // the grant and the slot states.
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      access_members[e] = (entry_kind[e] == ENTRY_ACCESS) && (candidate_new ? new_match[e] : chosen_match[e]);
+    end
+  end
+
+  assign touch_behind_access = park && (candidate_op == iecc_pkg::OP_TOUCH[1:0]) && |access_members;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_pending <= 1'b0;
+    end else begin
+      drop_pending <= touch_behind_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_slot <= candidate_new ? new_slot : candidate_slot;
+  end
+
+  // A touch woken in the cycle it parked looks up again instead
+  assign drop = drop_pending && (slot_state[drop_slot] == SLOT_PARKED);
+
   // Grant with two free entries, or to a replay that already holds its own
   assign free_entries = ~entry_valid;
   assign first_free = lowest_index(free_entries);
@@ -321,6 +364,20 @@ module iecc_lock_table
     end
   end
 
+  // Release the entry of a touch that missed a cycle after its fill ends, off the paths of the fill
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touch_release <= 1'b0;
+    end else begin
+      touch_release <= (install_valid && entry_touch[install_entry]) || (fail_valid && entry_touch[fail_entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    touch_release_entry <= install_valid ? install_entry : fail_entry;
+    touch_release_failed <= !install_valid;
+  end
+
   // Wake every request parked on an entry released this cycle
   always_comb begin
     released = 8'd0;
@@ -338,10 +395,21 @@ module iecc_lock_table
     if (wb_ack_valid) begin
       released[wb_ack_entry] = 1'b1;
     end
+    if (touch_release) begin
+      released[touch_release_entry] = 1'b1;
+      released_failed[touch_release_entry] = touch_release_failed;
+    end
+    if (answer_valid) begin
+      released[answer_entry] = 1'b1;
+      released_failed[answer_entry] = answer_failed;
+    end
   end
 
   // Note releases and installs, so that waiting requests look again
   assign any_event = |released || install_valid || fail_valid;
+
+  // Check that only a read that missed is answered from its entry
+  answer_from_read: assert property (@(posedge clk) disable iff (!rst_n) !answer_valid || entry_read[answer_entry]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -392,6 +460,8 @@ module iecc_lock_table
         entry_await_fill[first_free] <= 1'b0;
         entry_retried[first_free] <= 1'b0;
         entry_flush[first_free] <= 1'b0;
+        entry_touch[first_free] <= 1'b0;
+        entry_read[first_free] <= 1'b0;
         entry_valid[second_free] <= 1'b1;
         entry_kind[second_free] <= ENTRY_SPARE;
         entry_way_known[second_free] <= 1'b0;
@@ -419,6 +489,8 @@ module iecc_lock_table
         entry_way_known[resolve_entry] <= 1'b1;
         entry_way[resolve_entry] <= resolve_way;
         entry_retried[resolve_entry] <= 1'b0;
+        entry_touch[resolve_entry] <= resolve_touch;
+        entry_read[resolve_entry] <= resolve_read;
       end
 
       if (install_valid) begin
@@ -481,8 +553,14 @@ module iecc_lock_table
     end
     resolve_select = (resolve_valid && resolve_entry_valid) ? (8'd1 << resolve_slot) : 8'd0;
     free_select = free_valid ? (8'd1 << free_slot) : 8'd0;
-    install_select = install_valid ? (8'd1 << entry_owner[install_entry]) : 8'd0;
-    fail_select = fail_valid ? (8'd1 << entry_owner[fail_entry]) : 8'd0;
+    install_select = 8'd0;
+    fail_select = 8'd0;
+    if (install_valid && !entry_touch[install_entry] && !entry_read[install_entry]) begin
+      install_select = 8'd1 << entry_owner[install_entry];
+    end
+    if (fail_valid && !entry_touch[fail_entry] && !entry_read[fail_entry]) begin
+      fail_select = 8'd1 << entry_owner[fail_entry];
+    end
   end
 
   // Update the request slots
@@ -526,6 +604,11 @@ module iecc_lock_table
               RESOLVE_WAIT: state <= (any_event || (|event_history)) ? SLOT_REPLAY : SLOT_WAIT;
               RESOLVE_RETRY, RESOLVE_RESTART: state <= SLOT_READY;
               RESOLVE_HOLD: state <= SLOT_REPLAY;
+              RESOLVE_MISS: begin
+                if (resolve_touch || resolve_read) begin
+                  state <= SLOT_FREE;
+                end
+              end
               default: begin
               end
             endcase
@@ -535,6 +618,9 @@ module iecc_lock_table
           end
           if (install_select[i] || fail_select[i]) begin
             state <= SLOT_REPLAY;
+          end
+          if (drop && (drop_slot == 3'(i))) begin
+            state <= SLOT_FREE;
           end
         end
       end

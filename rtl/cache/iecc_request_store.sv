@@ -24,6 +24,9 @@ module iecc_request_store
   input  logic [2:0]   late_slot,
   output logic [1:0]   late_slice,
 
+  input  logic [2:0]   drop_slot,
+  output logic [1:0]   drop_slice,
+
   input  logic [2:0]   update_slot,
   input  logic         update_index,
   output logic [15:0]  update_mask,
@@ -97,10 +100,11 @@ module iecc_request_store
     end
   end
 
-  // Read the answer fields, and the slice of a slot freed late
+  // Read the answer fields, and the slice of a slot freed late or dropped
   assign answer_slice = slice[answer_slot];
   assign answer_tag = tag[answer_slot];
   assign late_slice = slice[late_slot];
+  assign drop_slice = slice[drop_slot];
 
   // Read one row of an update and its half of the mask
   assign update_mask = update_index ? mask[update_slot][31:16] : mask[update_slot][15:0];

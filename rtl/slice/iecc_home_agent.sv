@@ -46,70 +46,119 @@ module iecc_home_agent
   output logic         idle
 );
 
+  // One message slot for every credit a bank holds, slot k * BANKS + bank
+  localparam int SLOTS = BANKS * HOME_CREDITS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
   typedef enum logic [2:0] {
     SLOT_FREE,
     SLOT_READ,
     SLOT_WAIT,
     SLOT_FILL,
     SLOT_RECEIVE,
-    SLOT_WRITE
+    SLOT_WRITE,
+    SLOT_ACK
   } slot_state_t;
 
   typedef enum logic [1:0] {
     ENGINE_IDLE,
     ENGINE_WRITE,
-    ENGINE_ACK,
-    ENGINE_FILL
+    ENGINE_SEND
   } engine_state_t;
 
-  // One message slot for each bank, because a bank holds one credit
-  slot_state_t        slot_state [BANKS];
-  logic [24:0]        slot_line [BANKS];
-  logic [27:0]        slot_addr [BANKS];
-  logic [1:0]         slot_dirty [BANKS];
-  logic [3:0]         slot_error [BANKS];
-  logic [127:0]       slot_row [BANKS][4];
+  slot_state_t          slot_state [SLOTS];
+  logic [24:0]          slot_line [SLOTS];
+  logic [27:0]          slot_addr [SLOTS];
+  logic [1:0]           slot_dirty [SLOTS];
+  logic [3:0]           slot_error [SLOTS];
+  logic [127:0]         slot_row [SLOTS][4];
 
-  flit_t              arriving;
-  logic               running;
-  logic               initial_sent;
+  flit_t                arriving;
+  logic                 running;
+  logic [1:0]           initial_count;
 
-  logic               receive_active;
-  logic [1:0]         receive_slot;
-  logic [1:0]         receive_row;
-  logic               header_fill;
-  logic               header_writeback;
-  logic               receive_end;
-  logic [27:0]        header_addr;
+  logic                 header;
+  logic                 header_fill;
+  logic                 header_writeback;
+  logic [27:0]          header_addr;
+  logic                 header_found;
+  logic [SLOT_BITS-1:0] header_slot;
+  logic                 receive_active;
+  logic [SLOT_BITS-1:0] receive_slot;
+  logic [1:0]           receive_row;
+  logic                 receive_end;
 
-  logic [1:0]         response_beat;
-  logic [1:0]         response_slot;
-  logic               response_take;
-  logic               row_arriving;
-  logic [127:0]       row_data;
+  logic [1:0]           response_beat;
+  logic [SLOT_BITS-1:0] response_slot;
+  logic                 response_take;
+  logic                 row_arriving;
+  logic [127:0]         row_data;
 
-  logic               read_active;
-  logic [1:0]         read_slot;
-  logic [27:0]        read_addr;
-  logic [1:0]         read_pointer;
-  logic               read_found;
-  logic [1:0]         read_pick;
+  logic                 read_active;
+  logic [SLOT_BITS-1:0] read_slot;
+  logic [27:0]          read_addr;
+  logic [SLOT_BITS-1:0] read_pointer;
+  logic                 read_found;
+  logic [SLOTS-1:0]     read_members;
+  logic [SLOT_BITS-1:0] read_pick;
 
-  engine_state_t      engine_state;
-  logic [1:0]         engine_slot;
-  logic [1:0]         engine_beat;
-  logic [1:0]         engine_pointer;
-  logic               engine_found;
-  logic [1:0]         engine_pick;
-  logic               engine_done;
+  engine_state_t        engine_state;
+  logic                 engine_ack;
+  logic [SLOT_BITS-1:0] engine_slot;
+  logic [1:0]           engine_beat;
+  logic [SLOT_BITS-1:0] engine_pointer;
+  logic                 send_found;
+  logic [SLOTS-1:0]     send_members;
+  logic [SLOTS-1:0]     ack_members;
+  logic [SLOTS-1:0]     write_members;
+  logic [SLOT_BITS-1:0] send_pick;
+  logic                 send_pick_ack;
+  logic                 write_found;
+  logic [SLOT_BITS-1:0] write_pick;
+  logic                 write_done;
+  logic                 send_done;
+  logic [127:0]         engine_row;
+
+  // Lowest member at or after the pointer, else the lowest member
+  function automatic logic [SLOT_BITS-1:0] round_robin(input logic [SLOTS-1:0] members,
+                                                      input logic [SLOT_BITS-1:0] pointer);
+    logic [SLOTS-1:0] later;
+    logic [SLOTS-1:0] choice;
+    logic [SLOT_BITS-1:0] result;
+    for (int i = 0; i < SLOTS; i++) begin
+      later[i] = members[i] && (SLOT_BITS'(i) >= pointer);
+    end
+    choice = (|later) ? later : members;
+    result = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (choice[i]) result = SLOT_BITS'(i);
+    end
+    return result;
+  endfunction
 
   assign arriving = flit_t'(home_flit);
 
-  // Decode arriving headers
-  assign header_fill = home_valid && !receive_active && arriving.op == OP_FILL_REQ;
-  assign header_writeback = home_valid && !receive_active && arriving.op == OP_WB_DATA;
+  // Decode arriving headers and give each the first free slot of its bank
+  assign header = home_valid && !receive_active;
+  assign header_fill = header && arriving.op == OP_FILL_REQ;
+  assign header_writeback = header && arriving.op == OP_WB_DATA;
   assign header_addr = map_check_base + {3'b000, arriving.field[24:0]};
   assign receive_end = home_valid && receive_active && (receive_row == 2'd3 || arriving.last);
+
+  always_comb begin
+    header_found = 1'b0;
+    header_slot = SLOT_BITS'(arriving.port);
+    for (int k = 0; k < HOME_CREDITS; k++) begin
+      if (!header_found && slot_state[k * BANKS + int'(arriving.port)] == SLOT_FREE) begin
+        header_found = 1'b1;
+        header_slot = SLOT_BITS'(k * BANKS + int'(arriving.port));
+      end
+    end
+  end
+
+  // Check that the banks keep within their credits
+  header_has_slot: assert property (@(posedge clk) disable iff (!rst_n)
+                                    !(header_fill || header_writeback) || header_found);
 
   // Accept read data once out of reset
   always_ff @(posedge clk) begin
@@ -121,24 +170,24 @@ module iecc_home_agent
   end
 
   // The rows share one write port, so fill data waits in a cycle that brings a
-  // writeback row. The wait is bounded by the four home credits.
+  // writeback row. The wait is bounded by the home credits.
   assign row_arriving = home_valid && receive_active;
   assign rsp_ready = running && !row_arriving;
   assign row_data = row_arriving ? arriving.payload : rsp_data;
 
-  assign response_slot = rsp_id[1:0];
-  assign response_take = rsp_valid && rsp_ready && rsp_id[5:2] == 4'b1000 &&
+  assign response_slot = rsp_id[SLOT_BITS-1:0];
+  assign response_take = rsp_valid && rsp_ready && (rsp_id >> SLOT_BITS) == (6'd32 >> SLOT_BITS) &&
                          slot_state[response_slot] == SLOT_WAIT;
 
   // Count writeback rows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       receive_active <= 1'b0;
-      receive_slot <= 2'd0;
+      receive_slot <= '0;
       receive_row <= 2'd0;
     end else if (header_writeback) begin
       receive_active <= 1'b1;
-      receive_slot <= arriving.port;
+      receive_slot <= header_slot;
       receive_row <= 2'd0;
     end else if (home_valid && receive_active) begin
       receive_row <= receive_row + 2'd1;
@@ -157,27 +206,25 @@ module iecc_home_agent
 
   // Pick the next fill to read, round robin
   always_comb begin
-    read_found = 1'b0;
-    read_pick = read_pointer;
-    for (int i = 0; i < BANKS; i++) begin
-      if (!read_found && slot_state[read_pointer + 2'(i)] == SLOT_READ) begin
-        read_found = 1'b1;
-        read_pick = read_pointer + 2'(i);
-      end
+    for (int s = 0; s < SLOTS; s++) begin
+      read_members[s] = slot_state[s] == SLOT_READ;
     end
   end
+
+  assign read_found = |read_members;
+  assign read_pick = round_robin(read_members, read_pointer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_active <= 1'b0;
-      read_slot <= 2'd0;
-      read_pointer <= 2'd0;
+      read_slot <= '0;
+      read_pointer <= '0;
     end else if (read_active) begin
       if (rd_ready) read_active <= 1'b0;
     end else if (read_found) begin
       read_active <= 1'b1;
       read_slot <= read_pick;
-      read_pointer <= read_pick + 2'd1;
+      read_pointer <= SLOT_BITS'(read_pick + SLOT_BITS'(1));
     end
   end
 
@@ -187,105 +234,113 @@ module iecc_home_agent
 
   assign rd_valid = read_active;
   assign rd_addr = read_addr;
-  assign rd_id = {1'b1, 3'b000, read_slot};
+  assign rd_id = 6'(32 + int'(read_slot));
 
-  // Pick the next line to send, round robin
+  // Pick the next line to stream, fill data and acknowledgements ahead of writebacks. One engine
+  // serves both, so that the rows need one read port.
   always_comb begin
-    engine_found = 1'b0;
-    engine_pick = engine_pointer;
-    for (int i = 0; i < BANKS; i++) begin
-      if (!engine_found && (slot_state[engine_pointer + 2'(i)] == SLOT_WRITE ||
-                            slot_state[engine_pointer + 2'(i)] == SLOT_FILL)) begin
-        engine_found = 1'b1;
-        engine_pick = engine_pointer + 2'(i);
-      end
+    for (int s = 0; s < SLOTS; s++) begin
+      send_members[s] = slot_state[s] == SLOT_FILL || slot_state[s] == SLOT_ACK;
+      ack_members[s] = slot_state[s] == SLOT_ACK;
+      write_members[s] = slot_state[s] == SLOT_WRITE;
     end
   end
+
+  assign send_found = |send_members;
+  assign send_pick = round_robin(send_members, engine_pointer);
+  assign send_pick_ack = ack_members[send_pick];
+  assign write_found = |write_members;
+  assign write_pick = round_robin(write_members, engine_pointer);
 
   // Stream one line at a time to the controller or the bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
-      engine_slot <= 2'd0;
+      engine_ack <= 1'b0;
+      engine_slot <= '0;
       engine_beat <= 2'd0;
-      engine_pointer <= 2'd0;
+      engine_pointer <= '0;
     end else begin
       case (engine_state)
         ENGINE_IDLE: begin
-          if (engine_found) begin
-            engine_slot <= engine_pick;
+          if (send_found || write_found) begin
+            engine_state <= send_found ? ENGINE_SEND : ENGINE_WRITE;
+            engine_ack <= send_pick_ack;
+            engine_slot <= send_found ? send_pick : write_pick;
             engine_beat <= 2'd0;
-            engine_pointer <= engine_pick + 2'd1;
-            engine_state <= slot_state[engine_pick] == SLOT_WRITE ? ENGINE_WRITE : ENGINE_FILL;
+            engine_pointer <= SLOT_BITS'((send_found ? send_pick : write_pick) + SLOT_BITS'(1));
           end
         end
         ENGINE_WRITE: begin
           if (wr_ready) begin
             engine_beat <= engine_beat + 2'd1;
-            if (engine_beat == 2'd3) engine_state <= ENGINE_ACK;
-          end
-        end
-        ENGINE_ACK: begin
-          if (fill_ready) engine_state <= ENGINE_IDLE;
-        end
-        ENGINE_FILL: begin
-          if (fill_ready) begin
-            engine_beat <= engine_beat + 2'd1;
             if (engine_beat == 2'd3) engine_state <= ENGINE_IDLE;
           end
         end
-        default: engine_state <= ENGINE_IDLE;
+        default: begin
+          if (fill_ready) begin
+            engine_beat <= engine_beat + 2'd1;
+            if (engine_ack || engine_beat == 2'd3) engine_state <= ENGINE_IDLE;
+          end
+        end
       endcase
     end
   end
 
-  assign engine_done = (engine_state == ENGINE_ACK && fill_ready) ||
-                       (engine_state == ENGINE_FILL && fill_ready && engine_beat == 2'd3);
+  assign write_done = engine_state == ENGINE_WRITE && wr_ready && engine_beat == 2'd3;
+  assign send_done = engine_state == ENGINE_SEND && fill_ready && (engine_ack || engine_beat == 2'd3);
+  assign engine_row = slot_row[engine_slot][engine_beat];
 
   // Writeback beats, a masked word still sent
   assign wr_valid = engine_state == ENGINE_WRITE;
   assign wr_addr = slot_addr[engine_slot];
-  assign wr_data = slot_row[engine_slot][engine_beat];
+  assign wr_data = engine_row;
   assign wr_mask = slot_dirty[engine_slot][engine_beat[1]] ? 2'b11 : 2'b00;
   assign wr_last = engine_beat == 2'd3;
 
   // Fill data and writeback acknowledgements
   always_comb begin
     fill_flit = '0;
-    fill_flit[159:157] = engine_state == ENGINE_ACK ? OP_WB_ACK : OP_FILL;
-    fill_flit[156:155] = engine_slot;
-    fill_flit[154] = engine_state == ENGINE_ACK || engine_beat == 2'd3;
+    fill_flit[159:157] = engine_ack ? OP_WB_ACK : OP_FILL;
+    fill_flit[156:155] = 2'(engine_slot);
+    fill_flit[154] = engine_ack || engine_beat == 2'd3;
     fill_flit[152:128] = slot_line[engine_slot];
-    if (engine_state == ENGINE_FILL) begin
+    if (!engine_ack) begin
       fill_flit[153] = slot_error[engine_slot][engine_beat];
-      fill_flit[127:0] = slot_row[engine_slot][engine_beat];
+      fill_flit[127:0] = engine_row;
     end
   end
 
-  assign fill_valid = engine_state == ENGINE_ACK || engine_state == ENGINE_FILL;
+  assign fill_valid = engine_state == ENGINE_SEND;
 
   // Slot states and headers
-  for (genvar s = 0; s < BANKS; s++) begin : g_slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic header_here;
+
+    assign header_here = header_found && header_slot == SLOT_BITS'(s);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_state[s] <= SLOT_FREE;
-      end else if (header_fill && arriving.port == 2'(s)) begin
+      end else if (header_fill && header_here) begin
         slot_state[s] <= SLOT_READ;
-      end else if (header_writeback && arriving.port == 2'(s)) begin
+      end else if (header_writeback && header_here) begin
         slot_state[s] <= SLOT_RECEIVE;
-      end else if (receive_end && receive_slot == 2'(s)) begin
+      end else if (receive_end && receive_slot == SLOT_BITS'(s)) begin
         slot_state[s] <= SLOT_WRITE;
-      end else if (read_active && rd_ready && read_slot == 2'(s)) begin
+      end else if (read_active && rd_ready && read_slot == SLOT_BITS'(s)) begin
         slot_state[s] <= SLOT_WAIT;
-      end else if (response_take && rsp_last && response_slot == 2'(s)) begin
+      end else if (response_take && rsp_last && response_slot == SLOT_BITS'(s)) begin
         slot_state[s] <= SLOT_FILL;
-      end else if (engine_done && engine_slot == 2'(s)) begin
+      end else if (write_done && engine_slot == SLOT_BITS'(s)) begin
+        slot_state[s] <= SLOT_ACK;
+      end else if (send_done && engine_slot == SLOT_BITS'(s)) begin
         slot_state[s] <= SLOT_FREE;
       end
     end
 
     always_ff @(posedge clk) begin
-      if ((header_fill || header_writeback) && arriving.port == 2'(s)) begin
+      if ((header_fill || header_writeback) && header_here) begin
         slot_line[s] <= arriving.field[24:0];
         slot_addr[s] <= header_addr;
         slot_dirty[s] <= arriving.payload[1:0];
@@ -293,7 +348,7 @@ module iecc_home_agent
     end
 
     always_ff @(posedge clk) begin
-      if (response_take && response_slot == 2'(s)) begin
+      if (response_take && response_slot == SLOT_BITS'(s)) begin
         slot_error[s][response_beat] <= rsp_error;
       end
     end
@@ -305,8 +360,8 @@ module iecc_home_agent
       logic         row_clk;
       logic [127:0] row_register;
 
-      assign row_from_bank = row_arriving && receive_slot == 2'(s) && receive_row == 2'(k);
-      assign row_from_controller = response_take && response_slot == 2'(s) && response_beat == 2'(k);
+      assign row_from_bank = row_arriving && receive_slot == SLOT_BITS'(s) && receive_row == 2'(k);
+      assign row_from_controller = response_take && response_slot == SLOT_BITS'(s) && response_beat == 2'(k);
 
       iecc_clock_gate u_row_gate (
         .clk      (clk),
@@ -323,22 +378,22 @@ module iecc_home_agent
     end
   end
 
-  // Send the first credit to every bank, then one per freed slot
+  // Send the first credits to every bank, one a cycle, then one per freed slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      initial_sent <= 1'b0;
+      initial_count <= 2'd0;
       home_credit <= 4'b0000;
     end else begin
-      initial_sent <= 1'b1;
-      home_credit <= {4{!initial_sent}} | ({3'b000, engine_done} << engine_slot);
+      if (initial_count != 2'(HOME_CREDITS)) initial_count <= initial_count + 2'd1;
+      home_credit <= {4{initial_count != 2'(HOME_CREDITS)}} | ({3'b000, send_done} << 2'(engine_slot));
     end
   end
 
   // Report idle
   always_comb begin
-    idle = initial_sent && home_credit == 4'b0000 && !receive_active && !read_active &&
+    idle = initial_count == 2'(HOME_CREDITS) && home_credit == 4'b0000 && !receive_active && !read_active &&
            engine_state == ENGINE_IDLE;
-    for (int s = 0; s < BANKS; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (slot_state[s] != SLOT_FREE) idle = 1'b0;
     end
   end

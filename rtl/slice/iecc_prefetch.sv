@@ -7,15 +7,19 @@ module iecc_prefetch
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]   slice_id,
   input  logic         map_hash_enable,
 
-  // Accepted reads and writes
+  // Accepted reads and writes, of which only the granules count
   input  logic         read_seen,
-  input  logic [29:0]  read_line,
   input  logic         write_seen,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [29:0]  read_line,
   input  logic [29:0]  write_line,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Touches to the banks
   output logic         touch_valid,
@@ -25,11 +29,14 @@ module iecc_prefetch
   output logic         idle
 );
 
+  localparam logic [3:0] FIRST_AHEAD = 4'd2;
+  localparam logic [3:0] LAST_AHEAD = 4'(PREFETCH_DISTANCE);
+
   // Register what was seen
   logic        read_observed;
   logic        write_observed;
-  logic [29:0] read_observed_line;
-  logic [29:0] write_observed_line;
+  logic [25:0] read_observed_granule;
+  logic [25:0] write_observed_granule;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,8 +49,8 @@ module iecc_prefetch
   end
 
   always_ff @(posedge clk) begin
-    if (read_seen) read_observed_line <= read_line;
-    if (write_seen) write_observed_line <= write_line;
+    if (read_seen) read_observed_granule <= read_line[29:4];
+    if (write_seen) write_observed_granule <= write_line[29:4];
   end
 
   // Track the last granule of each stream
@@ -53,9 +60,13 @@ module iecc_prefetch
   logic [25:0] write_granule;
   logic        read_step;
   logic        write_step;
+  logic        read_jump;
+  logic        write_jump;
 
-  assign read_step = read_observed && read_known && read_observed_line[29:4] == read_granule + 26'd1;
-  assign write_step = write_observed && write_known && write_observed_line[29:4] == write_granule + 26'd1;
+  assign read_step = read_observed && read_known && read_observed_granule == read_granule + 26'd1;
+  assign write_step = write_observed && write_known && write_observed_granule == write_granule + 26'd1;
+  assign read_jump = read_observed && !read_step && read_observed_granule != read_granule;
+  assign write_jump = write_observed && !write_step && write_observed_granule != write_granule;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,67 +79,96 @@ module iecc_prefetch
   end
 
   always_ff @(posedge clk) begin
-    if (read_observed) read_granule <= read_observed_line[29:4];
-    if (write_observed) write_granule <= write_observed_line[29:4];
+    if (read_observed) read_granule <= read_observed_granule;
+    if (write_observed) write_granule <= write_observed_granule;
   end
 
-  // Pick the granule ahead, the read stream first
-  logic        step;
-  logic [29:0] step_line;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [29:0] ahead_line;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [27:0] ahead_key;
-  logic        last_known;
-  logic [27:0] last_key;
+  // Keep the next granule to touch for each stream, and how far it lies ahead. Every granule from
+  // two to PREFETCH_DISTANCE ahead is touched once, in order, so that a touch held back by the
+  // credits goes out late instead of being lost. A stream that jumps stops its touches until its
+  // next step.
+  logic        read_armed;
+  logic        write_armed;
+  logic [25:0] read_next;
+  logic [25:0] write_next;
+  logic [3:0]  read_lead;
+  logic [3:0]  write_lead;
+  logic        read_pending;
+  logic        write_pending;
+  logic        read_restart;
+  logic        write_restart;
+  logic        load;
+  logic        take_read;
+  logic        take_write;
 
-  assign step = read_step || write_step;
-  assign step_line = read_step ? read_observed_line : write_observed_line;
-  assign ahead_line = granule_ahead(step_line, slice_id, map_hash_enable, 26'(PREFETCH_DISTANCE));
-  assign ahead_key = ahead_line[29:2];
+  assign read_pending = read_armed && read_lead >= FIRST_AHEAD && read_lead <= LAST_AHEAD;
+  assign write_pending = write_armed && write_lead >= FIRST_AHEAD && write_lead <= LAST_AHEAD;
+  assign read_restart = read_step && (!read_armed || read_lead <= FIRST_AHEAD);
+  assign write_restart = write_step && (!write_armed || write_lead <= FIRST_AHEAD);
 
-  // Queue at most one touch per granule, and drop a touch that finds the queue full
-  logic        queue_push;
-  logic        queue_pop;
-  logic [27:0] queue_head;
-  logic [1:0]  queue_count;
-
-  assign queue_push = step && !(last_known && last_key == ahead_key) && queue_count != 2'd2;
-  assign queue_pop = touch_valid && touch_ready;
+  assign load = !touch_valid || touch_ready;
+  assign take_read = load && read_pending && !read_restart;
+  assign take_write = load && write_pending && !write_restart && !take_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_known <= 1'b0;
-    end else if (queue_push) begin
-      last_known <= 1'b1;
+      read_armed <= 1'b0;
+      write_armed <= 1'b0;
+    end else begin
+      read_armed <= read_restart || (read_armed && !read_jump);
+      write_armed <= write_restart || (write_armed && !write_jump);
+    end
+  end
+
+  // A restart sets the pointer from the new granule, which is one past the registered one
+  always_ff @(posedge clk) begin
+    if (read_restart) begin
+      read_next <= read_observed_granule + 26'(FIRST_AHEAD);
+      read_lead <= FIRST_AHEAD;
+    end else begin
+      if (take_read) read_next <= read_next + 26'd1;
+      read_lead <= read_lead + 4'(take_read) - 4'(read_step);
+    end
+    if (write_restart) begin
+      write_next <= write_observed_granule + 26'(FIRST_AHEAD);
+      write_lead <= FIRST_AHEAD;
+    end else begin
+      if (take_write) write_next <= write_next + 26'd1;
+      write_lead <= write_lead + 4'(take_write) - 4'(write_step);
+    end
+  end
+
+  // Hold the touch in a register until the crossbar port takes it
+  logic [25:0] touch_granule;
+  logic [1:0]  touch_channel;
+  logic [25:0] chosen_granule;
+
+  assign chosen_granule = take_read ? read_next : write_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touch_valid <= 1'b0;
+    end else if (load) begin
+      touch_valid <= take_read || take_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) last_key <= ahead_key;
+    if (take_read || take_write) begin
+      touch_granule <= chosen_granule;
+      touch_channel <= slice_id ^ (map_hash_enable ? fold2_26(chosen_granule) : 2'b00);
+    end
   end
 
-  iecc_fifo #(.WIDTH(28), .POINTER_BITS(1)) u_queue (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .push     (queue_push),
-    .push_data(ahead_key),
-    .pop      (queue_pop),
-    .head_data(queue_head),
-    .count    (queue_count)
-  );
-
-  assign touch_valid = queue_count != 2'd0;
-
+  // Form the touch of the check line {granule, channel[1]}, half channel[0]
   always_comb begin
     touch_flit = '0;
     touch_flit[159:157] = OP_TOUCH;
-    touch_flit[156:155] = queue_head[2:1];
+    touch_flit[156:155] = {touch_granule[0], touch_channel[1]};
     touch_flit[154] = 1'b1;
-    touch_flit[153:128] = {queue_head[0], queue_head[27:3]};
+    touch_flit[153:128] = {touch_channel[0], touch_granule[25:1]};
   end
 
-  assign idle = queue_count == 2'd0;
+  assign idle = !touch_valid && !read_pending && !write_pending;
 
 endmodule

@@ -72,7 +72,6 @@ module iecc_xbar_port
   logic [3:0]      credit_used;
 
   // Choose a source at message boundaries, the data class first, then reads, updates and touches.
-  // A touch leaves the last credit of a bank to demand traffic.
   always_comb begin
     select_valid = 1'b0;
     select = SOURCE_FILL;
@@ -93,7 +92,7 @@ module iecc_xbar_port
     end else if (update_valid && credit[update_flit[156:155]] != 2'd0) begin
       select_valid = 1'b1;
       select = SOURCE_UPDATE;
-    end else if (touch_valid && credit[touch_flit[156:155]] > 2'd1) begin
+    end else if (touch_valid && credit[touch_flit[156:155]] != 2'd0) begin
       select_valid = 1'b1;
       select = SOURCE_TOUCH;
     end
