@@ -737,7 +737,7 @@ module iecc_tb;
         end
         stream_next[channel]++;
         if (writes) write_line(line, scoreboard::random_line());
-        else read_line(line);
+        else if ((!history.exists(line) || readable_now(line)) && !location_taken(line)) read_line(line);
       end
       return;
     end
@@ -921,6 +921,20 @@ module iecc_tb;
     return 1'b1;
   endfunction
 
+  // Whether another line was written, under some map, to the location that this line has now
+  function automatic bit location_taken(input line_t line);
+    line_t other;
+    for (int slot = 0; slot < 4; slot++) begin
+      other = line;
+      other[3:2] = 2'(slot);
+      if (other == line || !history.exists(other)) continue;
+      foreach (history[other][index]) begin
+        if (channel_of(other, history[other][index].hash) == channel_of(line, map_hash)) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_random();
     localparam int OPERATIONS = 1200;
     localparam int BATCH = 100;
@@ -1015,7 +1029,7 @@ module iecc_tb;
       if (unreliable.exists(line)) begin
         continue;
       end
-      if (!readable_now(line)) begin
+      if (!readable_now(line) || location_taken(line)) begin
         skipped++;
         continue;
       end
