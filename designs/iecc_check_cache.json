@@ -2,7 +2,9 @@
   "top": "iecc_check_cache",
   "files": [
     "rtl/iecc_pkg.sv",
-    "rtl/lib/*.sv",
+    "rtl/lib/iecc_clock_gate.sv",
+    "rtl/lib/iecc_ram_256x128.sv",
+    "rtl/lib/iecc_ram_64x28.sv",
     "rtl/cache/*.sv"
   ],
   "inc": [],
@@ -21,6 +23,8 @@
   "bench": {
     "top": "iecc_tb",
     "files": [
+      "rtl/lib/iecc_rf_64x64.sv",
+      "rtl/lib/iecc_sync_reset.sv",
       "rtl/slice/*.sv",
       "rtl/top/*.sv",
       "model/iecc_model.sv",

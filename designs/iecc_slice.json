@@ -2,7 +2,8 @@
   "top": "iecc_slice",
   "files": [
     "rtl/iecc_pkg.sv",
-    "rtl/lib/*.sv",
+    "rtl/lib/iecc_clock_gate.sv",
+    "rtl/lib/iecc_rf_64x64.sv",
     "rtl/slice/*.sv"
   ],
   "inc": [],
@@ -21,6 +22,9 @@
   "bench": {
     "top": "iecc_tb",
     "files": [
+      "rtl/lib/iecc_ram_256x128.sv",
+      "rtl/lib/iecc_ram_64x28.sv",
+      "rtl/lib/iecc_sync_reset.sv",
       "rtl/cache/*.sv",
       "rtl/top/*.sv",
       "model/iecc_model.sv",
