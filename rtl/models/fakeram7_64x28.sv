@@ -1,8 +1,6 @@
 // Tag SRAM model
 
-module fakeram7_64x28
-  import iecc_tb_inject_pkg::*;
-(
+module fakeram7_64x28 (
   input  logic        clk,
   input  logic        ce_in,
   input  logic        we_in,
@@ -10,6 +8,8 @@ module fakeram7_64x28
   input  logic [27:0] wd_in,
   output logic [27:0] rd_out
 );
+
+  import iecc_tb_inject_pkg::*;
 
   logic [27:0] memory [64];
 
