@@ -6,6 +6,8 @@ include $(PROJECT_DIR)/tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS := 8
 BUILD := build
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 PICTURE_EXE ?= openroad
 STAMP = $(PYTHON) scripts/stamp.py
@@ -30,6 +32,12 @@ FAST_LIBS := $(foreach vt,$(VT_TAGS),\
   $(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
   $(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
   $(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
+TYPICAL_LIBS := $(foreach vt,$(VT_TAGS),\
+  $(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib \
+  $(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz)
 
 # Barred cells: DFFHQx4 has no scan twin, and synthesis leaves scan cells to the swap and
 # clock gates to the RTL's wrapper; the layout may size both
@@ -53,6 +61,11 @@ FLOOR_SCRIPTS_iecc_top := flow/scripts/macros_top.tcl flow/scripts/pdn_top.tcl
 FLOOR_SCRIPTS = flow/scripts/macros_common.tcl flow/scripts/floorplan_finish.tcl flow/scripts/scan_swap.tcl flow/scripts/stage_setup.tcl \
   flow/scripts/write_def.tcl $(FLOOR_SCRIPTS_$(1))
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
+CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl flow/scripts/report_clock.tcl
+CTS_SCRIPTS_iecc_top := flow/scripts/clock_spine.tcl tools/spine_layers.tcl
+ROUTE_SCRIPTS := flow/scripts/report_route.tcl
+ROUTE_SCRIPTS_iecc_top := flow/scripts/fastroute_top.tcl
+FINAL_SCRIPTS := flow/scripts/final_setup.tcl
 FLOOR_INPUTS_iecc_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/stamps/views)
 
 # Router flow, one level at a time, with its output under build/LEVEL
@@ -62,7 +75,7 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(PROJECT_DIR)/$(BUILD)/$(1) \
   RESULTS_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/results LOG_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/objects \
-  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(FLOW_THREADS) SIGNOFF_MODE=flow \
+  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(FLOW_THREADS) SIGNOFF_MODE=flow $(ROUTER_HOOKS) \
   DONT_USE_CELLS='$(DONT_USE)'
 endef
 
@@ -73,6 +86,7 @@ cd $(PROJECT_DIR) && LEVEL=$(1) DATABASE=$(3) OUTPUT=$(BUILD)/$(1) PROJECT_DIR=$
 endef
 
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) gds-$(level) signoff-$(level))
 .PHONY: $(foreach partition,$(PARTITIONS),views-$(partition))
 
 # Synthesis
@@ -111,19 +125,70 @@ run-place-%:
 	$(call ORFS,$*) do-place
 	$(call ROUTER_SCRIPT,$*,flow/scripts/write_def.tcl,$(BUILD)/$*/results/3_place.odb,DEF=$(BUILD)/$*/def/3_place.def)
 
-# Placed abstracts of a partition for the top: one session a corner
-$(foreach partition,$(PARTITIONS),views-$(partition)): views-%: place-%
+# Clock tree, with the SRAMs on the register tree and setup and hold repaired at both corners
+$(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
+	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/cts --log $(BUILD)/$*/cts.log \
+	  --file $(BUILD)/$*/stamps/place $(foreach file,$(CTS_SCRIPTS) $(CTS_SCRIPTS_$*),--file $(file)) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-cts-$*
+
+run-cts-%:
+	$(call ORFS,$*) do-cts
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_def.tcl,$(BUILD)/$*/results/4_cts.odb,DEF=$(BUILD)/$*/def/4_cts.def)
+
+# Global route, which stops on overflow or on setup far from met
+$(foreach level,$(LEVELS),grt-$(level)): grt-%: cts-%
+	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/grt --log $(BUILD)/$*/grt.log \
+	  --file $(BUILD)/$*/stamps/cts $(foreach file,$(ROUTE_SCRIPTS) $(ROUTE_SCRIPTS_$*),--file $(file)) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-grt-$*
+
+run-grt-%:
+	$(call ORFS,$*) do-grt
+
+# Detailed route with antenna repair, then filler cells
+$(foreach level,$(LEVELS),route-$(level)): route-%: grt-%
+	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/route --log $(BUILD)/$*/route.log \
+	  --file $(BUILD)/$*/stamps/grt -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-route-$*
+
+run-route-%:
+	$(call ORFS,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and GDS, copied to build/LEVEL/final, with a picture
+$(foreach level,$(LEVELS),gds-$(level)): gds-%: route-%
+	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/gds --log $(BUILD)/$*/gds.log \
+	  --file $(BUILD)/$*/stamps/route $(foreach file,$(FINAL_SCRIPTS) $(FINAL_INPUTS_$*),--file $(file)) -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-gds-$*
+
+run-gds-%:
+	$(call ORFS,$*) do-finish do-gds
+	mkdir -p $(BUILD)/$*/final
+	cp $(BUILD)/$*/results/6_final.def $(BUILD)/$*/final/$*.def
+	cp $(BUILD)/$*/results/6_final.gds $(BUILD)/$*/final/$*.gds
+	cp $(BUILD)/$*/results/6_final.odb $(BUILD)/$*/final/$*.odb
+	cp $(BUILD)/$*/results/6_final.v $(BUILD)/$*/final/$*.v
+	cp $(BUILD)/$*/results/6_final.sdc $(BUILD)/$*/final/$*.sdc
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk final-picture-$*
+
+# Abstracts of a routed partition for the top: one session a corner
+$(foreach partition,$(PARTITIONS),views-$(partition)): views-%: gds-%
 	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/views --log $(BUILD)/$*/views.log \
-	  --file $(BUILD)/$*/stamps/place --file flow/scripts/write_views.tcl -- \
+	  --file $(BUILD)/$*/stamps/gds --file flow/scripts/write_views.tcl -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-views-$*
 
 run-views-%:
-	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/3_place.odb,\
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/6_final.odb,\
 	  CORNER=slow FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(SLOW_LIBS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)")
-	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/3_place.odb,\
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/6_final.odb,\
 	  CORNER=fast FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(FAST_LIBS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)")
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/6_final.odb,\
+	  CORNER=typical FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(TYPICAL_LIBS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)")
 
 floorplan-iecc_top: $(foreach partition,$(PARTITIONS),views-$(partition))
+FINAL_INPUTS_iecc_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/stamps/gds)
+
+# Whole sign-off of one level; run one at a time, because each takes most of the memory
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
 
 # Placement checks against the floorplan and scan targets
 $(foreach level,$(LEVELS),check-$(level)): check-%: place-%
@@ -132,6 +197,12 @@ $(foreach level,$(LEVELS),check-$(level)): check-%: place-%
 # Pictures of the placed level
 $(foreach level,$(LEVELS),picture-$(level)): picture-%: place-%
 	cd $(PROJECT_DIR) && DEF=$(BUILD)/$*/def/3_place.def IMAGE=$(BUILD)/$*/$*_place.png \
+	  LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach macro,$(MACROS_$*),$(LEF_DIR)/$(macro).lef) \
+	    $(foreach box,$(BOXES_$*),$(BUILD)/$(box)/views/$(box).lef)" \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
+
+final-picture-%:
+	cd $(PROJECT_DIR) && DEF=$(BUILD)/$*/final/$*.def IMAGE=$(BUILD)/$*/$*_final.png SHOW_ROUTING=1 \
 	  LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach macro,$(MACROS_$*),$(LEF_DIR)/$(macro).lef) \
 	    $(foreach box,$(BOXES_$*),$(BUILD)/$(box)/views/$(box).lef)" \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/scripts/picture.tcl

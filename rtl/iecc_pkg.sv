@@ -10,7 +10,7 @@ package iecc_pkg;
   localparam int FIELD_BITS = 26;
   localparam int REQ_CREDITS = 2;
   localparam int HOME_CREDITS = 2;
-  localparam int SLICE_SCAN_CHAINS = 12;
+  localparam int SLICE_SCAN_CHAINS = 14;
   localparam int CACHE_SCAN_CHAINS = 20;
   localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS + CACHE_SCAN_CHAINS;

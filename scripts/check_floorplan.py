@@ -100,8 +100,10 @@ def read_def(path):
                 "place": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
             }
         elif section == "NETS":
+            # Take the connections alone, ahead of any routed wire's points
+            connections = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)", text)[0]
             design["nets"][name] = [
-                (instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", text)
+                (instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)
             ]
         elif section == "SPECIALNETS":
             design["special_layers"].update(re.findall(r"(?:ROUTED|NEW|RECT) (M\d)", text))
@@ -304,7 +306,7 @@ def check_chains(design, settings, level, failures):
             for instance, pin, master in loads.get(current, []):
                 if pin == "SI":
                     found.append(instance)
-                elif re.match(r"(BUF|INV|HB)", master) and (instance, "Y") in drives:
+                elif re.match(r"(BUF|INV|HB|CKINV)", master) and (instance, "Y") in drives:
                     queue.append(drives[(instance, "Y")])
         return found, seen
 

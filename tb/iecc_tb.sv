@@ -49,7 +49,7 @@ module iecc_tb;
   import iecc_model::*;
   import iecc_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 74;
+  localparam int SCAN_CHAINS = 82;
   localparam int RESET_GRACE_EDGES = 3;
   localparam int RESET_HOLD_EDGES = 4;
   localparam int PROGRESS_LIMIT = 4000;
@@ -1050,12 +1050,12 @@ module iecc_tb;
   endtask
 
   // Correctable tag error on a dirty line, found by the other half's slice
-  task automatic tag_error_correctable(input int unsigned tag);
+  task automatic tag_error_correctable(input int unsigned tag, input int bank = 2);
     check_t check;
     line_t line;
     int unsigned applied_before;
-    check = make_check(tag, 63, 2);
-    line = owned_line(check, 0, 0);
+    check = make_check(tag, 63, bank);
+    line = owned_line(check, 2 * (bank % 2), 0);
     read_line(line);
     wait_quiet("tag error install");
 
@@ -1072,33 +1072,33 @@ module iecc_tb;
     if (iecc_tb_inject_pkg::applied == applied_before) begin
       scoreboard::fail("no tag write of a valid entry took the injected error");
     end
-    read_line(owned_line(check, 1, 0));
+    read_line(owned_line(check, 2 * (bank % 2) + 1, 0));
     wait_quiet("tag error read");
-    expect_event(SOURCE_BANK0 + 2, EVENT_TAG_CORRECTED, event_line_of_bank(check));
+    expect_event(SOURCE_BANK0 + bank, EVENT_TAG_CORRECTED, event_line_of_bank(check));
   endtask
 
   // Uncorrectable tag error on a clean line
   // The event comes from whichever access reads the entry first, often the owner's replay just after the fill
   // installs the line, so the records are cleared before the injection is armed.
-  task automatic tag_error_uncorrectable(input int unsigned tag);
+  task automatic tag_error_uncorrectable(input int unsigned tag, input int bank = 2);
     check_t check;
     int unsigned applied_before;
-    check = make_check(tag, 63, 2);
+    check = make_check(tag, 63, bank);
     clear_events();
     applied_before = iecc_tb_inject_pkg::applied;
     iecc_tb_inject_pkg::match_mask = 28'h03F_FFFF;
     iecc_tb_inject_pkg::match_value = {6'h00, 1'b1, 2'b00, tag_of(check)};
     iecc_tb_inject_pkg::flip = 28'h000_0204;
     iecc_tb_inject_pkg::armed = 1'b1;
-    read_line(owned_line(check, 0, 0));
+    read_line(owned_line(check, 2 * (bank % 2), 0));
     wait_quiet("fatal tag install");
     iecc_tb_inject_pkg::armed = 1'b0;
     if (iecc_tb_inject_pkg::applied == applied_before) begin
       scoreboard::fail("no tag write of a valid clean entry took the injected error");
     end
-    read_line(owned_line(check, 1, 0));
+    read_line(owned_line(check, 2 * (bank % 2) + 1, 0));
     wait_quiet("fatal tag read");
-    expect_event(SOURCE_BANK0 + 2, EVENT_TAG_FATAL, event_line_of_bank(check));
+    expect_event(SOURCE_BANK0 + bank, EVENT_TAG_FATAL, event_line_of_bank(check));
   endtask
 
   // Fill that fails twice under a read, then an update of the other half
@@ -1132,6 +1132,22 @@ module iecc_tb;
   endtask
 
   // Errors in data, check bytes, controller answers and tags
+  // Write and read lines whose tags alternate their bits, two to a set, so that every
+  // tag bit is stored both high and low in each way
+  task automatic wide_tags();
+    check_t check;
+    clear_events();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        check = make_check(pattern == 0 ? 32'h2AAAA : 32'h55555, 40, bank);
+        write_line(owned_line(check, 2 * int'(check[0]), 1), scoreboard::random_line());
+        read_line(owned_line(check, 2 * int'(check[0]) + 1, 2));
+      end
+    end
+    wait_quiet("wide tags");
+    expect_no_events("wide tags");
+  endtask
+
   task automatic test_errors();
     line_t line;
     data_line_t value;
@@ -1205,10 +1221,14 @@ module iecc_tb;
     fill_failure_read(make_check(32'h506, 2, 1));
     fill_failure_write(make_check(32'h507, 2, 3));
 
-    note("correctable tag error");
-    tag_error_correctable(32'h508);
-    note("uncorrectable tag error");
-    tag_error_uncorrectable(32'h509);
+    note("correctable and uncorrectable tag errors in every bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      tag_error_correctable(32'h508 + 2 * bank, bank);
+      tag_error_uncorrectable(32'h509 + 2 * bank, bank);
+    end
+
+    note("tags with alternating bits in both ways of every bank");
+    wide_tags();
 
     flush_and_audit("errors");
   endtask
@@ -1468,6 +1488,20 @@ module iecc_tb;
       read_line(next);
       read_line(stream_line(32'h8880 + 4 * delay + 1, 0, 3));
       wait_quiet("R2 write racing a prefetch");
+    end
+  endtask
+
+  // Read a line whose cold write is still buffered, at both parities of the buffer's tail
+  task automatic review_read_behind_write();
+    line_t line;
+    int unsigned accepted;
+    for (int pass = 0; pass < 2; pass++) begin
+      line = owned_line(make_check(32'h170 + pass, 9, 0), 0, 0);
+      accepted = writes_accepted[0];
+      write_line(line, changed_line(line, 1, 64'h10));
+      wait_writes_accepted(0, accepted + 1);
+      read_line(line);
+      wait_quiet("read behind a buffered write");
     end
   endtask
 
@@ -1801,6 +1835,9 @@ module iecc_tb;
 
     note("R2: read, write and read of one line, and writes racing a prefetch");
     review_own_writes();
+
+    note("read of a line whose write waits for its fill");
+    review_read_behind_write();
 
     note("R3: three lines in one set, and misses on dirty sets");
     review_set_conflicts();

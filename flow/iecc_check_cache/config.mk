@@ -45,5 +45,25 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl
 
+# Clock tree: the SRAM clock pins join the register tree once it is built, and the constraints
+# are read again before repair, so that port budgets count from the mean arrival
+export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Build the tree of the large low-threshold buffers, which keeps the insertion inside the
+# budget with about 20 ps to spare for routing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export CLOCK_BUDGET = 330
+
+# Repair: hold at both corners with 10 ps kept for flat timing, which reads hold inside a
+# block some 5 ps worse than the block alone
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing: global route stops on overflow, or on setup worse than ROUTE_SETUP_LIMIT (ps)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/report_route.tcl
+export ROUTE_SETUP_LIMIT = -20
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_setup.tcl
+
 # Fake SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -18,6 +18,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(VIEWS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(VIEWS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(VIEWS))
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS))
+export ADDITIONAL_GDS = $(foreach partition,iecc_slice iecc_check_cache,$(PROJECT_DIR)/build/$(partition)/final/$(partition).gds)
 
 # Floorplan: a port strip of 6.48 um along the south edge, the slices 4.32 um apart, the top
 # band of 52.11 um for the crossbar's tracks, the check cache, and a port strip along the north
@@ -26,6 +27,7 @@ export CORE_AREA = 0.54 0.54 396.468 289.98
 export SLICE_X = 1.08 100.872 200.664 300.456
 export SLICE_Y = 6.48
 export SLICE_WIDTH = 95.472
+export SLICE_HEIGHT = 133.11
 export CACHE_X = 1.08
 export CACHE_Y = 191.7
 export CHANNEL_LIMIT = 12
@@ -51,3 +53,34 @@ export SCAN_CHAINS = 6
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl
+
+# Clock: a spine of repeaters from the pin at the southwest corner along the south port strip
+# and up the middle channel to a tap in the middle of the band, and a balanced tree from there
+# to the partitions' clock pins and the band's registers
+export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_spine.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_finish.tcl
+export CLOCK_SPINE_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_SPINE_STRIP_Y = 2.7
+export CLOCK_SPINE_HORIZONTAL = M6
+export CLOCK_SPINE_VERTICAL = M7
+export SKIP_CTS_REPAIR_TIMING = 1
+# Build the tree of the large low-threshold buffers, which keeps the insertion inside the
+# budget with about 20 ps to spare for routing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export CLOCK_BUDGET = 595
+
+# Repair: hold at both corners, with the partitions' hold at their pins taken from their views
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing: the top's long nets need more of each gcell's tracks above M2 than the platform's
+# 0.25 adjustment leaves. Global route stops on overflow, or on setup worse than -80 ps, wider
+# than the partitions' gate because the top's band paths gained 35 ps from global route to the
+# extracted layout.
+export FASTROUTE_TCL = $(FLOW_SCRIPTS_DIR)/fastroute_top.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/report_route.tcl
+export ROUTE_SETUP_LIMIT = -80
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_setup.tcl
+
+# The partitions' SRAMs have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*

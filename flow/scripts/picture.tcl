@@ -5,9 +5,15 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Show cell and macro outlines with the pins, without wires or the grid's straps
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
+# Show cell and macro outlines with the pins, without wires or the grid's straps, unless the
+# routing is asked for
+if {[info exists ::env(SHOW_ROUTING)]} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+} else {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
