@@ -313,9 +313,13 @@ module iecc_line_buffers
           if (allocate_merge && merge_mask[k]) bytes_stored[8*k +: 8] <= merge_bytes[8*k +: 8];
         end
       end else begin
-        for (int k = 0; k < 16; k++) begin
-          if (fill_here && !merged_stored[16*data_row + k]) begin
-            bytes_stored[128*data_row + 8*k +: 8] <= data_payload[8*k +: 8];
+        // Select the row by condition. A part-select target with a variable base
+        // becomes a negative shift in the netlist, which the simulator reads wrongly.
+        for (int r = 0; r < 2; r++) begin
+          for (int k = 0; k < 16; k++) begin
+            if (fill_here && data_row == 1'(r) && !merged_stored[16*r + k]) begin
+              bytes_stored[128*r + 8*k +: 8] <= data_payload[8*k +: 8];
+            end
           end
         end
         for (int k = 0; k < 32; k++) begin

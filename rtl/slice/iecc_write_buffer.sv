@@ -101,7 +101,10 @@ module iecc_write_buffer (
     // Clear the masks on allocation, so that a missing beat is never written
     always_ff @(posedge mask_clk) begin
       if (entry_allocate) mask_stored <= '0;
-      if (entry_write) mask_stored[2*write_beat +: 2] <= write_mask;
+      // Select the beat by condition to avoid a part-select target with a variable base
+      for (int b = 0; b < 4; b++) begin
+        if (entry_write && write_beat == 2'(b)) mask_stored[2*b +: 2] <= write_mask;
+      end
     end
 
     assign entry_mask[e] = mask_stored;
