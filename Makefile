@@ -50,6 +50,8 @@ endef
 ci:
 	@echo "ci: lock, design and bench at every level"
 	$(MAKE) test
+	@echo "ci: mutants at every level"
+	$(MAKE) mutants
 	@echo "ci: flow through placement of both partitions"
 	$(call side_by_side,place-iecc_slice,place-iecc_check_cache)
 	@echo "ci: equivalence of the placed partitions with the RTL"
