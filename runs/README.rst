@@ -29,7 +29,7 @@ design or the flow stands beside this table.
      - not run
      - not run
      - 7,614
-     - :doc:`placement-first`
+     - First placement of every level
    * - P1
      - iecc_check_cache
      - placement
@@ -39,7 +39,7 @@ design or the flow stands beside this table.
      - not run
      - not run
      - 23,890
-     - :doc:`placement-first`
+     - First placement of every level
    * - P1
      - iecc_top
      - placement
@@ -49,7 +49,7 @@ design or the flow stands beside this table.
      - not run
      - not run
      - not recorded
-     - :doc:`placement-first`
+     - First placement of every level
    * - P2
      - iecc_slice
      - placement
@@ -59,7 +59,7 @@ design or the flow stands beside this table.
      - not run
      - not run
      - not recorded
-     - :doc:`placement-first`
+     - First placement of every level
    * - P2
      - iecc_check_cache
      - placement
@@ -69,7 +69,7 @@ design or the flow stands beside this table.
      - not run
      - not run
      - not recorded
-     - :doc:`placement-first`
+     - First placement of every level
    * - P2
      - iecc_top
      - placement
@@ -79,4 +79,34 @@ design or the flow stands beside this table.
      - not run
      - not run
      - not recorded
-     - :doc:`placement-first`
+     - First placement of every level
+   * - R1
+     - iecc_slice
+     - GDS, whole sign-off
+     - +16.5 (flow), +28.8 (sign-off, older layout)
+     - 0
+     - +10.0 (flow), +7.1 (sign-off)
+     - 0
+     - 0
+     - 9,061
+     - First routing of every level
+   * - R1
+     - iecc_check_cache
+     - GDS, whole sign-off
+     - +25.7 (flow)
+     - 0
+     - +10.5 (flow)
+     - 0
+     - 0
+     - 24,216
+     - First routing of every level
+   * - R1
+     - iecc_top
+     - GDS merged with the partitions
+     - -54.6 (flow), -31.7 (sign-off)
+     - -1.43 (flow)
+     - passed (sign-off)
+     - 1 track on 3 edges
+     - 0
+     - not recorded
+     - First routing of every level
