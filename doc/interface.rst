@@ -890,7 +890,9 @@ its bank orders every access to it through the lock table.
        in arrival order and then hit. The line is filled once.
    * - A request to a line that is being filled
      - It is parked until the fill and the access that started it have
-       completed, and then hits. A TOUCH then does nothing.
+       completed, and then hits. A TOUCH is freed one cycle after it parks
+       and completes without an answer, since the fill in flight brings the
+       line in.
    * - A request to a line that is being written back
      - It is parked until the bank has received WB_ACK, then misses, and
        its fill reads the written-back check bytes.

@@ -97,9 +97,11 @@ Each slice contains these units, in data-flow order.
        current half-line and the prefetched next one of this channel. A hit
        in the prefetched buffer promotes it and starts the next prefetch.
    * - Cache prefetch
-     - Sends a fill-only touch ``PREFETCH_DISTANCE`` granules (6) ahead of a
-       sequential read or write stream, so that the line-buffer prefetch
-       finds the check line resident even on a cold stream.
+     - Sends fill-only touches for every granule from 2 to
+       ``PREFETCH_DISTANCE`` (6) granules ahead of a sequential read or
+       write stream, in order and none dropped, so that the line-buffer
+       prefetch finds the check line resident even on a cold stream. A jump
+       in the stream stops the touches until its next step.
    * - Read path
      - Issues data reads to the controller in acceptance order, each only
        once its eight check bytes have been copied into its entry of the
@@ -240,6 +242,17 @@ invalidation of a victim) take the single port of the tag SRAMs. In a cycle
 with a tag write the lookup grants nothing, and a stalled compare does not
 read the tags again, so that every compare sees every tag write made up to
 the end of its own tag read (section Protocol models, F2).
+
+A request slot is held only as long as the request needs it. A touch or
+read that misses frees its slot at the tag compare, and its lock entry
+keeps what the answer needs (half, slice and tag). The bank answers the
+read from the data way once the fill is installed, or with status
+uncorrectable when the fill fails twice, and answers go ahead of
+writebacks. A touch completes without an answer one cycle after its line
+is installed or its fill fails, and a touch that parks behind another
+access to its line is freed one cycle later, since that access brings the
+line in. Only an update keeps its slot, with its rows and mask, until it
+has merged. A touch may take a bank's last request credit.
 
 A fill that returns a controller error is retried once. If the retry fails
 too, the line is not installed. Waiting reads then get status uncorrectable,
@@ -1233,3 +1246,10 @@ trip.
    * - ``hit_latency_cycles``
      - one read on a quiet block, timed as in section Slice stages
      - at most 12
+
+The bench run at the commit that fixed the cold streams measured 0.995 and
+1.000 for resident reads and writes, 0.882 and 0.873 for cold reads and
+writes, and a hit round trip of 10 cycles. The cold figures depend on the
+second home credit and on freeing the slots of missing touches and reads:
+with one home credit the cold reads stayed near 0.70, and
+``PREFETCH_DISTANCE`` of 7 and 8 gave 0.837 and 0.857 for reads.
