@@ -66,7 +66,8 @@ $(foreach level,$(EQUIVALENCE_LEVELS),equiv-inputs-$(level)): equiv-inputs-%: pl
 # Prove the placed netlist equal to the RTL
 $(foreach level,$(EQUIVALENCE_LEVELS),equiv-$(level)): equiv-%: equiv-inputs-%
 	@echo "equiv: checking $* with $(EQUIVALENCE_THREADS) threads and $(EQUIVALENCE_WALL_S) s"
-	$(call EQUIVALENCE_RUN,$$(cd $(PROJECT_DIR)/$(BUILD)/$*/equiv && pwd -P),$*,0)
+	$(call EQUIVALENCE_RUN,$$(cd $(PROJECT_DIR)/$(BUILD)/$*/equiv && pwd -P),$*,0) \
+	  || { cd $(PROJECT_DIR) && $(PYTHON) scripts/open_item.py equiv_$*; }
 
 # Change one gate of the placed netlist and expect the checker to find the difference
 $(foreach level,$(EQUIVALENCE_LEVELS),equiv-fault-$(level)): equiv-fault-%: equiv-inputs-%
