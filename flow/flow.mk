@@ -60,7 +60,7 @@ FLOOR_SCRIPTS_iecc_check_cache := flow/scripts/macros_check_cache.tcl flow/scrip
 FLOOR_SCRIPTS_iecc_top := flow/scripts/macros_top.tcl flow/scripts/pdn_top.tcl
 FLOOR_SCRIPTS = flow/scripts/macros_common.tcl flow/scripts/floorplan_finish.tcl flow/scripts/scan_swap.tcl flow/scripts/stage_setup.tcl \
   flow/scripts/write_def.tcl $(FLOOR_SCRIPTS_$(1))
-PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl flow/scripts/place_checks.tcl
 CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl flow/scripts/report_clock.tcl
 CTS_SCRIPTS_iecc_top := flow/scripts/clock_spine.tcl tools/spine_layers.tcl
 ROUTE_SCRIPTS := flow/scripts/report_route.tcl

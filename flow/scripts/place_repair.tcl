@@ -7,3 +7,6 @@ optimize_mirroring
 check_placement
 
 source [file dirname [info script]]/report_place.tcl
+
+# Stop on open supplies and misplaced macros
+source [file dirname [info script]]/place_checks.tcl
