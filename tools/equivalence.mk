@@ -27,6 +27,16 @@ $(SYNTHESIS_EXE) ref --top $(1) $(foreach library,$(call equivalence_libraries,$
   --remove-port scan_out --findings $(2)/findings.txt -o $(2)/reference.v $(RTL_$(1))
 endef
 
+# Synthesis of a level as the flow runs it, keeping the stages that guide the checker
+define EQUIVALENCE_STAGES
+SYNTH_LIBS="$(SLOW_LIBS)" \
+  SYNTH_MACRO_LIBS="$(foreach macro,$(MACROS_$(1)),$(LIBRARY_DIR)/$(macro).lib)" \
+  SYNTH_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)" \
+  SYNTH_BLACKBOXES="$(BOXES_$(1))" TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
+  DONT_USE_CELLS='$(SYNTH_DONT_USE)' SIGNOFF_MODE=flow \
+  $(SYNTHESIS_EXE) $(PROJECT_DIR)/tools/synth_stages.tcl $(2)/stages $(1) $(2)/synth constraints/$(1).sdc $(RTL_$(1))
+endef
+
 # Job of a level in the folder given
 define EQUIVALENCE_JOB_FILE
 sed -e 's|@TOP@|$(1)|' -e "s|@LIBERTY@|$(call quoted_list,$(call equivalence_libraries,$(1)))|" \
@@ -51,9 +61,9 @@ endef
 
 equiv: $(foreach level,$(EQUIVALENCE_LEVELS),equiv-$(level))
 
-# Write the placed netlist, with the chains stitched, the reference and the job
+# Write the placed netlist, with the chains stitched, the reference, the stages and the job
 $(foreach level,$(EQUIVALENCE_LEVELS),equiv-inputs-$(level)): equiv-inputs-%: place-%
-	@echo "equiv: writing the placed netlist and the reference of $*"
+	@echo "equiv: writing the placed netlist, the reference and the stages of $*"
 	cd $(PROJECT_DIR) && rm -rf $(BUILD)/$*/equiv && mkdir -p $(BUILD)/$*/equiv/in
 	$(call ROUTER_SCRIPT,$*,scripts/equiv_netlist.tcl,$(BUILD)/$*/results/3_place.odb,\
 	  NETLIST=$(BUILD)/$*/equiv/in/placed.v) > $(BUILD)/$*/equiv/netlist.log 2>&1 \
@@ -61,6 +71,11 @@ $(foreach level,$(EQUIVALENCE_LEVELS),equiv-inputs-$(level)): equiv-inputs-%: pl
 	grep -h 'Equivalence netlist' $(PROJECT_DIR)/$(BUILD)/$*/equiv/netlist.log
 	cd $(PROJECT_DIR) && $(call EQUIVALENCE_REFERENCE,$*,$(BUILD)/$*/equiv/in) \
 	  > $(BUILD)/$*/equiv/reference.log 2>&1 || { cat $(BUILD)/$*/equiv/reference.log; exit 1; }
+	cd $(PROJECT_DIR) && mkdir -p $(BUILD)/$*/equiv/synth && $(call EQUIVALENCE_STAGES,$*,$(BUILD)/$*/equiv) \
+	  > $(BUILD)/$*/equiv/stages.log 2>&1 || { cat $(BUILD)/$*/equiv/stages.log; exit 1; }
+	cd $(PROJECT_DIR) && if cmp -s $(BUILD)/$*/equiv/synth/$*.v $(BUILD)/$*/synth/$*.v; then \
+	  echo "equiv: the stages come from a synthesis equal to the flow's"; \
+	  else echo "equiv: the stages come from a synthesis that differs from the flow's, so they only guide"; fi
 	cd $(PROJECT_DIR) && $(call EQUIVALENCE_JOB_FILE,$*,$(BUILD)/$*/equiv)
 
 # Prove the placed netlist equal to the RTL
@@ -73,7 +88,7 @@ $(foreach level,$(EQUIVALENCE_LEVELS),equiv-$(level)): equiv-%: equiv-inputs-%
 $(foreach level,$(EQUIVALENCE_LEVELS),equiv-fault-$(level)): equiv-fault-%: equiv-inputs-%
 	@echo "equiv: changing one gate of the placed netlist of $*"
 	cd $(PROJECT_DIR) && rm -rf $(BUILD)/$*/equiv/fault && mkdir -p $(BUILD)/$*/equiv/fault/in
-	cd $(PROJECT_DIR)/$(BUILD)/$*/equiv && cp job.yaml fault/ && cp in/reference.v in/reference.v.boxes fault/in/
+	cd $(PROJECT_DIR)/$(BUILD)/$*/equiv && cp -r job.yaml stages fault/ && cp in/reference.v in/reference.v.boxes fault/in/
 	cd $(PROJECT_DIR) && $(PYTHON) tests/cases/equiv_gate_change.py \
 	  $(BUILD)/$*/equiv/in/placed.v $(BUILD)/$*/equiv/fault/in/placed.v
 	$(call EQUIVALENCE_RUN,$$(cd $(PROJECT_DIR)/$(BUILD)/$*/equiv/fault && pwd -P),$* with one gate changed,1)
