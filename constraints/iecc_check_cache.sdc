@@ -40,6 +40,9 @@ if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
 }
 set_load 5 [all_outputs]
 
+# Outputs to the configuration unit, which may sit 200 um away in the band
+set_load 15 [get_ports -filter "direction == output" {flush_* idle err_*}]
+
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -40,6 +40,11 @@ if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
 }
 set_load 5 [all_outputs]
 
+# Outputs with long top wires: the NoC outputs cross the check cache unrepeated to the north pins,
+# and the configuration unit may sit 200 um away in the band
+set_load 25 [get_ports -filter "direction == output" noc_*]
+set_load 15 [get_ports -filter "direction == output" {cfg_* idle err_*}]
+
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -808,8 +808,13 @@ repeated M6 or M7 wire at the slow corner. The NoC pins are about 150 um
 from a slice's north edge (strip, check cache and band), the controller
 pins about 8 um from its south edge, and the configuration unit up to
 200 um away in the middle of the band. The crossbar stages sit in the band
-beside the partition that they serve. Every port has a minimum delay of 0,
-a 5 fF load, and a BUFx4_ASAP7_75t_R driver.
+beside the partition that they serve. Every port has a minimum delay of 0
+and a BUFx4_ASAP7_75t_R driver. Outputs carry a 5 fF load, except where the
+top's wire from the pin is long. A slice's NoC outputs carry 25 fF, because
+their wires cross the check cache to the north pins without a repeater
+(routing run R1 measured 21 fF on ``noc2_rsp_data[124]``). The outputs to
+the configuration unit of both partitions carry 15 fF, for up to 100 um of
+wire ahead of the top's first buffer in the band.
 
 .. list-table:: Slice ports in functional mode
    :header-rows: 1

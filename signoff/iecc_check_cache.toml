@@ -31,21 +31,21 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 15
 
 [[timing.port]]
 name = "idle"
 modes = ["func"]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 15
 
 [[timing.port]]
 name = "err_*"
 modes = ["func"]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 15
 
 [[timing.port]]
 name = "rst_n"

@@ -23,7 +23,7 @@ modes = ["func"]
 input_ns = [0.0, 0.63]
 output_ns = [0.0, 0.63]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 25
 
 [[timing.port]]
 name = "mc_*"
@@ -47,7 +47,7 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 15
 
 [[timing.port]]
 name = "map_*"
@@ -61,14 +61,14 @@ name = "err_*"
 modes = ["func"]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 15
 
 [[timing.port]]
 name = "idle"
 modes = ["func"]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 15
 
 [[timing.port]]
 name = "slice_id*"
