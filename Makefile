@@ -63,4 +63,6 @@ ci:
 	@echo "ci: passed"
 
 -include tools/tools.mk
+-include tools/simulation.mk
 -include flow/flow.mk
+-include flow/targets.mk
