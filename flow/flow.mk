@@ -201,6 +201,12 @@ $(foreach level,$(LEVELS),picture-$(level)): picture-%: place-%
 	    $(foreach box,$(BOXES_$*),$(BUILD)/$(box)/views/$(box).lef)" \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
 
+# Picture of the routed top for the README, 800 pixels wide
+readme-picture: gds-iecc_top
+	cd $(PROJECT_DIR) && DEF=$(BUILD)/iecc_top/final/iecc_top.def IMAGE=doc/images/iecc_top.png SHOW_ROUTING=1 IMAGE_SIZE=800 \
+	  LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach box,$(BOXES_iecc_top),$(BUILD)/$(box)/views/$(box).lef)" \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
+
 final-picture-%:
 	cd $(PROJECT_DIR) && DEF=$(BUILD)/$*/final/$*.def IMAGE=$(BUILD)/$*/$*_final.png SHOW_ROUTING=1 \
 	  LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach macro,$(MACROS_$*),$(LEF_DIR)/$(macro).lef) \

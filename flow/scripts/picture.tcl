@@ -17,11 +17,12 @@ if {[info exists ::env(SHOW_ROUTING)]} {
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Fit the longer side to about 2,000 pixels
+# Fit the longer side to IMAGE_SIZE pixels, 2,000 unless given
+set size [expr {[info exists ::env(IMAGE_SIZE)] ? $::env(IMAGE_SIZE) : 2000}]
 set block [ord::get_db_block]
 set box [$block getDieArea]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $units}}]
 set longest [expr {max([$box dx], [$box dy]) / $units}]
-save_image -area $area -resolution [expr {$longest / 2000.0}] $::env(IMAGE)
+save_image -area $area -resolution [expr {$longest / double($size)}] $::env(IMAGE)
 puts "Wrote $::env(IMAGE)"
