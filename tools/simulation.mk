@@ -1,0 +1,85 @@
+# Scan shift and reset simulations
+
+SIMULATION_DIR ?= $(BUILD)/simulation
+SIMULATION_SEED ?= 1
+SIMULATE = $(SIMULATOR_EXE) sim --seed $(SIMULATION_SEED)
+
+# Cell models: the kit's regular-threshold cells, which the scripts rename for the other
+# thresholds, and the project's own macro and clock-gate models with the package they import
+KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+OWN_MODELS := $(sort $(wildcard rtl/models/*.sv))
+MODEL_PACKAGES := tb/iecc_tb_inject_pkg.sv
+SCAN_MODELS = $(foreach model,$(OWN_MODELS),--models $(model)) \
+  $(foreach package,$(MODEL_PACKAGES),--support $(package)) \
+  $(foreach model,$(KIT_CELL_MODELS),--kit $(model))
+
+# Netlists with the chains stitched, the level's own first. The routed ones are taken by
+# default. These rules never run the flow, so a missing netlist fails the check.
+SCAN_NETLIST_iecc_slice ?= $(BUILD)/iecc_slice/final/iecc_slice.v
+SCAN_NETLIST_iecc_check_cache ?= $(BUILD)/iecc_check_cache/final/iecc_check_cache.v
+SCAN_NETLIST_iecc_top ?= $(BUILD)/iecc_top/final/iecc_top.v
+SCAN_BLOCKS_iecc_top = $(SCAN_NETLIST_iecc_slice) $(SCAN_NETLIST_iecc_check_cache)
+scan_netlists = $(foreach netlist,$(SCAN_NETLIST_$(1)) $(SCAN_BLOCKS_$(1)),--netlist $(netlist))
+
+# Run the simulator on a folder's source list and compare the outcome with the one expected
+# (pass or fail). A pass needs exit 0 and the testbench's closing line with nothing failed.
+define SIMULATION_RUN
+status=0; $(SIMULATE) -f $(1)/files.f --top $(2) $(3) > $(1)/simulation.log 2>&1 || status=$$?; \
+  grep -h -E '^($(4):|ERROR|.*error)' $(1)/simulation.log | grep -v -E 'cycles shifted$$' | head -60; \
+  if [ $$status -eq 0 ] && grep -q -E '^$(4): [0-9]+ passed, 0 failed' $(1)/simulation.log; then outcome=pass; else outcome=fail; fi; \
+  echo "$(4): the simulator ended with exit $$status, $$outcome, $(5) expected"; \
+  test $$outcome = $(5)
+endef
+
+SCAN_SIMULATION_OPTIONS := -nospecify --timescale 1ns/1ps
+
+.PHONY: $(foreach level,$(LEVELS),scan-shift-$(level) scan-shift-$(level)-fault)
+.PHONY: reset-x reset-x-fault $(foreach level,$(LEVELS),reset-x-$(level))
+
+# Trace every chain of a level's netlist and shift a pattern through all of them at once
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
+	@echo "scan_shift: tracing the chains of $*"
+	cd $(PROJECT_DIR) && rm -rf $(SIMULATION_DIR)/scan_$* && \
+	  $(PYTHON) scripts/scan_chains.py --top $* $(call scan_netlists,$*) $(SCAN_MODELS) \
+	  --out $(SIMULATION_DIR)/scan_$*
+	@echo "scan_shift: shifting the chains of $*"
+	cd $(PROJECT_DIR) && $(call SIMULATION_RUN,$(SIMULATION_DIR)/scan_$*,scan_shift_tb,$(SCAN_SIMULATION_OPTIONS),scan_shift,pass)
+
+# Cut one chain connection in a copy of the level's own netlist. Tracing must fail, and so
+# must the shift by the chains traced in the whole netlist.
+$(foreach level,$(LEVELS),scan-shift-$(level)-fault): scan-shift-%-fault: scan-shift-%
+	@echo "scan_shift: cutting one chain connection of $*"
+	cd $(PROJECT_DIR) && rm -rf $(SIMULATION_DIR)/scan_$*_fault && mkdir -p $(SIMULATION_DIR)/scan_$*_fault && \
+	  $(PYTHON) tests/cases/scan_chain_cut.py $(SCAN_NETLIST_$*) $(SIMULATION_DIR)/scan_$*_fault/cut.v
+	@echo "scan_shift: tracing the cut copy, which must fail"
+	cd $(PROJECT_DIR) && status=0 && \
+	  { $(PYTHON) scripts/scan_chains.py --top $* --netlist $(SIMULATION_DIR)/scan_$*_fault/cut.v \
+	    $(foreach netlist,$(SCAN_BLOCKS_$*),--netlist $(netlist)) $(SCAN_MODELS) \
+	    --out $(SIMULATION_DIR)/scan_$*_fault/trace > $(SIMULATION_DIR)/scan_$*_fault/trace.log 2>&1 || status=$$?; } && \
+	  grep -E 'FAIL' $(SIMULATION_DIR)/scan_$*_fault/trace.log | cut -c1-300 && \
+	  echo "scan_shift: tracing ended with exit $$status, 1 expected" && test $$status -eq 1
+	@echo "scan_shift: shifting the cut copy by the chains of the whole netlist, which must fail"
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/scan_chains.py --top $* --netlist $(SIMULATION_DIR)/scan_$*_fault/cut.v \
+	  $(foreach netlist,$(SCAN_BLOCKS_$*),--netlist $(netlist)) $(SCAN_MODELS) \
+	  --chains $(SIMULATION_DIR)/scan_$*/chains.json --out $(SIMULATION_DIR)/scan_$*_fault/shift
+	cd $(PROJECT_DIR) && $(call SIMULATION_RUN,$(SIMULATION_DIR)/scan_$*_fault/shift,scan_shift_tb,$(SCAN_SIMULATION_OPTIONS),scan_shift,fail)
+
+# Four-state reset of each level's RTL, with no control output unknown after reset
+reset-x: reset-x-iecc_top reset-x-iecc_slice reset-x-iecc_check_cache
+
+$(foreach level,$(LEVELS),reset-x-$(level)): reset-x-%:
+	@echo "reset_x: simulating the reset of $* from unknown"
+	cd $(PROJECT_DIR) && rm -rf $(SIMULATION_DIR)/reset_$* && \
+	  $(PYTHON) scripts/reset_x.py --top $* --out $(SIMULATION_DIR)/reset_$* $(RTL_$*) $(MODEL_PACKAGES) $(OWN_MODELS)
+	cd $(PROJECT_DIR) && $(call SIMULATION_RUN,$(SIMULATION_DIR)/reset_$*,reset_x_tb,,reset_x,pass)
+
+# Leave one valid register of the slice out of reset in a copy of the RTL, and expect the check to fail
+reset-x-fault:
+	@echo "reset_x: leaving a valid register out of reset in a copy of the RTL"
+	cd $(PROJECT_DIR) && rm -rf $(SIMULATION_DIR)/reset_fault && mkdir -p $(SIMULATION_DIR)/reset_fault && \
+	  cp -r rtl $(SIMULATION_DIR)/reset_fault/ && \
+	  patch -p1 -d $(SIMULATION_DIR)/reset_fault < tests/cases/reset_x_unreset_valid.patch
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/reset_x.py --top iecc_top --out $(SIMULATION_DIR)/reset_fault \
+	  $(addprefix $(SIMULATION_DIR)/reset_fault/,$(RTL_iecc_top)) $(MODEL_PACKAGES) \
+	  $(addprefix $(SIMULATION_DIR)/reset_fault/,$(OWN_MODELS))
+	cd $(PROJECT_DIR) && $(call SIMULATION_RUN,$(SIMULATION_DIR)/reset_fault,reset_x_tb,,reset_x,fail)
