@@ -45,9 +45,9 @@ groups of channels 0 to 3, then the controller groups of channels 0 to 3.
      - Scan enable, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 74 each
-     - Scan chains: bits 5 to 0 the top's own, bits ``6+12s`` to
-       ``17+12s`` slice ``s``, bits 73 to 54 the check cache
+     - 82 each
+     - Scan chains: bits 5 to 0 the top's own, bits ``6+14s`` to
+       ``19+14s`` slice ``s``, bits 81 to 62 the check cache
    * - ``noc<c>_rd_valid``, ``noc<c>_rd_ready``
      - in, out
      - 1, 1
@@ -528,7 +528,7 @@ digit (``noc_rd_*``, ``noc_wr_*``, ``noc_rsp_*``, ``noc_ack_*``,
      - Clock, synchronized reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 12, 12
+     - 1, 14, 14
      - Scan
    * - ``slice_id``
      - in

@@ -589,7 +589,10 @@ Utilization is the standard-cell area over the free core, the core (0.54 um
 inside the outline) less the macros with their halos of 2 um at the sides
 and 1 um above and below. The partitions were sized so that the free core
 carries the synthesized cells, with their scan flip-flops, at the starting
-utilizations of 55% in the slices and 52% in the check cache.
+utilizations of 55% in the slices and 52% in the check cache. On a routed
+partition the starting utilization is measured on its floorplan, before
+buffers, the clock tree and repair are added and without taps, and must be
+at least these figures, because a lower one means a larger die.
 
 The check cache is four banks of 97.632 um, 1.08 um apart. A bank is its two
 data ways (16.72 um each), a 2 um channel beside each and a logic column of
@@ -949,6 +952,49 @@ The crossbar's longest path lies inside the top, from slice 0's source
 stage to bank 3's destination stage: about 350 um (about 175 ps), the 4:1
 arbiter and the register, well within the cycle.
 
+Flat timing
+~~~~~~~~~~~
+
+The budgets are checked by timing both levels flat, with the extracted
+parasitics of every level and the top's constraints. The flat timing
+description (``doc/flat_timing.rst``) gives the method and its pass rules,
+and its section Port budgets against flat slack compares every port group
+of both partitions with its flat slack. Flat run F1, on the routed layouts
+of revision 78ba6e1, closed every crossing except three endpoints on top
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Check
+     - Run F1
+     - Limit
+   * - Setup, slow corner, functional mode
+     - -5.3 ps, ``noc1_ack_ready`` into slice 1
+     - 0
+   * - Setup, slow corner, shift mode
+     - +42.3 ps
+     - 0
+   * - Hold, fast corner
+     - -1.4 ps (functional), -1.1 ps (shift), ``scan_in[8]`` into slice 0
+     - 0
+   * - Hold, slow corner
+     - +30.0 ps
+     - 0
+   * - Clock insertion at every flip-flop and SRAM (late arrival)
+     - 473.6 to 538.5 ps
+     - 595 ps
+   * - Clock skew with derates
+     - 110.0 ps
+     - 100 ps
+
+The skew is counted as in section Clocking. The late arrivals alone spread
+by 64.9 ps. Early against late then adds 45 ps, not the 35 ps estimated
+there, because a stage of the early clock path is faster than its late twin
+by more than the 10% of the derates (36.2 against 41.1 ps at one spine
+repeater).
+
 Power
 -----
 
@@ -988,10 +1034,11 @@ Test
 Every flip-flop except the 24 of the reset synchronizers is scanned, and
 clock gates (``ICGx1`` or larger, with the test enable on ``scan_en``) sit
 behind a wrapper. Chains hold at most about 1,000 flip-flops. Each slice
-has 12 chains, the check cache 20 and the top 6 of its own, and the top
-connects the partitions' chains to its own scan ports, 74 in each
-direction. The floorplan check of placement run P2 found at most 916
-flip-flops a chain in the slice, 935 in the check cache and 840 at the top.
+has 14 chains, the check cache 20 and the top 6 of its own, and the top
+connects the partitions' chains to its own scan ports, 82 in each
+direction. The scan shift simulation of routing run R2 traced at most 950
+flip-flops a chain in the slice, 935 in the check cache and 840 in the
+top's own logic, 76,923 in all.
 The scan-shift mode runs at 100 MHz with ``scan_en`` held at 1.
 
 Reset
