@@ -956,9 +956,9 @@ Flat timing
 ~~~~~~~~~~~
 
 The budgets are checked by timing both levels flat, with the extracted
-parasitics of every level and the top's constraints. The flat timing
-description (``doc/flat_timing.rst``) gives the method and its pass rules,
-and its section Port budgets against flat slack compares every port group
+parasitics of every level and the top's constraints. The document Flat
+timing gives the method and its pass rules, and its section Port budgets
+against flat slack compares every port group
 of both partitions with its flat slack. Flat run F1, on the routed layouts
 of revision 78ba6e1, closed every crossing except three endpoints on top
 pins.

@@ -212,3 +212,5 @@ final-picture-%:
 	  LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach macro,$(MACROS_$*),$(LEF_DIR)/$(macro).lef) \
 	    $(foreach box,$(BOXES_$*),$(BUILD)/$(box)/views/$(box).lef)" \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
+
+include $(PROJECT_DIR)/flow/flat.mk

@@ -1,0 +1,218 @@
+Flat timing
+===========
+
+The check directory is signed off level by level. Each partition is timed
+against its port budgets, and the top is timed with the partitions as
+abstract views. Flat timing reads the routed netlists of the top, the slice
+and the check cache together, with the extracted parasitics of every level,
+and times the whole block against the top's constraints. It shows whether
+the paths that cross a partition boundary close, and it measures the clock
+at every flip-flop and SRAM of the hierarchy, which no single level sees.
+
+Running it
+----------
+
+You run the checks from the project's root after the layout flow. Each
+target depends on the final stamp of all three levels
+(``build/LEVEL/stamps/gds``). A level that has no final stamp is built
+first, and a level that has one is taken as it is, so a flat run never
+rebuilds a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - What it does
+   * - ``make flat-timing``
+     - Extracts each level at the slow and fast corners, times the flat
+       design in four sessions (slow and fast corner, functional and
+       shift mode), judges the reports and writes the port budget table
+       to ``build/work_flat/reports/port_budgets.rst``
+   * - ``make flat-table``
+     - Runs ``flat-timing`` and copies the table into
+       ``doc/flat_port_budgets.rst``
+   * - ``make flat-clock``
+     - Measures the clock arrival at every flip-flop and SRAM clock pin
+       at the slow corner and judges insertion and skew
+   * - ``make flat-timing-fault``
+     - Times the flat design with the parasitics of ``u_slice2`` left
+       out (``tests/cases/flat_spef_missing.mk``) and passes only when the
+       timing check fails on the missing parasitics
+   * - ``make flat-clock-fault``
+     - Judges the clock against an insertion limit of 100 ps
+       (``tests/cases/flat_clock_tight.mk``) and passes only when the
+       clock check fails on insertion
+
+Give ``FLAT_RUN=NAME`` to name the run in the table. Extraction writes one
+SPEF for each level and corner to ``build/work_flat/spef/``, and the
+reports go to ``build/work_flat/reports/``. A whole run of
+``flat-timing`` and ``flat-clock`` takes about two minutes at eight
+threads, about 16 s and 1.8 GB for each flat session of 312,000 cells.
+
+Method
+------
+
+Each session reads the libraries of its corner with the three SRAM views,
+the three final netlists, and links ``iecc_top``. The top's parasitics are
+read for the top, and a partition's parasitics are read once for each of
+its instances under that instance's path, so the slice's file is read four
+times. The top's constraints are then read in the session's mode with the
+clock propagated. They derate every cell and net by 5% and the SRAMs by
+10%, because the SRAMs have a typical view only. Every figure here is
+therefore an estimate.
+
+The top's port budgets count from the mean clock arrival at the registers.
+In the flat design that mean is taken over all 76,947 flip-flops (468 ps at
+the slow corner) and not over the top's own registers (485 ps), so the
+paths from and to the top's pins read about 17 ps differently from the
+top's sign-off.
+
+Setup is reported at the slow corner and hold at both corners. For every
+partition instance and every port group of the port budget tables in the
+specification, the session reports the worst setup and hold slack of the
+paths through those pins. The partitions are also timed alone against
+their own budgets at the slow corner, from the same parasitics, for the
+comparison.
+
+The timing check fails when any of these holds, unless ``flat_timing``
+stands in ``signoff/pending`` with its reason:
+
+- a report or one of its sections is missing,
+- a driver with a load has no parasitics,
+- an endpoint is unconstrained, or an input has no delay and no path
+  exception times it,
+- the worst setup or hold slack is negative.
+
+In functional mode the top ties ``cfg_rsp_valid`` of slices 1 to 3 low,
+because only channel 0 carries configuration. The clock gate of the
+configuration answer register (``u_intake.u_answer``, 66 bits) in those
+slices then never opens. Its registers, the scan hops behind them and six
+top scan outputs (``scan_out[31]``, ``[32]``, ``[45]``, ``[46]``, ``[59]``,
+``[60]``) see no clock or no data, 306 endpoints in all. They are reported
+as static and do not fail the check, because nothing is launched or
+captured there in this mode. Every one of them is timed in shift mode.
+
+Drivers whose net has no load, such as the unused carry outputs of adder
+cells, have no wire to extract. They are counted (570) and do not fail the
+check.
+
+Clock
+~~~~~
+
+The clock is measured at the slow corner with the top's derates, in shift
+mode. Scan enable opens every clock gate there, so the registers of the
+tied-off answer register are measured too. The tree and its delays are the
+same in both modes: the arrivals at the 76,782 pins that are clocked in
+both modes agree exactly.
+
+Insertion is the late arrival at each pin. Skew follows section Clocking of
+the specification: the latest late arrival less the earliest early
+arrival, less the derate pessimism on the spine that every sink shares
+(from ``clk`` to the last spine repeater). The limits are 595 ps of
+insertion and 100 ps of skew. The pairs that set the skew often share more
+of the tap tree than the spine, so the figure is slightly pessimistic.
+
+Results of run F1
+-----------------
+
+Run F1 timed the routed layouts of the three levels built from revision
+78ba6e1, with 311,804 cells in the flat netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Corner and mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing endpoints
+     - Static endpoints
+   * - Slow, functional
+     - -5.3
+     - +30.0
+     - 1 (setup)
+     - 306
+   * - Slow, shift
+     - +42.3
+     - +31.4
+     - 0
+     - 0
+   * - Fast, functional
+     - not timed
+     - -1.4
+     - 2 (hold)
+     - 306
+   * - Fast, shift
+     - not timed
+     - -1.1
+     - 1 (hold)
+     - 0
+
+Every failing path crosses a partition boundary from a top pin:
+
+- Setup, -5.3 ps: from ``noc1_ack_ready`` into slice 1's
+  ``u_write_path.ack_head[4]``. The slice alone has +24.9 ps on its
+  ``noc_*`` inputs, so the top's wire and buffers and the clock spread on
+  this path take about 30 ps more than the 130 ps that the slice's budget
+  allows them.
+- Hold, -1.4 ps (fast, functional) and -1.1 ps (fast, shift): from
+  ``scan_in[8]`` into slice 0's first scan flip-flop
+  ``u_mc_arbiter.wr_head[15]``. The top's scan ports go straight across to
+  the partition, and the capturing flip-flop is clocked about 57 ps after
+  the reference register of the port delays. The second failing endpoint
+  in functional mode is ``u_mc_arbiter.wr_head[124]`` (-0.3 ps), from
+  ``scan_in[14]``.
+
+Both stand in ``signoff/pending`` under ``flat_timing``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Clock figure
+     - ps
+     - Where
+   * - Insertion, latest (late arrival)
+     - 538.5
+     - slice 3's write-buffer SRAM ``u_rf_low`` (``rclk``, ``wclk``)
+   * - Insertion, earliest (late arrival)
+     - 473.6
+     - slice 2's read order registers
+   * - Spread of the late arrivals
+     - 64.9
+     -
+   * - Earliest early arrival
+     - 403.9
+     - slice 2, ``u_read_path.u_order.g_entry[13]``
+   * - Pessimism on the shared spine
+     - 24.6
+     - ``clk`` to ``clock_spine_repeater_4``
+   * - Skew with derates
+     - 110.0
+     - limit 100
+
+The insertion limit is met at every pin. The skew misses its limit by
+10 ps and stands in ``signoff/pending`` under ``flat_clock``. The late
+arrivals by level are 511.0 to 526.5 ps at the top's registers, 506.2 to
+530.2 ps in the check cache, and 473.6 to 538.5 ps over the four slices.
+The slices' SRAM clock pins, each behind its own buffer, are the latest
+sinks of the block.
+
+Port budgets against flat slack
+-------------------------------
+
+The table compares each partition port budget with the slack of the flat
+design. The budget is the port delay of the partition's constraints. The
+slack alone is the partition's worst setup slack on the group against that
+budget, from its own routed layout. The flat setup slack is the worst over
+the instances in functional mode at the slow corner, and the flat hold
+slack the worst over both corners and both modes. A group with no flat path
+(for example the configuration outputs of slices 1 to 3, which the top
+leaves open) shows the worst instance that has one.
+
+The table is generated by ``scripts/flat_report.py`` from the reports of
+``make flat-timing`` and copied here by ``make flat-table``. Do not edit it
+by hand.
+
+.. include:: flat_port_budgets.rst
