@@ -69,9 +69,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CLOCK_BUDGET = 595
 
-# Repair: hold at both corners, with the partitions' hold at their pins taken from their views
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Repair: hold at both corners, with the partitions' hold at their pins taken from their views.
+# Keep 20 ps of hold and 10 ps of setup, because in run R2 flat timing read the crossings up to
+# 11 ps worse than the top's own flow, and sign-off read its setup 8 ps worse.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
 
 # Routing: the top's long nets need more of each gcell's tracks above M2 than the platform's
 # 0.25 adjustment leaves. Global route stops on overflow, or on setup worse than -80 ps, wider

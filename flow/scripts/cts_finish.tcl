@@ -67,6 +67,19 @@ foreach net [$block getNets] {
 # Give each SRAM a clock buffer of its own beside the nearest leaf driver of the register tree,
 # fed from that driver's input. Hung on the leaf itself, its pins' load and wire made the leaf's
 # registers up to 80 ps late.
+# A partition whose SRAM clock pins come out late against its registers feeds them from higher
+# up the tree (SRAM_CLOCK_FEED_LEVELS, 1 for the leaf driver's own input)
+set feed_levels [expr {[info exists ::env(SRAM_CLOCK_FEED_LEVELS)] ? $::env(SRAM_CLOCK_FEED_LEVELS) : 1}]
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] has no input net"
+}
+
 set by_macro [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -90,11 +103,23 @@ dict for {inst_name pin_names} $by_macro {
     }
   }
   set driver [net_driver $best]
-  set feed ""
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set feed [$iterm getNet]
+  set feed [input_net $driver]
+
+  # Climb further up the tree where the level asks for an earlier SRAM clock, passing
+  # inverters only in pairs so that the polarity stays
+  set inversions 0
+  for {set level 1} {$level < $feed_levels || $inversions % 2} {incr level} {
+    set upper [net_driver $feed]
+    if {$upper eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$upper getMaster] getName]]} {
+      break
     }
+    if {[regexp {^(INV|CKINV)} [[$upper getMaster] getName]]} {
+      incr inversions
+    }
+    set feed [input_net $upper]
+  }
+  if {$inversions % 2} {
+    error "the SRAM clock feed of $inst_name ends inverted"
   }
   set buffer [odb::dbInst_create $block [$driver getMaster] clock_sram_buffer_$index]
   lassign [$driver getLocation] x y
