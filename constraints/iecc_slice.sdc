@@ -67,7 +67,7 @@ if {$mode eq "shift"} {
   set_port_budget $outside {noc_* mc_* xbar_* cfg_* map_* idle err_* slice_id* rst_n scan_*} 5200 5200
 } else {
   # NoC, north edge, 150 um of wire over the check cache to the top's north pins
-  set_port_budget $outside noc_* 680 630
+  set_port_budget $outside noc_* 680 680
 
   # Controller, south edge, beside the top's south pins
   set_port_budget $outside mc_* 460 460

@@ -808,10 +808,10 @@ ps on the crossbar.
 
 The wire shares come from the floorplan, at about 0.5 ps a micrometre for a
 repeated M6 or M7 wire at the slow corner. The NoC wires cross the check
-cache, where the top can place no repeater, and in routing run R2 the
-inputs reached a slice 150 ps after the top's pin, so the NoC inputs get
-150 ps of wire and the outputs, which the slice itself drives into 25 fF,
-keep 100 ps. The NoC pins are about 150 um
+cache, where the top can place no repeater. In routing run R2 the inputs
+reached a slice 150 ps after the top's pin, and in run R3 the top's
+repeaters took 220 ps from a slice's output pin to the top's pin, so the
+NoC ports get 150 ps of wire both ways. The NoC pins are about 150 um
 from a slice's north edge (strip, check cache and band), the controller
 pins about 8 um from its south edge, and the configuration unit up to
 200 um away in the middle of the band. The crossbar stages sit in the band
@@ -833,18 +833,12 @@ wire ahead of the top's first buffer in the band.
      - Wire and spread (ps)
      - Delay (ps)
      - Left inside (ps)
-   * - ``noc_*`` inputs
+   * - ``noc_*``, inputs and outputs
      - top north pins, 150 um of M7 over the check cache
      - 500
      - 150 + 30
      - 680
      - 320
-   * - ``noc_*`` outputs
-     - top north pins, 150 um of M7 over the check cache
-     - 500
-     - 100 + 30
-     - 630
-     - 370
    * - ``mc_*``, inputs and outputs
      - top south pins
      - 400

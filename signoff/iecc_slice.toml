@@ -21,7 +21,7 @@ sdc = ["constraints/iecc_slice.sdc"]
 name = "noc_*"
 modes = ["func"]
 input_ns = [0.0, 0.68]
-output_ns = [0.0, 0.63]
+output_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 25
 

@@ -56,9 +56,9 @@ export CLOCK_BUDGET = 250
 # clock pins came out 40 ps after the slice's mean and set the flat skew
 export SRAM_CLOCK_FEED_LEVELS = 2
 
-# Repair: hold at both corners with 10 ps kept for flat timing, which reads hold inside a
-# block some 5 ps worse than the block alone
-export HOLD_SLACK_MARGIN = 10
+# Repair: hold at both corners with 20 ps kept for flat timing, which read hold inside the
+# routed slice 12 ps worse than the flow's own figure at global route (flat run F2)
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Routing: global route stops on overflow, or on setup worse than ROUTE_SETUP_LIMIT (ps)
