@@ -79,8 +79,9 @@ if {$mode eq "shift"} {
   set_port_budget $outside scan_en [expr {$mode eq "flow" ? 0 : 500}] 0
 }
 
-# Bound the wire from the asynchronous reset pin to its synchronizer, which takes any arrival
-set_max_delay -ignore_clock_latency 500 -from [get_ports rst_n]
+# Bound the wire from the asynchronous reset pin to the synchronizers, which take any arrival,
+# to one period. The farthest chain stands beside slice 3, about 430 um from the pin.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 
 # Drop the hold check on the reset pin, because it has no clock outside the block
 set_false_path -hold -from [get_ports rst_n]
