@@ -527,9 +527,6 @@ than wider, and the aspect fell from 3:2 to 1.37:1.
    * - Top band
      - between slices and check cache
      - 397.0 by 52.11
-   * - Configuration unit
-     - middle of the top band, a region 100 um wide
-     - 100 by 49.95
    * - Check cache, banks 0 to 3
      - north band, west to east
      - 394.85 by 92.34

@@ -31,7 +31,6 @@ export SLICE_HEIGHT = 133.11
 export CACHE_X = 1.08
 export CACHE_Y = 191.7
 export CHANNEL_LIMIT = 12
-export CONFIG_REGION_WIDTH = 100
 export PLAN_UTILIZATION = 15
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins/iecc_top.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/macros_top.tcl
