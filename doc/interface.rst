@@ -443,8 +443,8 @@ from the cycle in which it accepts the packet on ``cfg_req``.
    * - Write to ID, ERR_COUNT, ERR_LAST, an unknown index, or 0 to FLUSH
      - 2 cycles later
    * - Write of 1 to FLUSH
-     - ``flush_req`` rises and is held until ``flush_done``, and the answer
-       follows in the next cycle
+     - ``flush_req`` rises and is held until the cycle after ``flush_done``,
+       and the answer follows 2 cycles after ``flush_done``
    * - Map write (MAP_CTRL, CHECK_BASE, PROT_BASE, PROT_LIMIT)
      - 20 cycles later at the earliest
 
@@ -458,9 +458,11 @@ fourth. The answer follows 5 cycles after that, in the cycle in which
 ``map_hold`` falls. Requests accepted before ``map_hold`` complete under the
 old map. You must hold the NoC's own traffic while the hash changes.
 
-When an error event of a source and a write that clears its counters or its
-record fall in one cycle, the clear is applied first, and the event is then
-counted and recorded.
+The unit registers each source's error event where it enters, so an event
+is counted and recorded one cycle after its source reports it. When a
+registered event and a write that clears the source's counters or record
+fall in one cycle, the clear is applied first, and the event is then counted
+and recorded.
 
 Error events
 ~~~~~~~~~~~~

@@ -79,9 +79,13 @@ module iecc_config
 
   logic              map_clk;
 
+  logic [SOURCES-1:0]       event_valid_in;
+  logic [SOURCES-1:0][2:0]  event_type_in;
+  logic [SOURCES-1:0][29:0] event_addr_in;
   logic [SOURCES-1:0]       event_valid;
   logic [SOURCES-1:0][2:0]  event_type;
   logic [SOURCES-1:0][29:0] event_addr;
+  logic                     flush_seen;
   logic [SOURCES-1:0][31:0] corrected_count;
   logic [SOURCES-1:0][31:0] failed_count;
   logic [SOURCES-1:0]       last_valid;
@@ -127,7 +131,7 @@ module iecc_config
         end
       end
       CONFIG_FLUSH: begin
-        if (flush_done) begin
+        if (flush_seen) begin
           state_next = CONFIG_IDLE;
           answer = 1'b1;
         end
@@ -144,6 +148,7 @@ module iecc_config
       cfg_req_ready <= 1'b0;
       map_hold <= 1'b0;
       flush_req <= 1'b0;
+      flush_seen <= 1'b0;
       wait_count <= 4'd0;
       idle_count <= 2'd0;
       all_idle <= 1'b0;
@@ -156,9 +161,11 @@ module iecc_config
       if (state == CONFIG_EXECUTE && state_next == CONFIG_SETTLE) map_hold <= 1'b1;
       if (state == CONFIG_RELEASE && state_next == CONFIG_IDLE) map_hold <= 1'b0;
 
-      // Keep flush_req high until the cache reports it done
+      // Keep flush_req high until the cache reports it done. The report is registered
+      // here, because it comes from the far side of the band.
+      flush_seen <= flush_done;
       if (state == CONFIG_EXECUTE && state_next == CONFIG_FLUSH) flush_req <= 1'b1;
-      if (state == CONFIG_FLUSH && flush_done) flush_req <= 1'b0;
+      if (state == CONFIG_FLUSH && flush_seen) flush_req <= 1'b0;
 
       // Count settle and release cycles
       if (state_next == CONFIG_SETTLE && state != CONFIG_SETTLE) begin
@@ -212,13 +219,27 @@ module iecc_config
   // Gather error events by source, slices first
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      event_valid[s] = slice_err_valid[s];
-      event_type[s] = slice_err_type[s];
-      event_addr[s] = slice_err_addr[s];
-      event_valid[4 + s] = bank_err_valid[s];
-      event_type[4 + s] = bank_err_type[3*s +: 3];
-      event_addr[4 + s] = {bank_err_line[27*s +: 27], 3'b000};
+      event_valid_in[s] = slice_err_valid[s];
+      event_type_in[s] = slice_err_type[s];
+      event_addr_in[s] = slice_err_addr[s];
+      event_valid_in[4 + s] = bank_err_valid[s];
+      event_type_in[4 + s] = bank_err_type[3*s +: 3];
+      event_addr_in[4 + s] = {bank_err_line[27*s +: 27], 3'b000};
     end
+  end
+
+  // Register the events where they enter, because the sources lie up to 200 um away
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= '0;
+    end else begin
+      event_valid <= event_valid_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_type <= event_type_in;
+    event_addr <= event_addr_in;
   end
 
   // Count and record events, one gated group per source
