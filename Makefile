@@ -62,6 +62,23 @@ ci:
 	$(MAKE) $(addprefix check-,$(PARTITIONS))
 	@echo "ci: passed"
 
+# Rebuild every level to GDS, then run the whole sign-off of each level, one at a time
+# because each takes most of the memory, and the project's own checks. Every step runs,
+# and the target fails at the end if any did.
+OWN_CHECKS := targets-check flat-timing flat-clock reset-x \
+  $(addprefix scan-shift-,$(LEVELS))
+
+signoff:
+	$(call side_by_side,gds-iecc_slice,gds-iecc_check_cache)
+	$(MAKE) views-iecc_slice views-iecc_check_cache gds-iecc_top
+	@status=0; \
+	for goal in $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS); do \
+	  echo "signoff: $$goal"; \
+	  $(MAKE) --no-print-directory $$goal || { status=1; echo "signoff: $$goal failed"; }; \
+	done; \
+	test $$status -eq 0 && echo "signoff: every level and every own check passed" \
+	  || { echo "signoff: failed, see the steps above"; exit 1; }
+
 -include tools/tools.mk
 -include tools/simulation.mk
 -include flow/flow.mk
