@@ -426,6 +426,16 @@ module iecc_tb;
     end
   endtask
 
+  task automatic expect_counts(input int source, input int unsigned corrected, input int unsigned other);
+    logic [63:0] value;
+    logic [1:0] status;
+    config_read(REGISTER_ERR_COUNT + 8'(source), value, status);
+    if (status != STATUS_CLEAN || value != {32'(other), 32'(corrected)}) begin
+      scoreboard::fail($sformatf("error count %0d is %h, expected %0d corrected and %0d other events", source, value,
+                                 corrected, other));
+    end
+  endtask
+
   task automatic expect_no_events(input string label);
     logic [63:0] value;
     logic [1:0] status;
@@ -1075,6 +1085,7 @@ module iecc_tb;
     read_line(owned_line(check, 2 * (bank % 2) + 1, 0));
     wait_quiet("tag error read");
     expect_event(SOURCE_BANK0 + bank, EVENT_TAG_CORRECTED, event_line_of_bank(check));
+    expect_counts(SOURCE_BANK0 + bank, 1, 0);
   endtask
 
   // Uncorrectable tag error on a clean line
@@ -1099,6 +1110,7 @@ module iecc_tb;
     read_line(owned_line(check, 2 * (bank % 2) + 1, 0));
     wait_quiet("fatal tag read");
     expect_event(SOURCE_BANK0 + bank, EVENT_TAG_FATAL, event_line_of_bank(check));
+    expect_counts(SOURCE_BANK0 + bank, 0, 1);
   endtask
 
   // Fill that fails twice under a read, then an update of the other half
@@ -1146,6 +1158,54 @@ module iecc_tb;
     end
     wait_quiet("wide tags");
     expect_no_events("wide tags");
+  endtask
+
+  // Single-bit errors at every check bit and every data bit of both decoders on every slice
+  // Each line has one error in an odd word and one in an even word, so it is corrected.
+  task automatic error_sweep();
+    localparam int DATA_LINES = 64;
+    localparam int CHECK_LINES = 8;
+    line_t line;
+    data_line_t value;
+    data_line_t flip;
+    logic [63:0] checks;
+    int high;
+    int low;
+    clear_events();
+
+    // Corrupt the stored check bytes before anything fetches their check lines
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int bit_index = 0; bit_index < CHECK_LINES; bit_index++) begin
+        line = stream_line(32'h30040 + bit_index / 4, slice, bit_index % 4);
+        high = 2 * (bit_index % 4) + 1;
+        low = 2 * ((bit_index + 1) % 4);
+        value = scoreboard::final_value(line);
+        checks = encode_line(value);
+        scoreboard::corrupt_check_byte(line, high, 8'h01 << bit_index);
+        scoreboard::corrupt_check_byte(line, low, 8'h80 >> bit_index);
+        checks[8*high +: 8] ^= 8'h01 << bit_index;
+        checks[8*low +: 8] ^= 8'h80 >> bit_index;
+        audit_exempt[line] = 1'b1;
+        read_given(line, read_outcome(value, checks, 4'b0000));
+      end
+    end
+
+    // Flip data bits as the controller returns them
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int bit_index = 0; bit_index < DATA_LINES; bit_index++) begin
+        line = stream_line(32'h30000 + bit_index / 4, slice, bit_index % 4);
+        value = scoreboard::final_value(line);
+        flip = '0;
+        flip[64 * (2 * (bit_index % 4) + 1) + bit_index] = 1'b1;
+        flip[64 * (2 * ((bit_index + 1) % 4)) + 63 - bit_index] = 1'b1;
+        injections.push_back(data_error(line, flip, 4'b0000));
+        read_given(line, read_outcome(value ^ flip, encode_line(value), 4'b0000));
+      end
+    end
+    wait_quiet("single-bit error sweep");
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_counts(SOURCE_SLICE0 + slice, DATA_LINES + CHECK_LINES, 0);
+    end
   endtask
 
   task automatic test_errors();
@@ -1203,6 +1263,9 @@ module iecc_tb;
     wait_quiet("check-byte double error");
     expect_event(SOURCE_SLICE0 + 3, EVENT_DATA_UNCORRECTABLE, line);
 
+    note("single-bit errors at every bit of every slice's decoders");
+    error_sweep();
+
     note("controller error on a data beat");
     line = owned_line(make_check(32'h504, 2, 0), 1, 3);
     value = scoreboard::final_value(line);
@@ -1231,6 +1294,38 @@ module iecc_tb;
     wide_tags();
 
     flush_and_audit("errors");
+  endtask
+
+  // Map write of PROT_LIMIT with a configuration read of it accepted one cycle after its first beat
+  // The read waits for the write's answer, so the map write must complete without it and the read returns the
+  // new value.
+  task automatic config_read_behind_map_write(input logic [63:0] value);
+    read_command_t command;
+    write_command_t packet;
+    int unsigned accepted;
+    logic [1:0] status;
+    packet = '0;
+    packet.line = 30'(REGISTER_PROT_LIMIT);
+    packet.config_packet = 1'b1;
+    packet.data[63:0] = value;
+    packet.mask = 8'hFF;
+    packet.capture = 1'b1;
+    accepted = writes_accepted[0];
+    write_pending[0].push_back(packet);
+    wait_writes_accepted(0, accepted + 1);
+    command = '0;
+    command.line = 30'(REGISTER_PROT_LIMIT);
+    command.config_packet = 1'b1;
+    command.kind = EXPECT_GIVEN;
+    command.given = register_outcome(value, STATUS_CLEAN);
+    read_pending[0].push_back(command);
+    wait_capture("write of PROT_LIMIT with a read behind it", capture_ack);
+    status = capture_ack.pop_front();
+    if (status != STATUS_CLEAN) begin
+      scoreboard::fail($sformatf("map write with a read behind it answers status %0d", status));
+    end
+    map_prot_limit = value[29:0];
+    wait_quiet("configuration read behind a map write");
   endtask
 
   // Configuration packets, map writes, flush and the error log
@@ -1354,6 +1449,10 @@ module iecc_tb;
     expect_event(SOURCE_SLICE0, EVENT_REJECTED, line);
     flush_and_audit("hash");
 
+    note("configuration read accepted behind a map write");
+    config_read_behind_map_write(64'h3000_0000);
+    config_read_behind_map_write(64'(PROT_LIMIT_RESET));
+
     note("error log read and clear");
     clear_events();
     for (int source = 0; source < 8; source++) begin
@@ -1458,6 +1557,42 @@ module iecc_tb;
     wait_quiet("after second reset");
     push_mixed(32'h1A00, 32'h1B00, 2);
     flush_and_audit("after reset");
+
+    // Writebacks of every bank meet at the home slices and back up into the banks' output queues. Each pass
+    // resets at another point of the flush, and the next flush must then write back correct lines.
+    for (int pass = 0; pass < 3; pass++) begin
+      note($sformatf("reset in the middle of a flush, pass %0d", pass));
+      dirty_check_lines(32'h1C00 + 32'h40 * pass);
+      flush_packet();
+      wait_cycles(60 + 25 * pass);
+      assert_reset();
+      wait_cycles(8);
+      release_reset();
+      dirty_check_lines(32'h1E00 + 32'h40 * pass);
+      flush_and_audit("flush after a reset in a flush");
+    end
+  endtask
+
+  // Write one line of each check line over a range of granules, so that every bank holds dirty lines
+  task automatic dirty_check_lines(input int unsigned first_granule);
+    for (int granule = 0; granule < 32; granule++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        write_line(stream_line(first_granule + granule, slice, 0), scoreboard::random_line());
+      end
+    end
+    wait_quiet("dirty check lines");
+  endtask
+
+  // Flush command whose answer nothing waits for
+  task automatic flush_packet();
+    write_command_t packet;
+    packet = '0;
+    packet.line = 30'(REGISTER_FLUSH);
+    packet.config_packet = 1'b1;
+    packet.data[63:0] = 64'h1;
+    packet.mask = 8'hFF;
+    packet.capture = 1'b1;
+    write_pending[0].push_back(packet);
   endtask
 
   // Design review R2: a slice's own writes against its buffers and prefetches
@@ -1635,25 +1770,180 @@ module iecc_tb;
   endtask
 
   // Second review case 3: a failed update against the slice's buffered copy
+  // Each pass leaves the other check-line buffer current, so the two passes hold the line in different buffers.
   task automatic review_failed_update();
     check_t check;
     line_t line;
-    check = make_check(32'h1D0, 13, 2);
-    line = owned_line(check, 0, 0);
-    read_line(line);
-    wait_quiet("case 3 buffer load");
-    read_line(owned_line(make_check(32'h1D1, 13, 2), 1, 0));
-    wait_quiet("case 3 first eviction read");
-    read_line(owned_line(make_check(32'h1D2, 13, 2), 1, 0));
-    wait_quiet("case 3 second eviction read");
-    injections.push_back(fill_error(check, 2));
-    clear_events();
-    write_line(line, changed_line(line, 0, 64'h0000_0000_0001_0000), 8'hFF, -1, 1'b1, STATUS_ERROR);
-    wait_quiet("case 3 failed update");
-    expect_event(SOURCE_BANK0 + 2, EVENT_FILL_FAILED, event_line_of_bank(check));
-    read_line(line);
-    read_line(owned_line(check, 0, 1));
-    wait_quiet("case 3 reads after the failed update");
+    for (int pass = 0; pass < 2; pass++) begin
+      check = make_check(32'h1D0, 13 + pass, 2);
+      line = owned_line(check, 0, 0);
+      read_line(line);
+      wait_quiet("case 3 buffer load");
+      read_line(owned_line(make_check(32'h1D1, 13 + pass, 2), 1, 0));
+      wait_quiet("case 3 first eviction read");
+      read_line(owned_line(make_check(32'h1D2, 13 + pass, 2), 1, 0));
+      wait_quiet("case 3 second eviction read");
+      injections.push_back(fill_error(check, 2));
+      clear_events();
+      write_line(line, changed_line(line, 0, 64'h0000_0000_0001_0000), 8'hFF, -1, 1'b1, STATUS_ERROR);
+      wait_quiet("case 3 failed update");
+      expect_event(SOURCE_BANK0 + 2, EVENT_FILL_FAILED, event_line_of_bank(check));
+      read_line(line);
+      read_line(owned_line(check, 0, 1));
+      wait_quiet("case 3 reads after the failed update");
+    end
+  endtask
+
+  // Writes of slice 0 while its controller takes no write beats
+  // A write is acknowledged only once the controller has taken its last beat, so none may be acknowledged until
+  // the port is released, however full the write buffer is.
+  task automatic review_write_buffer();
+    localparam int LINES = 20;
+    int unsigned accepted;
+    int unsigned answered;
+    accepted = writes_accepted[0];
+    answered = writes_answered[0];
+    controller_write_hold[0] = 1'b1;
+    for (int index = 0; index < LINES; index++) begin
+      write_line(stream_line(32'h8C00 + index / 4, 0, index % 4), scoreboard::random_line());
+    end
+    wait_cycles(400);
+    note($sformatf("%0d writes accepted while mc0_wr is held", writes_accepted[0] - accepted));
+    if (writes_answered[0] != answered) begin
+      scoreboard::fail($sformatf("%0d writes acknowledged while mc0_wr takes no beats", writes_answered[0] - answered));
+    end
+    controller_write_hold[0] = 1'b0;
+    wait_quiet("writes after the held controller");
+  endtask
+
+  // Slice 0 reads G + 1 and then G, so that G is its current half-line and G + 1 the prefetched next one
+  // A read of G + 1 must then hit its buffer, even after G + 1 has left the check cache and while its home
+  // controller takes no reads.
+  task automatic review_prefetch_loaded();
+    int unsigned granule;
+    int home;
+    int cycles;
+    granule = 32'h8E00;
+    while (home_of(check_of(stream_line(granule + 1, 0, 0))) == 2'd0 ||
+           home_of(check_of(stream_line(granule, 0, 0))) == home_of(check_of(stream_line(granule + 1, 0, 0)))) begin
+      granule += 2;
+    end
+    home = int'(home_of(check_of(stream_line(granule + 1, 0, 0))));
+
+    // Make G resident, load G + 1 into the buffers, then push G + 1 out of its set
+    read_line(stream_line(granule, 1, 0));
+    wait_idle("loaded prefetch target: G resident", 100);
+    read_line(stream_line(granule + 1, 0, 0));
+    wait_idle("loaded prefetch target: G + 1 in a buffer", 100);
+    for (int step = 1; step <= 2; step++) begin
+      read_line(stream_line(granule + 1 + 128 * step, 1, 0));
+      wait_idle("loaded prefetch target: eviction read", 100);
+    end
+
+    // Read G with the home of G + 1 held, then G + 1
+    controller_read_hold[home] = 1'b1;
+    read_line(stream_line(granule, 0, 1));
+    wait_quiet("loaded prefetch target: read of G");
+    read_line(stream_line(granule + 1, 0, 2));
+    wait_cycles(40);
+    cycles = int'(controller_read_accepted_at[0]) - int'(noc_read_accepted_at[0]);
+    if (cycles <= 0 || cycles > BUFFER_HIT_CYCLES) begin
+      scoreboard::fail($sformatf("the prefetched half-line %h is not a line-buffer hit (%0d cycles to mc0_rd)",
+                                 granule + 1, cycles));
+    end
+    controller_read_hold[home] = 1'b0;
+    wait_quiet("loaded prefetch target: read of G + 1");
+  endtask
+
+  // Read of a line whose write has younger writes of other lines behind it in the write buffer
+  // The first younger write waits for a fill at a held controller. The read must issue once its own write has
+  // left, and not wait for the younger one. The second pass adds an older write to the same half-line, so that the
+  // buffer's tail has the other parity when the read arrives. Younger writes after the first come in gathers of
+  // four lines, to keep within the update slots.
+  task automatic read_behind_old_write(input int slice, input int younger, input int unsigned base);
+    int unsigned accepted;
+    int unsigned answered;
+    int unsigned released;
+    check_t missing;
+    line_t line;
+    int home;
+    for (int pass = 0; pass < 2; pass++) begin
+      missing = check_with_home(4 * base, 30 + pass, slice / 2, (slice + 1 + pass) % 4);
+      home = int'(home_of(missing));
+      line = stream_line(base + 16 * pass, slice, 0);
+      for (int granule = 0; granule < 3; granule++) begin
+        read_line(stream_line(base + 16 * pass + granule, slice ^ 1, 0));
+      end
+      wait_idle("old write: check lines resident", 100);
+
+      // Queue the writes behind a held data port
+      controller_write_hold[slice] = 1'b1;
+      controller_read_hold[home] = 1'b1;
+      accepted = writes_accepted[slice];
+      if (pass == 1) begin
+        write_line(stream_line(base + 16 * pass, slice, 1), scoreboard::random_line());
+      end
+      write_line(line, scoreboard::random_line());
+      write_line(owned_line(missing, slice, 0), scoreboard::random_line());
+      for (int index = 0; index < younger - 1; index++) begin
+        write_line(stream_line(base + 16 * pass + 1 + index / 4, slice, index % 4), scoreboard::random_line());
+      end
+      wait_writes_accepted(slice, accepted + younger + 1 + pass);
+      answered = reads_answered[slice];
+      read_line(line);
+      wait_reads_accepted(slice, reads_accepted[slice] + 1);
+      wait_cycles(20);
+
+      // Release the data port, and the read must come back while the fill is still held
+      controller_write_hold[slice] = 1'b0;
+      released = cycle;
+      while (reads_answered[slice] == answered && cycle - released < 300) begin
+        @(negedge clk);
+      end
+      if (reads_answered[slice] == answered) begin
+        scoreboard::fail($sformatf("read of line %h waits for a younger write of another line", line));
+      end
+      controller_read_hold[home] = 1'b0;
+      wait_quiet("old write: writes and read");
+    end
+  endtask
+
+  task automatic review_read_behind_old_write();
+    for (int slice = 0; slice < 4; slice++) begin
+      read_behind_old_write(slice, 1, 32'h8F00 + 32'h40 * slice);
+      read_behind_old_write(slice, 9, 32'h8F20 + 32'h40 * slice);
+    end
+  endtask
+
+  // Short read and write streams on every slice, on check lines that nothing has used
+  // The cache prefetch touches every granule from 2 to 6 ahead of a stream, so the check lines of those
+  // granules past the last one of the stream must have been filled from their homes.
+  task automatic review_stream_touches();
+    localparam int GRANULES = 4;
+    int unsigned base;
+    check_t check;
+    for (int writes = 0; writes < 2; writes++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        base = 32'h9400 + 32'h40 * (4 * writes + slice);
+        for (int granule = 0; granule < GRANULES; granule++) begin
+          if (writes == 1) write_line(stream_line(base + granule, slice, 0), scoreboard::random_line());
+          else read_line(stream_line(base + granule, slice, 0));
+        end
+      end
+    end
+    wait_idle("touches ahead of streams", 100);
+    for (int writes = 0; writes < 2; writes++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        base = 32'h9400 + 32'h40 * (4 * writes + slice);
+        for (int ahead = 2; ahead <= 6; ahead++) begin
+          check = check_of(stream_line(base + GRANULES - 1 + ahead, slice, 0));
+          if (!filled.exists(scoreboard::dram_key(home_of(check), home_local(check, map_check_base)))) begin
+            scoreboard::fail($sformatf("check line %h, %0d granules ahead of a %s stream on slice %0d, was not filled",
+                                       check, ahead, writes ? "write" : "read", slice));
+          end
+        end
+      end
+    end
   endtask
 
   // Wait until a held controller is offered a check-line fill
@@ -1864,6 +2154,18 @@ module iecc_tb;
 
     note("case 3: failed update and the slice's buffer");
     review_failed_update();
+
+    note("write buffer full in front of a held controller");
+    review_write_buffer();
+
+    note("read of a prefetched half-line that is already loaded");
+    review_prefetch_loaded();
+
+    note("read behind its write with younger writes waiting");
+    review_read_behind_old_write();
+
+    note("touches ahead of short streams");
+    review_stream_touches();
 
     note("F1: oldest read behind two buffered half-lines");
     review_buffer_pin();

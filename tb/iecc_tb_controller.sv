@@ -143,6 +143,7 @@ module iecc_tb_controller
       if (rd_valid && rd_ready) begin
         if (rd_id[5]) begin
           controller_fill_reads[CHANNEL]++;
+          filled[scoreboard::dram_key(2'(CHANNEL), rd_addr)] = 1'b1;
           if (!in_check_region(rd_addr, map_check_base)) begin
             scoreboard::fail($sformatf("mc%0d fill read of %h lies outside the check region", CHANNEL, rd_addr));
           end
@@ -182,7 +183,7 @@ module iecc_tb_controller
 
       rd_ready <= !controller_read_hold[CHANNEL] && queue.size() < QUEUE_LIMIT &&
                   scoreboard::random_percent(controller_read_ready_percent);
-      wr_ready <= scoreboard::random_percent(controller_write_ready_percent);
+      wr_ready <= !controller_write_hold[CHANNEL] && scoreboard::random_percent(controller_write_ready_percent);
     end
   end
 

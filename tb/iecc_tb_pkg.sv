@@ -100,6 +100,7 @@ package iecc_tb_pkg;
 
   // DRAM contents, by {channel, local line}
   logic [511:0] dram [logic [29:0]];
+  bit filled [logic [29:0]];
   controller_injection_t injections [$];
 
   // NoC behaviour
@@ -111,6 +112,7 @@ package iecc_tb_pkg;
   // Controller behaviour
   int unsigned controller_latency [4] = '{40, 40, 40, 40};
   bit controller_read_hold [4] = '{0, 0, 0, 0};
+  bit controller_write_hold [4] = '{0, 0, 0, 0};
   int unsigned controller_read_ready_percent = 100;
   int unsigned controller_write_ready_percent = 100;
 
