@@ -113,11 +113,12 @@ arrival, less the derate pessimism on the spine that every sink shares
 insertion and 100 ps of skew. The pairs that set the skew often share more
 of the tap tree than the spine, so the figure is slightly pessimistic.
 
-Results of run F1
+Results of run F3
 -----------------
 
-Run F1 timed the routed layouts of the three levels built from revision
-78ba6e1, with 311,804 cells in the flat netlist.
+Run F3 timed the routed layouts of the three levels built from revision
+55785e9 (routing run R6). Earlier runs F1 and F2 and the fixes between
+them are recorded with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -129,42 +130,27 @@ Run F1 timed the routed layouts of the three levels built from revision
      - Failing endpoints
      - Static endpoints
    * - Slow, functional
-     - -5.3
-     - +30.0
-     - 1 (setup)
-     - 306
+     - +0.5
+     - +32.7
+     - 0
+     - 303
    * - Slow, shift
-     - +42.3
-     - +31.4
+     - +307.3
+     - +32.7
      - 0
      - 0
    * - Fast, functional
      - not timed
-     - -1.4
-     - 2 (hold)
-     - 306
+     - +4.6
+     - 0
+     - 303
    * - Fast, shift
      - not timed
-     - -1.1
-     - 1 (hold)
+     - +5.5
+     - 0
      - 0
 
-Every failing path crosses a partition boundary from a top pin:
-
-- Setup, -5.3 ps: from ``noc1_ack_ready`` into slice 1's
-  ``u_write_path.ack_head[4]``. The slice alone has +24.9 ps on its
-  ``noc_*`` inputs, so the top's wire and buffers and the clock spread on
-  this path take about 30 ps more than the 130 ps that the slice's budget
-  allows them.
-- Hold, -1.4 ps (fast, functional) and -1.1 ps (fast, shift): from
-  ``scan_in[8]`` into slice 0's first scan flip-flop
-  ``u_mc_arbiter.wr_head[15]``. The top's scan ports go straight across to
-  the partition, and the capturing flip-flop is clocked about 57 ps after
-  the reference register of the port delays. The second failing endpoint
-  in functional mode is ``u_mc_arbiter.wr_head[124]`` (-0.3 ps), from
-  ``scan_in[14]``.
-
-Both stand in ``signoff/pending`` under ``flat_timing``.
+Every crossing closes, with 0.5 ps of setup to spare on the worst one.
 
 .. list-table::
    :header-rows: 1
@@ -174,30 +160,27 @@ Both stand in ``signoff/pending`` under ``flat_timing``.
      - ps
      - Where
    * - Insertion, latest (late arrival)
-     - 538.5
-     - slice 3's write-buffer SRAM ``u_rf_low`` (``rclk``, ``wclk``)
+     - 521.0
+     - a tag SRAM of the check cache's bank 0
    * - Insertion, earliest (late arrival)
-     - 473.6
-     - slice 2's read order registers
+     - 483.1
+     - slice 2
    * - Spread of the late arrivals
-     - 64.9
+     - 37.9
      -
    * - Earliest early arrival
-     - 403.9
-     - slice 2, ``u_read_path.u_order.g_entry[13]``
+     - 417.2
+     - slice 2, ``u_read_path.u_lines.write_pointer``
    * - Pessimism on the shared spine
-     - 24.6
+     - 24.8
      - ``clk`` to ``clock_spine_repeater_4``
    * - Skew with derates
-     - 110.0
+     - 78.9
      - limit 100
 
-The insertion limit is met at every pin. The skew misses its limit by
-10 ps and stands in ``signoff/pending`` under ``flat_clock``. The late
-arrivals by level are 511.0 to 526.5 ps at the top's registers, 506.2 to
-530.2 ps in the check cache, and 473.6 to 538.5 ps over the four slices.
-The slices' SRAM clock pins, each behind its own buffer, are the latest
-sinks of the block.
+Both limits are met at every pin. The late arrivals by level are 501.3 to
+520.4 ps at the top's registers, 486.9 to 521.0 ps in the check cache, and
+483.1 to 512.1 ps over the four slices.
 
 Port budgets against flat slack
 -------------------------------

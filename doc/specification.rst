@@ -963,41 +963,37 @@ The budgets are checked by timing both levels flat, with the extracted
 parasitics of every level and the top's constraints. The document Flat
 timing gives the method and its pass rules, and its section Port budgets
 against flat slack compares every port group
-of both partitions with its flat slack. Flat run F1, on the routed layouts
-of revision 78ba6e1, closed every crossing except three endpoints on top
-pins.
+of both partitions with its flat slack. Flat run F3, on the routed
+layouts of revision 55785e9, closed every crossing.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 40 20
 
    * - Check
-     - Run F1
+     - Run F3
      - Limit
    * - Setup, slow corner, functional mode
-     - -5.3 ps, ``noc1_ack_ready`` into slice 1
+     - +0.5 ps
      - 0
    * - Setup, slow corner, shift mode
-     - +42.3 ps
+     - +307.3 ps
      - 0
    * - Hold, fast corner
-     - -1.4 ps (functional), -1.1 ps (shift), ``scan_in[8]`` into slice 0
+     - +4.6 ps (functional), +5.5 ps (shift)
      - 0
    * - Hold, slow corner
-     - +30.0 ps
+     - +32.7 ps
      - 0
    * - Clock insertion at every flip-flop and SRAM (late arrival)
-     - 473.6 to 538.5 ps
+     - 483.1 to 521.0 ps
      - 595 ps
    * - Clock skew with derates
-     - 110.0 ps
+     - 78.9 ps
      - 100 ps
 
 The skew is counted as in section Clocking. The late arrivals alone spread
-by 64.9 ps. Early against late then adds 45 ps, not the 35 ps estimated
-there, because a stage of the early clock path is faster than its late twin
-by more than the 10% of the derates (36.2 against 41.1 ps at one spine
-repeater).
+by 37.9 ps, and early against late adds the rest.
 
 Power
 -----

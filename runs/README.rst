@@ -110,3 +110,103 @@ design or the flow stands beside this table.
      - 0
      - not recorded
      - First routing of every level
+   * - R2
+     - iecc_slice
+     - GDS and views
+     - +20.3 (flow)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - not recorded
+     - Second routing of every level
+   * - R2
+     - iecc_check_cache
+     - GDS, whole sign-off
+     - +16.0 (flow), passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - 0
+     - 0
+     - 24,176
+     - Second routing of every level
+   * - R2
+     - iecc_top
+     - GDS merged with the partitions
+     - -2.0 (flow), -10.1 (sign-off)
+     - -0.002 (flow)
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - Second routing of every level
+   * - R3
+     - iecc_slice
+     - GDS and views
+     - +25.9 (flow)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - not recorded
+     - Second routing of every level
+   * - R3
+     - iecc_top
+     - GDS merged with the partitions
+     - +16.7 (flow), +31.6 (sign-off)
+     - 0
+     - +16.3 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - Second routing of every level
+   * - R4
+     - iecc_slice
+     - GDS and views, ir check
+     - +10.6 (flow)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - 9,348
+     - Second routing of every level
+   * - R4
+     - iecc_check_cache
+     - GDS and views
+     - +23.1 (flow)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - 24,148
+     - Second routing of every level
+   * - R4
+     - iecc_top
+     - global route, stopped
+     - -95.5 (flow)
+     - -1.54 (flow)
+     - +16.2 (flow)
+     - not judged
+     - not run
+     - not recorded
+     - Second routing of every level
+   * - R5
+     - iecc_top
+     - global route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 88,196 gcell edges
+     - not run
+     - not recorded
+     - Second routing of every level
+   * - R6
+     - iecc_top
+     - GDS merged with the partitions
+     - +21.0 (flow)
+     - 0
+     - +19.8 (flow, global route)
+     - 0
+     - 0
+     - not recorded
+     - Second routing of every level
