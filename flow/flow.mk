@@ -186,9 +186,10 @@ run-views-%:
 floorplan-iecc_top: $(foreach partition,$(PARTITIONS),views-$(partition))
 FINAL_INPUTS_iecc_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/stamps/gds)
 
-# Whole sign-off of one level; run one at a time, because each takes most of the memory
+# Whole sign-off of one level; run one at a time, because each takes most of the memory. The
+# run renews the level's row of main figures in runs/signoff.csv, which is committed.
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$*
 
 # Placement checks against the floorplan and scan targets
 $(foreach level,$(LEVELS),check-$(level)): check-%: place-%
