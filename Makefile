@@ -10,11 +10,11 @@ BUILD := build
 
 all: test
 
-# Check the lock, design descriptions and bench at every level
+# Check the lock, design descriptions, bench and coverage at every level
 test: $(addprefix bench-,$(LEVELS))
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/$*.bench
 
 # Mutants at every level
 mutants: $(addprefix mutants-,$(LEVELS))

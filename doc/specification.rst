@@ -654,6 +654,35 @@ The macro sizes are taken from the kit's LEFs.
      - 2 a slice, 8 in all
      - write buffer
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at revision 55785e9, the last RTL change, on which the
+layouts of routing runs R4 and R6 and flat run F3 were built. The outline
+that the starting utilizations give is the outline at freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die width
+     - 397.01 um, the check cache's 394.85 um with 1.08 um at each side
+   * - Die height
+     - 290.52 um, 6.48 + 133.11 + 52.11 + 92.34 + 6.48
+   * - Die area
+     - 115,339 um2 (0.115 mm2)
+   * - Aspect
+     - 1.37:1, long edges north and south
+
+A later RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason. One such reason is known at
+freeze: with the controller's write port held, a slice accepts 15 lines
+of writes, not the 16 of its write buffer (section Queues and credits),
+because the room that the write path reports to the intake also counts the
+places of the completed-write queue.
+
 Macros and pins
 ~~~~~~~~~~~~~~~
 
