@@ -126,3 +126,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Field bit 25 carries the half of a request to a bank, and no message from a bank uses it
+[[allow]]
+what = "unread_input"
+names = ["xbar_in_flit[153]"]
+reason = "field bit 25 of the flit format is the half bit of requests to the banks, and no message from a bank to a slice uses it"
