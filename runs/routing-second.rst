@@ -99,3 +99,36 @@ and +19.8 ps of hold, and the routed top +21.0 ps in the flow. Flat run F3
 on the R4 partitions and the R6 top closed every crossing (setup +0.5 ps,
 hold +4.6 ps at the fast corner) and met the flat clock limits (483.1 to
 521.0 ps of insertion, 78.9 ps of skew with derates).
+
+Top grid trial (T1)
+-------------------
+
+The whole sign-off of the R6 top read a static drop of 8.66% on VDD and
+8.20% on VSS against the top's 2.25%, at the check cache's instance. The
+analysis takes the check cache's whole 134.8 mW in at one node near its
+middle, and the largest currents (20.7 mA) ran on the M8 straps into the
+one M7 strap that passes there. Trial T1 rebuilt the top from its
+floorplan in a copy of the checkout, with the M7, M8 and M9 straps 5.4 um
+apart instead of 10.8, 21.6 and 21.6 um, on the same partition views and
+with the same check-cache power, at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6
+     - T1
+   * - Static drop, VDD
+     - 8.66%
+     - 3.11%
+   * - Static drop, VSS
+     - 8.20%
+     - 3.93%
+   * - Routed setup slack, flow (ps)
+     - +21.0
+     - +23.1
+
+T1 still misses the top's share. It was not taken into the committed
+flow, because the whole sign-off of R6 was then under way; a denser grid
+over the partitions, and a check whether the analysis should take a
+hardened block's power in at one node, come next.
