@@ -715,28 +715,24 @@ because the SRAMs have only a typical timing view.
 
    * - Level
      - Placement run P2, setup WNS
-     - First routed run, setup WNS after extraction
-     - First routed run, hold WNS
-   * - Slice
+     - Whole sign-off, setup WNS
+     - Whole sign-off, hold WNS
+   * - Slice (routing run R4)
      - +33.1 ps
-     - +16.7 ps
-     - +10.0 ps
-   * - Check cache
+     - +16.9 ps
+     - +12.7 ps
+   * - Check cache (routing run R4)
      - +49.9 ps
-     - +25.7 ps
-     - +10.5 ps
-   * - Top, partitions as placed views
+     - +35.6 ps
+     - +3.3 ps
+   * - Top, partitions as routed views (routing run R6)
      - +54.6 ps
-     - not routed
-     - +11.4 ps at placement
+     - +28.3 ps
+     - +14.8 ps
 
-In the first routed run both partitions finished detailed routing with no
-violations, on the slice RTL of 37,535 cells, which has changed since. Hold
-repair after the clock tree added 5,041 buffers in the slice and 9,779 in
-the check cache, mostly on scan paths and SRAM inputs. The first top run
-with routed partition views stopped at global route on a setup slack of
--123.5 ps at ``u_slice2/noc_wr_last``, because the band's registers were
-clocked 662 ps late against the slices' clock pins at 296 ps.
+Every level finished detailed routing with no violation, and sign-off's
+DRC found none. The runs that led here, with their failures, are recorded
+with the runs (routing runs R1 to R6, flat runs F1 to F3).
 
 Clocking
 --------

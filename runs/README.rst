@@ -210,3 +210,43 @@ design or the flow stands beside this table.
      - 0
      - not recorded
      - Second routing of every level
+   * - R4
+     - iecc_slice
+     - whole sign-off
+     - +16.9 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0
+     - 8,825
+     - Second routing of every level
+   * - R4
+     - iecc_check_cache
+     - whole sign-off, OPEN
+     - +35.6 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - 12,087
+     - Second routing of every level
+   * - R6
+     - iecc_top
+     - whole sign-off
+     - +28.3 (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - Second routing of every level
+   * - T1
+     - iecc_top
+     - GDS in a copy of the checkout, ir check
+     - +23.1 (flow)
+     - 0
+     - not judged
+     - 0
+     - not run
+     - not recorded
+     - Second routing of every level
