@@ -86,7 +86,7 @@ cd $(PROJECT_DIR) && LEVEL=$(1) DATABASE=$(3) OUTPUT=$(BUILD)/$(1) PROJECT_DIR=$
 endef
 
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level))
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) gds-$(level) signoff-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) eco-$(level) gds-$(level) signoff-$(level))
 .PHONY: $(foreach partition,$(PARTITIONS),views-$(partition))
 
 # Synthesis
@@ -153,10 +153,22 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: grt-%
 run-route-%:
 	$(call ORFS,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed database: a buffer back on each data port that timing repair left bare,
+# with only the new cells legalized and the touched nets routed again
+ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
+$(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
+	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/eco --log $(BUILD)/$*/eco.log \
+	  --file $(BUILD)/$*/stamps/route --file flow/scripts/eco_ports.tcl --value "$(ECO_PORT_BUFFER)" -- \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-eco-$*
+
+run-eco-%:
+	$(call ORFS,$*) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_ports.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
+
 # Final database, DEF, netlist and GDS, copied to build/LEVEL/final, with a picture
-$(foreach level,$(LEVELS),gds-$(level)): gds-%: route-%
+$(foreach level,$(LEVELS),gds-$(level)): gds-%: eco-%
 	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/gds --log $(BUILD)/$*/gds.log \
-	  --file $(BUILD)/$*/stamps/route $(foreach file,$(FINAL_SCRIPTS) $(FINAL_INPUTS_$*),--file $(file)) -- \
+	  --file $(BUILD)/$*/stamps/eco $(foreach file,$(FINAL_SCRIPTS) $(FINAL_INPUTS_$*),--file $(file)) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-gds-$*
 
 run-gds-%:
