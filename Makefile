@@ -62,17 +62,23 @@ ci:
 	$(MAKE) $(addprefix check-,$(PARTITIONS))
 	@echo "ci: passed"
 
-# Rebuild every level to GDS, then run the whole sign-off of each level, one at a time
-# because each takes most of the memory, and the project's own checks. Every step runs,
-# and the target fails at the end if any did.
+# Rebuild every level to GDS, then run the whole sign-off of the two partitions side by side at
+# PARTITION_SIGNOFF_JOBS each, then the top's, whose levels check reads the partitions' runs, and
+# the project's own checks. Every step runs, and the target fails at the end if any did.
 OWN_CHECKS := targets-check flat-timing flat-clock reset-x \
   $(addprefix scan-shift-,$(LEVELS))
+PARTITION_SIGNOFF_JOBS := 6
 
 signoff:
 	$(call side_by_side,gds-iecc_slice,gds-iecc_check_cache)
 	$(MAKE) views-iecc_slice views-iecc_check_cache gds-iecc_top
 	@status=0; \
-	for goal in $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS); do \
+	echo "signoff: signoff-iecc_slice and signoff-iecc_check_cache"; \
+	$(MAKE) --no-print-directory signoff-iecc_slice SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS) & slice=$$!; \
+	$(MAKE) --no-print-directory signoff-iecc_check_cache SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS) & cache=$$!; \
+	wait $$slice || { status=1; echo "signoff: signoff-iecc_slice failed"; }; \
+	wait $$cache || { status=1; echo "signoff: signoff-iecc_check_cache failed"; }; \
+	for goal in signoff-iecc_top $(OWN_CHECKS); do \
 	  echo "signoff: $$goal"; \
 	  $(MAKE) --no-print-directory $$goal || { status=1; echo "signoff: $$goal failed"; }; \
 	done; \

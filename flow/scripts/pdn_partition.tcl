@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Place the M5 straps at half the M6 pitch, because the check cache dropped 2% at 5.4 um, most of it
 # in the rails and vias between its M6 pins and the tag SRAMs
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 pairs every 2.7 um: the top's drop analysis takes each partition's power in at its middle, and
+# with pairs every 5.4 um the top dropped 3.1% there even under a dense top grid (trial T1); a
+# scratch analysis of the top with pairs every 2.7 um read 1.1% (trial T2)
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
