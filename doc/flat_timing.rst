@@ -113,12 +113,13 @@ arrival, less the derate pessimism on the spine that every sink shares
 insertion and 100 ps of skew. The pairs that set the skew often share more
 of the tap tree than the spine, so the figure is slightly pessimistic.
 
-Results of run F3
+Results of run F4
 -----------------
 
-Run F3 timed the routed layouts of the three levels built from revision
-55785e9 (routing run R6). Earlier runs F1 and F2 and the fixes between
-them are recorded with the runs.
+Run F4 timed the routed layouts of routing run R7: the RTL of revision
+55785e9 with the denser supply grids and the ECO stage of revision 5ae905b.
+Earlier runs F1 to F3 and the fixes between them are recorded with the
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -130,27 +131,33 @@ them are recorded with the runs.
      - Failing endpoints
      - Static endpoints
    * - Slow, functional
-     - +0.5
-     - +32.7
-     - 0
+     - -8.9
+     - +31.2
+     - 1
      - 303
    * - Slow, shift
-     - +307.3
-     - +32.7
+     - +354.2
+     - +31.2
      - 0
      - 0
    * - Fast, functional
      - not timed
-     - +4.6
+     - +6.1
      - 0
      - 303
    * - Fast, shift
      - not timed
-     - +5.5
+     - +6.4
      - 0
      - 0
 
-Every crossing closes, with 0.5 ps of setup to spare on the worst one.
+Every crossing between the levels closes. The one failing endpoint is the
+top's own port ``scan_out[3]`` in functional mode: the top's scan chain 3
+ends in the middle of the band, and its port stands with the top's other
+chain ports at the southwest corner, about 330 um away. The top's flow
+passed the path, since it counts port paths from its own registers' mean
+clock arrival and this check from the mean over all flip-flops (about
+17 ps apart in run F3). The miss is listed as an open item.
 
 .. list-table::
    :header-rows: 1
@@ -160,27 +167,27 @@ Every crossing closes, with 0.5 ps of setup to spare on the worst one.
      - ps
      - Where
    * - Insertion, latest (late arrival)
-     - 521.0
+     - 533.8
      - a tag SRAM of the check cache's bank 0
    * - Insertion, earliest (late arrival)
-     - 483.1
-     - slice 2
+     - 494.2
+     - the check cache
    * - Spread of the late arrivals
-     - 37.9
+     - 39.6
      -
    * - Earliest early arrival
-     - 417.2
-     - slice 2, ``u_read_path.u_lines.write_pointer``
+     - 421.8
+     - slice 3, ``u_write_path.g_ack[0].u_id``
    * - Pessimism on the shared spine
-     - 24.8
+     - 24.9
      - ``clk`` to ``clock_spine_repeater_4``
    * - Skew with derates
-     - 78.9
+     - 87.1
      - limit 100
 
-Both limits are met at every pin. The late arrivals by level are 501.3 to
-520.4 ps at the top's registers, 486.9 to 521.0 ps in the check cache, and
-483.1 to 512.1 ps over the four slices.
+Both limits are met at every pin. The late arrivals by level are 516.9 to
+533.1 ps at the top's registers, 494.2 to 533.8 ps in the check cache, and
+494.3 to 531.1 ps over the four slices.
 
 Port budgets against flat slack
 -------------------------------

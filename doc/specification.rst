@@ -988,37 +988,40 @@ The budgets are checked by timing both levels flat, with the extracted
 parasitics of every level and the top's constraints. The document Flat
 timing gives the method and its pass rules, and its section Port budgets
 against flat slack compares every port group
-of both partitions with its flat slack. Flat run F3, on the routed
-layouts of revision 55785e9, closed every crossing.
+of both partitions with its flat slack. Flat run F4, on the routed
+layouts of routing run R7, closed every crossing between the levels; one
+port path of the top's own, to ``scan_out[3]`` in functional mode, misses
+and stands as an open item (document Flat timing, section Results of run
+F4).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 40 20
 
    * - Check
-     - Run F3
+     - Run F4
      - Limit
    * - Setup, slow corner, functional mode
-     - +0.5 ps
+     - -8.9 ps at ``scan_out[3]``; crossings +4.4 ps or more
      - 0
    * - Setup, slow corner, shift mode
-     - +307.3 ps
+     - +354.2 ps
      - 0
    * - Hold, fast corner
-     - +4.6 ps (functional), +5.5 ps (shift)
+     - +6.1 ps (functional), +6.4 ps (shift)
      - 0
    * - Hold, slow corner
-     - +32.7 ps
+     - +31.2 ps
      - 0
    * - Clock insertion at every flip-flop and SRAM (late arrival)
-     - 483.1 to 521.0 ps
+     - 494.2 to 533.8 ps
      - 595 ps
    * - Clock skew with derates
-     - 78.9 ps
+     - 87.1 ps
      - 100 ps
 
 The skew is counted as in section Clocking. The late arrivals alone spread
-by 37.9 ps, and early against late adds the rest.
+by 39.6 ps, and early against late adds the rest.
 
 Power
 -----
@@ -1026,6 +1029,14 @@ Power
 Partitions route M1 to M6 and build their grids on M1 to M6, with pins on
 their M6 straps. The top routes signals up to M7 and carries power on M8 and
 M9, joined to the partitions through M7.
+
+From routing run R7 on, each partition lays its M6 pin pairs (0.288 um) every
+2.7 um over M5 straps every 2.7 um, and SRAM straps on M5 every 1.08 um. The
+top lays 0.288 um M7 straps every 2.7 um, which take 26% of M7, and 1.6 um M8
+and M9 straps every 5.4 um. The sign-off's drop analysis takes a partition's
+power in along a line of nodes at its middle, so the top's grid must carry a
+partition's whole current to a few crossings there: with sparser grids the
+top dropped 8.66% (runs R6 and T2 in the record of the third routing).
 
 The static IR drop of 3% per rail is shared between the levels, because
 their drops add. The top takes 2.25%, since its M8 and M9 grid carries the
