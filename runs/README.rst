@@ -250,3 +250,53 @@ design or the flow stands beside this table.
      - not run
      - not recorded
      - Second routing of every level
+   * - R7
+     - iecc_slice
+     - GDS, with the ECO stage
+     - +0.6 (flow)
+     - 0
+     - +18.4 (flow, global route)
+     - 19 (congestion total, global route)
+     - 0
+     - not recorded
+     - Third routing of every level
+   * - R7
+     - iecc_check_cache
+     - GDS, with the ECO stage
+     - +20.4 (flow)
+     - 0
+     - +10.1 (flow, global route)
+     - 13 (congestion total, global route)
+     - 0
+     - not recorded
+     - Third routing of every level
+   * - R7
+     - iecc_top
+     - GDS merged with the partitions
+     - +2.8 (flow)
+     - 0
+     - +20.0 (flow, global route)
+     - 7 (congestion total, global route)
+     - 0
+     - not recorded
+     - Third routing of every level
+   * - T2
+     - iecc_top
+     - scratch drop analyses of the R6 and R7 layouts
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - Third routing of every level
+   * - T3
+     - iecc_top
+     - GDS, 30 ps setup margin, not kept
+     - -30.7 (flow)
+     - not recorded
+     - +18.7 (flow, global route)
+     - not recorded
+     - 0
+     - not recorded
+     - Third routing of every level

@@ -130,5 +130,24 @@ of the die asked for more routing than detailed routing can fill at
 global route, up to 148% near (135.7, 192.7) um, where the crossbar's
 wires climb over the check cache's south edge on M7; the worst paths at
 global route ran from the NoC ports of slices 2 and 3 over the check
-cache (-48.8 ps), and the routed top reached +2.8 ps in the flow. The
-detailed router left no violation at any level.
+cache (-48.8 ps), and the routed top reached +2.8 ps in the flow. Global
+route ended with a few crowded gcell edges at every level (a congestion
+total of 19, 13 and 7 in the router's final report for the slice, the
+check cache and the top), which the detailed router cleared: it left no
+violation at any level.
+
+Setup margin trial at the top (T3)
+----------------------------------
+
+Flat run F4 on R7 read -8.9 ps at the top's own port ``scan_out[3]`` in
+functional mode, and +2.6 and +6.6 ps at ``scan_out[5]`` and
+``scan_out[4]``: the top's six chains end in the band, and their ports
+stand at the southwest corner. Trial T3 rebuilt the top with 30 ps of
+setup margin for its repair instead of 10, to make the flow work on those
+paths. The extra buffers crowded the check cache's south edge further (13%
+of the die over what detailed routing can fill at global route, up to 152%
+near (330.6, 192.7) um), global route read -58.4 ps, and the routed top
+fell to -30.7 ps in the flow. The margin was put back to 10 ps, and the
+rebuilt top came out the same as R7, bit for bit in its DEF. Moving the
+top's own chain ports next to the band, or ending each chain at the end of
+its strip nearest its port, is left for a later run.
