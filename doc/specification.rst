@@ -717,22 +717,24 @@ because the SRAMs have only a typical timing view.
      - Placement run P2, setup WNS
      - Whole sign-off, setup WNS
      - Whole sign-off, hold WNS
-   * - Slice (routing run R4)
+   * - Slice (routing run R7)
      - +33.1 ps
-     - +16.9 ps
-     - +12.7 ps
-   * - Check cache (routing run R4)
+     - +1.5 ps
+     - +13.6 ps
+   * - Check cache (routing run R7)
      - +49.9 ps
-     - +35.6 ps
-     - +3.3 ps
-   * - Top, partitions as routed views (routing run R6)
+     - +35.2 ps
+     - +4.4 ps
+   * - Top, partitions as routed views (routing run R7)
      - +54.6 ps
-     - +28.3 ps
-     - +14.8 ps
+     - +9.0 ps
+     - +16.1 ps
 
 Every level finished detailed routing with no violation, and sign-off's
-DRC found none. The runs that led here, with their failures, are recorded
-with the runs (routing runs R1 to R6, flat runs F1 to F3).
+DRC found none. The whole sign-off of the slice and the check cache gave
+SIGNOFF PASS, and the top's too. The runs that led here, with
+their failures, are recorded with the runs (routing runs R1 to R7, flat
+runs F1 to F4).
 
 Clocking
 --------

@@ -300,3 +300,33 @@ design or the flow stands beside this table.
      - 0
      - not recorded
      - Third routing of every level
+   * - R7
+     - iecc_slice
+     - whole sign-off, PASS
+     - +1.5 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - 19 (congestion total, global route)
+     - 0
+     - 8,956
+     - Second whole sign-off of every level
+   * - R7
+     - iecc_check_cache
+     - whole sign-off, PASS
+     - +35.2 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 13 (congestion total, global route)
+     - 0
+     - 12,012
+     - Second whole sign-off of every level
+   * - R7
+     - iecc_top
+     - whole sign-off, PASS
+     - +9.0 (sign-off)
+     - 0
+     - +16.1 (sign-off)
+     - 7 (congestion total, global route)
+     - 0
+     - 6,338
+     - Second whole sign-off of every level
