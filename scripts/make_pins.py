@@ -263,11 +263,23 @@ def top_pins(bits, settings):
             for index, (x, bit) in enumerate(places):
                 edge.place(bit, x, layers[index % len(layers)])
 
-    # Clock, reset, scan enable and the top's own chains at the southwest corner, on the west edge
+    # Clock, reset and scan enable at the southwest corner, on the west edge
     west = Edge("west", 0.0)
-    corner = pick(bits, [r"clk", r"rst_n", r"scan_en", r"scan_in\[.*", r"scan_out\[.*"], taken)
-    west.spread(corner, 1.0, 6.0, ["M6", "M4"])
-    return [north, south, west], taken
+    east = Edge("east", width)
+    corner = pick(bits, [r"clk", r"rst_n", r"scan_en"], taken)
+    west.spread(corner, 1.0, 2.0, ["M6", "M4"])
+
+    # The top's own chains run in the band between the slices and the check cache, so their ports
+    # stand at the band's height, the western chains' on the west edge and the eastern chains' on
+    # the east edge. At the southwest corner, the port of a chain in the middle of the band lay
+    # some 330 um from its last flip-flop (flat run F4).
+    band_low = float(settings["SLICE_Y"]) + float(settings["SLICE_HEIGHT"])
+    band_high = float(settings["CACHE_Y"])
+    middle = (band_low + band_high) / 2
+    for edge, own in ((west, range(0, chains // 2)), (east, range(chains // 2, chains))):
+        ports = pick(bits, [rf"scan_(in|out)\[{chain}\]" for chain in own], taken)
+        edge.spread(ports, middle - 5.0, middle + 5.0, ["M6", "M4"])
+    return [north, south, west, east], taken
 
 
 LEVELS = {

@@ -2964,15 +2964,17 @@ place_pin -pin_name {mc3_rsp_last} -layer M7 -location {394.448 0.000} -pin_size
 place_pin -pin_name {clk} -layer M6 -location {0.000 1.168} -pin_size {0.4 0.032} -force_to_die_boundary
 place_pin -pin_name {rst_n} -layer M6 -location {0.000 1.488} -pin_size {0.4 0.032} -force_to_die_boundary
 place_pin -pin_name {scan_en} -layer M6 -location {0.000 1.808} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_in[0]} -layer M6 -location {0.000 2.192} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_in[1]} -layer M6 -location {0.000 2.512} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_in[2]} -layer M6 -location {0.000 2.832} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_in[3]} -layer M6 -location {0.000 3.152} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_in[4]} -layer M6 -location {0.000 3.472} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_in[5]} -layer M6 -location {0.000 3.856} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_out[0]} -layer M6 -location {0.000 4.176} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_out[1]} -layer M6 -location {0.000 4.496} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_out[2]} -layer M6 -location {0.000 4.816} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_out[3]} -layer M6 -location {0.000 5.136} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_out[4]} -layer M6 -location {0.000 5.520} -pin_size {0.4 0.032} -force_to_die_boundary
-place_pin -pin_name {scan_out[5]} -layer M6 -location {0.000 5.840} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_in[0]} -layer M6 -location {0.000 161.488} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_out[0]} -layer M6 -location {0.000 163.152} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_in[1]} -layer M6 -location {0.000 164.816} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_out[1]} -layer M6 -location {0.000 166.480} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_in[2]} -layer M6 -location {0.000 168.144} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_out[2]} -layer M6 -location {0.000 169.808} -pin_size {0.4 0.032} -force_to_die_boundary
+
+# Pins on the east edge
+place_pin -pin_name {scan_in[3]} -layer M6 -location {397.008 161.488} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_out[3]} -layer M6 -location {397.008 163.152} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_in[4]} -layer M6 -location {397.008 164.816} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_out[4]} -layer M6 -location {397.008 166.480} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_in[5]} -layer M6 -location {397.008 168.144} -pin_size {0.4 0.032} -force_to_die_boundary
+place_pin -pin_name {scan_out[5]} -layer M6 -location {397.008 169.808} -pin_size {0.4 0.032} -force_to_die_boundary
