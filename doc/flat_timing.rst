@@ -113,13 +113,15 @@ arrival, less the derate pessimism on the spine that every sink shares
 insertion and 100 ps of skew. The pairs that set the skew often share more
 of the tap tree than the spine, so the figure is slightly pessimistic.
 
-Results of run F4
+Results of run F5
 -----------------
 
-Run F4 timed the routed layouts of routing run R7: the RTL of revision
-55785e9 with the denser supply grids and the ECO stage of revision 5ae905b.
-Earlier runs F1 to F3 and the fixes between them are recorded with the
-runs.
+Run F5 timed the routed partitions of routing run R7 and the routed top of
+run R8: the RTL of revision 55785e9 with the denser supply grids, the ECO
+stage, and the top's own scan ports at the band's height (revision
+6795226). Earlier runs F1 to F4 and the fixes between them are recorded
+with the runs; F4 missed by 8.9 ps at the top's own port ``scan_out[3]``,
+whose chain ended mid-band while its port stood at the southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -131,33 +133,27 @@ runs.
      - Failing endpoints
      - Static endpoints
    * - Slow, functional
-     - -8.9
+     - +16.8
      - +31.2
-     - 1
+     - 0
      - 303
    * - Slow, shift
-     - +354.2
+     - +360.6
      - +31.2
      - 0
      - 0
    * - Fast, functional
      - not timed
-     - +6.1
+     - +6.4
      - 0
      - 303
    * - Fast, shift
      - not timed
-     - +6.4
+     - +5.1
      - 0
      - 0
 
-Every crossing between the levels closes. The one failing endpoint is the
-top's own port ``scan_out[3]`` in functional mode: the top's scan chain 3
-ends in the middle of the band, and its port stands with the top's other
-chain ports at the southwest corner, about 330 um away. The top's flow
-passed the path, since it counts port paths from its own registers' mean
-clock arrival and this check from the mean over all flip-flops (about
-17 ps apart in run F3). The miss is listed as an open item.
+Every path closes, the crossings between the levels among them.
 
 .. list-table::
    :header-rows: 1
@@ -167,27 +163,27 @@ clock arrival and this check from the mean over all flip-flops (about
      - ps
      - Where
    * - Insertion, latest (late arrival)
-     - 533.8
-     - a tag SRAM of the check cache's bank 0
+     - 533.6
+     - the top's crossbar, ``u_xbar.u_upward.g_source[3]``
    * - Insertion, earliest (late arrival)
-     - 494.2
-     - the check cache
+     - 487.6
+     - slice 2
    * - Spread of the late arrivals
-     - 39.6
+     - 46.0
      -
    * - Earliest early arrival
-     - 421.8
-     - slice 3, ``u_write_path.g_ack[0].u_id``
+     - 416.8
+     - slice 2, ``u_write_path.g_ack[0].u_id``
    * - Pessimism on the shared spine
-     - 24.9
+     - 25.2
      - ``clk`` to ``clock_spine_repeater_4``
    * - Skew with derates
-     - 87.1
+     - 91.6
      - limit 100
 
-Both limits are met at every pin. The late arrivals by level are 516.9 to
-533.1 ps at the top's registers, 494.2 to 533.8 ps in the check cache, and
-494.3 to 531.1 ps over the four slices.
+Both limits are met at every pin. The late arrivals by level are 513.9 to
+533.6 ps at the top's registers, 489.8 to 529.3 ps in the check cache, and
+487.6 to 526.1 ps over the four slices.
 
 Port budgets against flat slack
 -------------------------------

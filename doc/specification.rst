@@ -701,6 +701,12 @@ its own slice. One channel's NoC ports take 366 wires, about 25% of the
 configuration pins are on their north edges (971 pins against 1,989 M5
 tracks) and their controller and scan pins on their south edges. Each
 bank's crossbar pins are on the check cache's south edge below the bank.
+The top's clock, reset and scan enable pins stand at the southwest corner
+on the west edge. The ports of the top's own six scan chains, which run in
+the band, stand at the band's height, those of chains 0 to 2 on the west
+edge and of 3 to 5 on the east edge (from routing run R8; at the corner,
+flat run F4 missed by 8.9 ps at the end of a chain in the middle of the
+band).
 
 Placed and routed results
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,8 +739,8 @@ because the SRAMs have only a typical timing view.
 Every level finished detailed routing with no violation, and sign-off's
 DRC found none. The whole sign-off of the slice and the check cache gave
 SIGNOFF PASS, and the top's too. The runs that led here, with
-their failures, are recorded with the runs (routing runs R1 to R7, flat
-runs F1 to F4).
+their failures, are recorded with the runs (routing runs R1 to R8, flat
+runs F1 to F5).
 
 Clocking
 --------
@@ -990,40 +996,38 @@ The budgets are checked by timing both levels flat, with the extracted
 parasitics of every level and the top's constraints. The document Flat
 timing gives the method and its pass rules, and its section Port budgets
 against flat slack compares every port group
-of both partitions with its flat slack. Flat run F4, on the routed
-layouts of routing run R7, closed every crossing between the levels; one
-port path of the top's own, to ``scan_out[3]`` in functional mode, misses
-and stands as an open item (document Flat timing, section Results of run
-F4).
+of both partitions with its flat slack. Flat run F5, on the routed
+partitions of routing run R7 and the routed top of run R8, closed every
+path.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 40 20
 
    * - Check
-     - Run F4
+     - Run F5
      - Limit
    * - Setup, slow corner, functional mode
-     - -8.9 ps at ``scan_out[3]``; crossings +4.4 ps or more
+     - +16.8 ps
      - 0
    * - Setup, slow corner, shift mode
-     - +354.2 ps
+     - +360.6 ps
      - 0
    * - Hold, fast corner
-     - +6.1 ps (functional), +6.4 ps (shift)
+     - +6.4 ps (functional), +5.1 ps (shift)
      - 0
    * - Hold, slow corner
      - +31.2 ps
      - 0
    * - Clock insertion at every flip-flop and SRAM (late arrival)
-     - 494.2 to 533.8 ps
+     - 487.6 to 533.6 ps
      - 595 ps
    * - Clock skew with derates
-     - 87.1 ps
+     - 91.6 ps
      - 100 ps
 
 The skew is counted as in section Clocking. The late arrivals alone spread
-by 39.6 ps, and early against late adds the rest.
+by 46.0 ps, and early against late adds the rest.
 
 Power
 -----

@@ -330,3 +330,13 @@ design or the flow stands beside this table.
      - 0
      - 6,338
      - Second whole sign-off of every level
+   * - R8
+     - iecc_top
+     - GDS, own scan ports at the band
+     - +16.5 (flow)
+     - 0
+     - +19.8 (flow, global route)
+     - 14 (congestion total, global route)
+     - 0
+     - not recorded
+     - Third routing of every level

@@ -151,3 +151,17 @@ fell to -30.7 ps in the flow. The margin was put back to 10 ps, and the
 rebuilt top came out the same as R7, bit for bit in its DEF. Moving the
 top's own chain ports next to the band, or ending each chain at the end of
 its strip nearest its port, is left for a later run.
+
+The top's own scan ports (R8)
+-----------------------------
+
+Run R8 rebuilt the top alone, with its own six chains' ports moved from
+the southwest corner to the band's height: chains 0 to 2 on the west edge
+and 3 to 5 on the east edge, about 161 to 170 um up; ``clk``, ``rst_n``
+and ``scan_en`` kept their places. The stitcher gives the western strips
+the western ports. Global route read -16.7 ps of setup (from -48.8) and
++19.8 ps of hold, with 15% of the die over what detailed routing can fill,
+up to 152% near (38.8, 192.7) um, and a congestion total of 14; the
+detailed router left no violation, and the routed top reached +16.5 ps in
+the flow (from +2.8). Flat run F5 on the R7 partitions and the R8 top
+closed every path (document Flat timing, section Results of run F5).
