@@ -731,10 +731,10 @@ because the SRAMs have only a typical timing view.
      - +49.9 ps
      - +35.2 ps
      - +4.4 ps
-   * - Top, partitions as routed views (routing run R7)
+   * - Top, partitions as routed views (routing run R8)
      - +54.6 ps
-     - +9.0 ps
-     - +16.1 ps
+     - +4.7 ps
+     - +15.1 ps
 
 Every level finished detailed routing with no violation, and sign-off's
 DRC found none. The whole sign-off of the slice and the check cache gave

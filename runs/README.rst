@@ -340,3 +340,13 @@ design or the flow stands beside this table.
      - 0
      - not recorded
      - Third routing of every level
+   * - R8
+     - iecc_top
+     - whole sign-off, PASS
+     - +4.7 (sign-off)
+     - 0
+     - +15.1 (sign-off)
+     - 14 (congestion total, global route)
+     - 0
+     - 6,093
+     - Second whole sign-off of every level

@@ -88,3 +88,38 @@ that the clone held did not list; it is the flat run F4 described in the
 flat timing document, and now stands in ``signoff/pending``. ``make
 signoff`` therefore ended in failure, as it must with an unlisted miss.
 The whole target took 2 hours 8 minutes.
+
+The top again, on routing run R8
+--------------------------------
+
+The same clone was then brought to revision 6795226, which moves the top's
+own scan ports to the band's height (routing run R8), and ``make
+signoff-iecc_top`` and the project's own checks ran there. The stamps
+rebuilt the top alone; the partitions' inputs were unchanged, so their
+layouts and their whole sign-off runs above stand, and the top's levels
+check read them.
+
+::
+
+    PASS  slack        42 of 42 items passed, 616 s
+    PASS  ir           2 of 2 items passed, 1496 s
+    PASS  mutants      2 of 2 items passed, 1907 s
+    PASS  lvs          7 of 7 items passed, 2710 s
+    PASS  drc          3 of 3 items passed, 4977 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS iecc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+    targets-check: passed
+    flat: PASS flat_timing
+    flat: PASS flat_clock
+    reset_x: 49 passed, 0 failed
+    scan_shift: 82 passed, 0 failed
+
+Setup +4.7 ps, hold +15.1 ps (the worst setup path runs from
+``noc2_wr_data[117]`` over the check cache to slice 2), static drop
+1.144% on VDD and 1.055% on VSS, 261.8 mW, cell area 6,093 um2, no DRC
+violation. Flat timing (as run F5) closes every path, and every own check
+passes, so every step of ``make signoff`` has now passed on the layouts
+of revision 6795226. The top's run took 87 minutes at 8 jobs, with a CI
+trial beside it for half an hour.

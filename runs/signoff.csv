@@ -47,16 +47,16 @@ iecc_top,bench_read_beats_per_cycle,0.995
 iecc_top,bench_workload_end_ns,5266
 iecc_top,bench_workload_start_ns,3881
 iecc_top,bench_write_beats_per_cycle,1
-iecc_top,cell_area_um2,6337.82
+iecc_top,cell_area_um2,6093
 iecc_top,core_area_um2,114597
 iecc_top,die_area_um2,115339
 iecc_top,excepted_endpoints,96
 iecc_top,exceptions,4
-iecc_top,hold_slack_ns,0.016132
+iecc_top,hold_slack_ns,0.015112
 iecc_top,max_delays_ns,1
 iecc_top,period_ns,1
-iecc_top,power_mw,262.038
-iecc_top,setup_slack_ns,0.009045
+iecc_top,power_mw,261.753
+iecc_top,setup_slack_ns,0.004692
 iecc_top,synth_cells,14957
 iecc_top,timed_endpoints,30834
-iecc_top,wire_length_um,788061
+iecc_top,wire_length_um,790024
