@@ -658,7 +658,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at revision 55785e9, the last RTL change, on which the
-layouts of routing runs R4 and R6 and flat run F3 were built. The outline
+layouts of routing runs R4 and R6 and flat run F3 were built, and every
+later run (routing runs R7 and R8, flat runs F4 and F5) too. The outline
 that the starting utilizations give is the outline at freeze.
 
 .. list-table::
