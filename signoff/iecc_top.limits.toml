@@ -80,3 +80,19 @@ min = 0.80
 [[goal]]
 figure = "bench_cold_write_beats_per_cycle"
 min = 0.80
+
+# Check-cache hit round trip without contention
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 12
+
+# Outline from RTL freeze: the frozen die area, about 3:2 with long edges north and south
+[[goal]]
+figure = "die_area_um2"
+max = 116000
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
