@@ -87,7 +87,7 @@ endef
 
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level))
 .PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) eco-$(level) gds-$(level) signoff-$(level))
-.PHONY: $(foreach partition,$(PARTITIONS),views-$(partition))
+.PHONY: $(foreach level,$(LEVELS),views-$(level))
 
 # Synthesis
 $(foreach level,$(LEVELS),synth-$(level)): synth-%:
@@ -181,19 +181,28 @@ run-gds-%:
 	cp $(BUILD)/$*/results/6_final.sdc $(BUILD)/$*/final/$*.sdc
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk final-picture-$*
 
-# Abstracts of a routed partition for the top: one session a corner
-$(foreach partition,$(PARTITIONS),views-$(partition)): views-%: gds-%
+# Abstracts of a routed level: one session a corner. A partition's serve the top, and the top's,
+# which time the partitions by their own views of the same corner, serve the hand-off.
+$(foreach level,$(LEVELS),views-$(level)): views-%: gds-%
 	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/views --log $(BUILD)/$*/views.log \
-	  --file $(BUILD)/$*/stamps/gds --file flow/scripts/write_views.tcl -- \
+	  --file $(BUILD)/$*/stamps/gds --file flow/scripts/write_views.tcl \
+	  $(foreach box,$(BOXES_$*),--file $(BUILD)/$(box)/stamps/views) -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-views-$*
+
+# Libraries of one level at one corner: $(call VIEW_LIBS,LEVEL,CORNER)
+VIEW_CELL_LIBS_slow = $(SLOW_LIBS)
+VIEW_CELL_LIBS_fast = $(FAST_LIBS)
+VIEW_CELL_LIBS_typical = $(TYPICAL_LIBS)
+VIEW_LIBS = $(VIEW_CELL_LIBS_$(2)) $(foreach macro,$(MACROS_$(1)),$(LIBRARY_DIR)/$(macro).lib) \
+  $(foreach box,$(BOXES_$(1)),$(BUILD)/$(box)/views/$(box)_$(2).lib)
 
 run-views-%:
 	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/6_final.odb,\
-	  CORNER=slow FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(SLOW_LIBS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)")
+	  CORNER=slow FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(call VIEW_LIBS,$*,slow)")
 	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/6_final.odb,\
-	  CORNER=fast FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(FAST_LIBS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)")
+	  CORNER=fast FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(call VIEW_LIBS,$*,fast)")
 	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/6_final.odb,\
-	  CORNER=typical FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(TYPICAL_LIBS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)")
+	  CORNER=typical FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(call VIEW_LIBS,$*,typical)")
 
 floorplan-iecc_top: $(foreach partition,$(PARTITIONS),views-$(partition))
 FINAL_INPUTS_iecc_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/stamps/gds)
