@@ -89,3 +89,4 @@ signoff:
 -include tools/simulation.mk
 -include flow/flow.mk
 -include flow/targets.mk
+-include flow/handoff.mk
