@@ -7,11 +7,13 @@ ECO_PATCH ?= eco/$(ECO).patch
 ECO_SCRIPT ?= flow/scripts/eco_$(ECO).tcl
 ECO_CONFIG ?= signoff/eco_$(ECO).toml
 ECO_FILES := odb def gds v sdc
+ECO_THREADS := 4
 
 # The flow's folders of one ECO, which replace the level's own
 ECO_FLOW = $(call ORFS,$(ECO_LEVEL)) WORK_HOME=$(PROJECT_DIR)/$(ECO_WORK) \
   RESULTS_DIR=$(PROJECT_DIR)/$(ECO_WORK)/results LOG_DIR=$(PROJECT_DIR)/$(ECO_WORK)/logs \
-  REPORTS_DIR=$(PROJECT_DIR)/$(ECO_WORK)/reports OBJECTS_DIR=$(PROJECT_DIR)/$(ECO_WORK)/objects
+  REPORTS_DIR=$(PROJECT_DIR)/$(ECO_WORK)/reports OBJECTS_DIR=$(PROJECT_DIR)/$(ECO_WORK)/objects \
+  NUM_CORES=$(ECO_THREADS)
 
 .PHONY: eco eco-name eco-source eco-synth eco-start eco-run eco-gds eco-signoff
 
@@ -29,7 +31,7 @@ eco-source: eco-name
 
 # Synthesize the patched level in the copy; its netlist is the ECO's synthesis netlist in sign-off
 eco-synth: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_WORK)/source synth-$(ECO_LEVEL) FLOW_THREADS=$(FLOW_THREADS)
+	$(MAKE) --no-print-directory -C $(ECO_WORK)/source synth-$(ECO_LEVEL) FLOW_THREADS=$(ECO_THREADS)
 
 # Take the start from the released layout, which the stamps rebuild only if the frozen inputs moved.
 # The start stays untouched for the frozen check, and the flow's ECO stage loads a copy of it.
@@ -40,8 +42,9 @@ eco-start: eco-name gds-$(ECO_LEVEL)
 	cp $(ECO_WORK)/start/$(ECO_LEVEL).odb $(ECO_WORK)/results/5_3_fillcell.odb
 	cp $(ECO_WORK)/start/$(ECO_LEVEL).sdc $(ECO_WORK)/results/5_route.sdc
 
-# Run the ECO's script on the start, writing the routed database of the flow's ECO stage
-eco-run: eco-start
+# Run the ECO's script on the start, writing the routed database of the flow's ECO stage. A
+# patched ECO is synthesized first, since its script takes the changed cones from that netlist.
+eco-run: eco-start $(if $(wildcard $(ECO_PATCH)),eco-synth)
 	@test -f $(ECO_SCRIPT) || { echo "eco: no script $(ECO_SCRIPT)"; exit 1; }
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SYNTH=$(PROJECT_DIR)/$(ECO_WORK)/source/build/$(ECO_LEVEL)/synth/$(ECO_LEVEL).v
