@@ -1,0 +1,404 @@
+Integration of the check directory
+==================================
+
+The check directory ``iecc_top`` is one hard macro in ASAP7 that sits
+between the SoC's NoC and its four LPDDR4 controllers. It runs on one
+1.0 GHz clock, takes one reset, and holds four channel slices, a check
+cache and the crossbar that joins them. You place it as a block with its
+NoC ports on the north edge and its controller ports on the south edge, and
+you time it by its Liberty models or flat with its netlists and
+parasitics. What its ports carry is specified in the interface
+description.
+
+Figures below name the run that made them. Routing run R8 (revision
+6795226) is the top as signed off, on the partitions of routing run R7
+(revision 5ae905b), and flat run F5 times both levels together. The
+outline is being redrawn, so the figures marked R8 or F5 will change with
+the next sign-off. Take the outline and every pin position from the pin
+map and the manifest of your hand-off build, never from this document.
+
+Hand-off views
+--------------
+
+``make handoff`` writes ``build/handoff/`` from the signed-off layouts.
+It runs no stage of the flow whose content stamp is current, and rebuilds
+only the stages whose inputs changed. ``MANIFEST.csv`` lists every file
+with what it is, its level, corner and mode, its size and SHA-256, the
+commit it was built from (marked ``-dirty`` when the checkout had local
+changes) and the make target that wrote it. Every timing model is marked
+there as an estimate, because the SRAMs have a typical timing view only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Step it serves
+   * - ``gds/iecc_top.gds``
+     - Your GDS merge. The top with both partitions merged in; the SRAMs
+       have no layout of their own (kit stand-ins)
+   * - ``lef/iecc_top.lef``
+     - Floorplan, placement and routing of the SoC. Signal pins, the M9
+       supply pins, and obstructions on every layer from M1 to M9
+   * - ``lib/iecc_top_slow.lib``, ``_fast``, ``_typical``
+     - Timing of the SoC at the slow and fast corners, and power at the
+       typical corner
+   * - ``pins/iecc_top_pin_map.csv``, ``pins/iecc_top_pins.csv``
+     - Pin assignment of the SoC: every bus in order along each edge, and
+       every pin shape with its layer and centre
+   * - ``sdc/iecc_top_func.sdc``, ``sdc/iecc_top_shift.sdc``
+     - The block's own constraints by mode, with the port budgets resolved
+       on this layout
+   * - ``budgets/iecc_top_budgets.csv``
+     - The port budgets that your side must meet, by bus and mode
+   * - ``netlist/iecc_top_flat.v`` with ``spef/*_slow.spef`` and
+       ``spef/*_fast.spef``
+     - Flat timing of the SoC across the block. The top's SPEF is read on
+       the top, the slice's on each of ``u_slice0`` to ``u_slice3`` and the
+       check cache's on ``u_check_cache`` (``read_spef -path``)
+   * - ``netlist/iecc_top.v``, ``iecc_slice.v``, ``iecc_check_cache.v``
+     - LVS and equivalence of each level
+   * - ``lef/``, ``lib/``, ``sdc/``, ``budgets/`` and ``pins/`` of
+       ``iecc_slice`` and ``iecc_check_cache``
+     - The partitions as the top uses them: abstracts, models, constraints
+       whose port delays are the partitions' budgets, and pin files
+
+The flat netlist keeps the partition instances as modules, one for each
+slice instance, so that each level's parasitics are read onto its
+instances as in flat timing. The four slices share one layout, so one
+slice SPEF serves all four. The kit's extraction rules have one RC corner,
+so the slow and fast SPEF carry the same parasitics. Each timing model is
+written in a session of its own with one corner loaded, from the
+functional constraints without input drivers, because a driver on the
+clock port would count into every arc. The models are written at nominal
+delay with the SRAMs' own 10% derate kept, and the block's SDC adds the
+5% derates.
+
+``make handoff-read`` reads every view back: each level from its netlist,
+SPEF and SDC of both corners and modes, the flat netlist with all SPEFs in
+the flat timing script, every abstract and model in a trial SoC top level,
+and the GDS against the abstracts. Run records in ``runs/`` say what was
+read in each hand-off.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its long edges north and south. In run R8
+it is 397.008 by 290.520 um, and its supply pins are on M9 over the whole
+die. Signal pins are on M5, M6 and M7 at the die edge, 0.4 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Pins, west to east or south to north
+   * - North
+     - The NoC ports of channel 0 to 3, each channel above its own slice,
+       and the scan ports of the check cache's chains
+   * - South
+     - The controller ports of channels 0 to 3, each above its
+       controller, and the scan ports of the slices' chains
+   * - West
+     - ``clk``, ``rst_n`` and ``scan_en`` at the southwest corner, and the
+       scan ports of the top's chains 0 to 2 at the height of the top band
+   * - East
+     - The scan ports of the top's chains 3 to 5 at the height of the top
+       band
+
+``pins/iecc_top_pin_map.csv`` gives each bus with its edge, layers, pin
+count and first and last position along the edge, and
+``pins/iecc_top_pins.csv`` every pin shape. Place your NoC and controller
+port logic against its channel's stretch of edge. The controller pins
+are about 8 um from their slice, and the NoC pins about 150 um, because
+the NoC wires cross the check cache.
+
+Clock
+-----
+
+The clock enters on ``clk`` at the southwest corner and runs along a
+spine of repeaters to a tap in the middle of the block, and from there
+through a balanced tree to every register and SRAM. Flat run F5 measured,
+at the slow corner with the 5% late derate, the arrival of the clock edge
+after the edge at ``clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sinks (run F5)
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+   * - Every flip-flop and SRAM clock pin
+     - 487.6
+     - 533.6
+     - 506.6
+   * - The top's own registers, port registers included
+     - 513.9
+     - 533.6
+     - 523.4
+   * - Slices 0 to 3
+     - 487.6
+     - 526.1
+     - 501.8 to 512.7
+   * - Check cache
+     - 489.8
+     - 529.3
+     - 504.4
+
+The skew with derates is 91.6 ps against the limit of 100 ps. Your
+controllers and NoC port registers share this clock, so balance your tree
+to them to the same insertion: clock them about 520 ps (run F5) after the
+edge at the block's ``clk`` pin, within the 100 ps skew across the
+hierarchy, and never later than 595 ps. The port budgets below count from
+the mean clock arrival at the top's own registers, which include every
+port register, so a register of yours clocked at that mean sees exactly
+the budget.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. The block
+synchronizes its release to ``clk`` and releases every unit on the same
+edge, the fourth rising edge after ``rst_n`` rises. Hold ``rst_n`` low for
+at least 4 rising edges with the clock running, and 8 are recommended. The
+wire from the pin to the synchronizers is bounded to 1,000 ps, and the pin
+has no hold check, so you may drive it from any register or reset
+controller.
+
+While the block is in reset, every ``valid`` and ``ready`` output is low,
+so no port accepts a transfer. Transfers outstanding with the block are
+dropped without a response. The NoC port logic and the controller port
+logic on your side must therefore be reset together with the block, and
+must discard every transfer outstanding with it before ``rst_n`` is
+released, partial write lines and partial read-data lines included, so
+that no controller returns data for a read issued before the reset.
+
+The check cache holds check bytes that are not yet in DRAM. Before a
+planned reset, hold the traffic, write the flush register and wait for its
+acknowledgement, then assert ``rst_n``. A reset without a flush loses the
+check bytes written since the last flush: the data words written since
+then carry new values with old check bytes, and reads of them return wrong
+data or wrong status (about a quarter of such words come back with one bit
+wrong and no uncorrectable status). After such a reset you must rewrite
+protected memory before it is used, every word of a line with the mask all
+ones. The specification, section Reset, gives the full behaviour, and
+after any reset the banks initialize their tags for 64 cycles before
+reads and writes that need the check cache are served.
+
+Port budgets
+------------
+
+The block takes the port budgets below, counted from the mean clock
+arrival at its port registers. An input delay is the time that your logic
+takes from the clock edge to the block's pin, and an output delay the time
+that your logic needs from the block's pin to its capturing edge, setup
+included. Meet the maximum delays at the slow corner and the minimum of 0
+at the fast corner. ``budgets/iecc_top_budgets.csv`` lists every bus of
+both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Ports
+     - Input delay, max / min (ps)
+     - Output delay, max / min (ps)
+     - Load (fF)
+     - Notes
+   * - ``noc*``, functional mode
+     - 500 / 0
+     - 500 / 0
+     - 10
+     - NoC, north edge
+   * - ``mc*``, functional mode
+     - 400 / 0
+     - 400 / 0
+     - 5
+     - Controllers, south edge
+   * - ``scan_in``, ``scan_out``, functional mode
+     - 500 / 0
+     - 500 / 0
+     - 5
+     -
+   * - ``scan_en``, functional mode
+     - 500 / 0
+     -
+     -
+     - Held at 0
+   * - Every port in scan shift
+     - 5,000 / 0
+     - 5,000 / 0
+     - 10 (``noc*``), 5
+     - ``scan_en`` held at 1, 100 MHz
+   * - ``rst_n``
+     - max delay 1,000 from the pin
+     -
+     -
+     - No hold check
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the block's own
+timing. In flat run F5 every path across the partitions closed, with
+setup +16.8 ps at the slow corner and hold +5.1 ps at the fast corner.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are 1.6 um
+wide straps on M9, running north to south over the whole die, ``VSS`` and
+``VDD`` alternating, 5.4 um apart for each net (run R8). The block's M8
+straps run east to west under them at the same width and pitch, and join
+M7 straps every 2.7 um, which feed the partitions' M6 pins. Connect your
+grid to every M9 strap; the strap positions stand in the pin map under
+``across``. Keep your own M9 off the block's outline except where you
+join its straps, because the abstract blocks every layer.
+
+The block's static drop limit is 3% per rail, 2.25% for the top level and
+0.75% for each partition, and sign-off measured it with every M9 strap at
+the supply. The worst sum of the levels' drops was 1.689% on ``VDD``
+(1.144% in the top in run R8 and 0.545% in the check cache in run R7).
+Your grid may therefore drop 1.31% (9.2 mV at 0.70 V) up to the block's
+straps while every cell in the block stays within 3%. This share will
+change with the sign-off of the new outline. Sign-off's power analysis of
+run R8 gave 261.8 mW for the whole block on the bench's workload, of which
+120 mW are the SRAMs at their assumed power.
+
+Scan
+----
+
+The block has 82 scan chains, each with its own ``scan_in`` and
+``scan_out`` bit, and one ``scan_en``. Bits 5 to 0 are the top's own
+chains, bits ``6+14s`` to ``19+14s`` the chains of slice ``s``, and bits
+81 to 62 the check cache's. Every flip-flop is scanned except the 24 of the
+reset synchronizers, and the clock gates are enabled by ``scan_en``. The
+longest chain holds 950 flip-flops, and the scan shift simulation of runs
+R7 and R8 shifted every chain clean. Shift with ``scan_en`` at 1 at
+100 MHz on ``clk``, with the shift budgets above. A chain may invert its
+data, because the kit's scan flip-flop has only an inverted output: take
+each chain's polarity from the netlist.
+
+Known limits
+------------
+
+* The SRAMs have a typical timing view only. They carry a 10% derate both
+  ways, and every timing figure and every timing model of the block is an
+  estimate.
+* The outline is being redrawn to the 3:2 aspect of the specification.
+  The sign-off pending list holds this one open item: the aspect of 1.367
+  (run R8) against the 1.45 to 1.55 of the locked limits.
+* The margins are thin in places: the slice's setup slack at sign-off is
+  +1.5 ps and the top's +4.7 ps, flat hold at the fast corner +5.1 ps, and
+  flat skew 91.6 of 100 ps (runs R7, R8 and F5).
+* The slow and fast SPEF carry the same parasitics, since the kit has one
+  RC corner.
+* A slice accepts 15 lines of writes, not 16, while the controller's write
+  port is held (specification, section RTL freeze).
+
+Signed-off run
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Level
+     - Whole sign-off
+     - Run and revision
+   * - Slice
+     - PASS, setup +1.5 ps, hold +13.6 ps
+     - routing run R7, revision 5ae905b
+   * - Check cache
+     - PASS, setup +35.2 ps, hold +4.4 ps
+     - routing run R7, revision 5ae905b
+   * - Top
+     - PASS, setup +4.7 ps, hold +15.1 ps, drop 1.144% on ``VDD``
+     - routing run R8, revision 6795226
+   * - Flat timing and clock
+     - setup +16.8 ps, hold +5.1 ps, insertion 487.6 to 533.6 ps, skew
+       91.6 ps
+     - flat run F5
+
+The RTL is frozen at revision 55785e9, and every layout above was built
+from it.
+
+ECOs
+----
+
+A change to the frozen design is made as an ECO on the released
+database, so that the RTL and the scripts of the release stay as they are
+and ``make`` still rebuilds the released layout. An ECO named ``NAME`` on
+one level has up to three files of its own: ``eco/NAME.patch``, any RTL or
+test change as a patch for ``patch -p1``; ``flow/scripts/eco_NAME.tcl``,
+the script that changes the database; and ``signoff/eco_NAME.toml``, its
+sign-off configuration. The folder ``eco/`` holds no patch yet.
+
+``make eco ECO=NAME ECO_LEVEL=LEVEL`` runs its steps in order, and each
+step is a target of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it does
+   * - ``eco-source``
+     - Exports the committed checkout to ``build/eco/NAME/source`` and
+       applies the patch there alone
+   * - ``eco-synth``
+     - Synthesizes the level in that copy, when the ECO has a patch. Its
+       netlist is the ECO's synthesis netlist for equivalence in sign-off
+   * - ``eco-start``
+     - Brings the released layout up to date by its stamps, copies its
+       final database, DEF, GDS, netlist and SDC to
+       ``build/eco/NAME/start`` as the start of the frozen check, and gives
+       the flow a copy under the name that its ECO stage loads
+   * - ``eco-run``
+     - Runs the ECO's script on that copy in the flow's ECO stage, with the
+       copy's netlist in ``ECO_SYNTH``
+   * - ``eco-gds``
+     - Fills and finishes the ECO's database and writes its GDS, copied to
+       ``build/eco/NAME/final``
+   * - ``eco-signoff``
+     - Runs sign-off on the ECO's own configuration
+
+The configuration repeats the level's modes, macros and exceptions,
+includes the same locked limits file, points its files at
+``build/eco/NAME/final`` and adds the ECO's own goals and a ``[frozen]``
+table. A metal-only ECO keeps the released synthesis netlist
+(``build/iecc_slice/synth/iecc_slice.v`` in this example), and a
+functional one takes the copy's:
+
+.. code-block:: toml
+
+   include = "signoff/iecc_slice.limits.toml"
+   design = "designs/iecc_slice.json"
+
+   [files]
+   synth = "build/eco/NAME/source/build/iecc_slice/synth/iecc_slice.v"
+   def = "build/eco/NAME/final/iecc_slice.def"
+   gds = "build/eco/NAME/final/iecc_slice.gds"
+
+   [frozen]
+   start = "build/eco/NAME/start/iecc_slice.odb"
+   keep = ["pins", "pin_order", "outline", "base_layers", "clock_tree"]
+   layers = ["M2", "M3", "M4"]
+   except = ["spare_*"]
+   reason = "a metal-only change reconnects spare cells on M2 to M4"
+
+A metal-only ECO uses the spare cells. They are named ``spare_*``, are
+placed after global placement with their inputs tied, and keep their
+places in the released layout. The ECO's script disconnects a spare's
+inputs from their ties, connects them and its output to the changed nets,
+removes the wires of every net whose pins changed, and routes those nets
+again incrementally, leaving every cell, fill and base layer in place.
+The ``[frozen]`` table then holds the base layers, pins, outline and clock
+tree to the start and allows wiring only on the layers that it names.
+
+A functional patch is carried into the database by hand, because no tool
+computes it. The patched copy is synthesized, and the ECO's script copies
+the fan-in cone of every changed register from that netlist into the
+database (register names match, gate and net names do not), removes the
+gates left without a load, then places and routes the new cells
+incrementally. Equivalence in sign-off then compares the ECO's layout with
+the copy's netlist, and the bench runs on the patched RTL.
