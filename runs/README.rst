@@ -350,3 +350,13 @@ design or the flow stands beside this table.
      - 0
      - 6,093
      - Second whole sign-off of every level
+   * - H1
+     - every level
+     - hand-off views, read back
+     - +17.0 (top, read back), +16.8 (flat, read back)
+     - 0
+     - +5.1 (flat, read back)
+     - not judged
+     - not run
+     - not recorded
+     - First hand-off build
