@@ -500,44 +500,50 @@ same controller port.
 Floorplan
 ---------
 
-The die is 397.0 by 290.5 um (1.37:1) as placed in placement run P2, with
-its long edges north and south. From south to north it holds a port buffer
-strip, the four slices in a row above their controller pins, the top band
-with the crossbar, the configuration unit and the clock spine, the check
-cache with banks 0 to 3 from west to east, and a second port buffer strip
-under the NoC pins. The architecture's first outline of about 340 by 228 um
-(3:2) was sized for the estimated cells. The partitions came out at two to
-three times their estimates (section Sizing), the slices grew taller rather
-than wider, and the aspect fell from 3:2 to 1.37:1.
+The die is 416.88 by 277.56 um (1.50:1, 115,709 um2), with its long edges
+north and south. From south to north it holds a port buffer strip, the four
+slices in a row above their controller pins (channels 0 to 3 from west to
+east), the top band with the crossbar, the configuration unit and the clock
+spine, the check cache with banks 0 to 3 from west to east at the east end
+of the north band, and a second port buffer strip under the NoC pins.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
 
    * - Region
-     - Position
+     - Position (lower left, um)
      - Size (um)
    * - South port buffer strip
-     - along the south edge
-     - 397.0 by 6.48
+     - along the south edge, at 0, 0
+     - 416.88 by 3.24
    * - Slices 0 to 3
-     - south band, west to east, 4.32 um apart, each above its controller
-       pins
-     - 95.47 by 133.11 each
+     - at 1.08, 105.84, 210.60 and 315.36, all at 3.24
+     - 100.44 by 125.01 each
    * - Top band
-     - between slices and check cache
-     - 397.0 by 52.11
+     - at 0, 128.25
+     - 416.88 by 52.11
    * - Check cache, banks 0 to 3
-     - north band, west to east
-     - 394.85 by 92.34
+     - at 20.952, 180.36
+     - 394.848 by 92.34
+   * - Region west of the check cache
+     - at 0, 180.36
+     - 20.952 by 92.34
    * - North port buffer strip
-     - along the north edge
-     - 397.0 by 6.48
+     - at 0, 272.70
+     - 416.88 by 4.86
 
-The die height is 6.48 + 133.11 + 52.11 + 92.34 + 6.48 = 290.52 um, and its
-width is the check cache's 394.85 um with 1.08 um at each side, 397.01 um.
-Plain channels between partitions are 4.32 um between slices, within the
-12 um limit.
+The die height is 3.24 + 125.01 + 52.11 + 92.34 + 4.86 = 277.56 um, and its
+width is four slices with 4.32 um between them and 1.08 um at each side,
+416.88 um. The check cache's east edge lines up with slice 3's. Plain
+channels between the slices are 4.32 um, within the 12 um limit.
+
+The region west of the check cache has no rows and holds only the power
+grid. The configuration unit stays in the middle of the band, because from
+that region it would lie 350 to 420 um from slice 0 or 3, and NoC buffers
+stay in the north strip, where each channel's buffers lie under its own
+pins. The design review table lists the four findings on this outline (O1
+to O4) with the runs that test them.
 
 Top band height
 ~~~~~~~~~~~~~~~
@@ -588,48 +594,79 @@ Outline
 Utilization is the standard-cell area over the free core, the core (0.54 um
 inside the outline) less the macros with their halos of 2 um at the sides
 and 1 um above and below. The partitions were sized so that the free core
-carries the synthesized cells, with their scan flip-flops, at the starting
-utilizations of 55% in the slices and 52% in the check cache. On a routed
-partition the starting utilization is measured on its floorplan, before
-buffers, the clock tree and repair are added and without taps, and must be
-at least these figures, because a lower one means a larger die.
+carries the synthesized cells, with their scan flip-flops, at starting
+utilizations of at least 55% in the slices and 52% in the check cache. On a
+routed partition the starting utilization is measured on its floorplan,
+before buffers, the clock tree and repair are added and without taps. A
+lower figure than these means a larger die. Spare cells are not counted.
+
+The outline is derived from the heights that cannot move and from the die
+area at RTL freeze (115,339 um2), with the aspect at 3:2 (locked limits
+1.45 to 1.55, die area at most 116,000 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Value (um)
+     - Derivation
+   * - Check cache height
+     - 92.34
+     - a data way (84 um) above its tag SRAM (6 um), 1.26 um apart, with the
+       core margins
+   * - Top band height
+     - 52.11
+     - the crossbar's bisection (section Top band height)
+   * - South port strip height
+     - 3.24
+     - 12 rows, of which 6 are left once the 0.54 um core margin and the
+       1 um row cut beside the partitions are taken off
+   * - North port strip height
+     - 4.86
+     - 18 rows, 12 of them usable, for the NoC ports' buffers and their
+       repeaters (routing record of the fourth routing, trial T4)
+   * - Slice height
+     - 125.01
+     - 277.56 less the above, 463 rows
+   * - Slice width
+     - 100.44
+     - (416.88 - 3 x 4.32 - 2 x 1.08) / 4
+   * - Die
+     - 416.88 by 277.56
+     - width over height 1.502, area 115,709 um2
+
+Each slice's 366 NoC pins span 48.6 um of its north edge. Their port
+buffers alone (BUFx2, 0.324 um wide) need 119 um of row, about 41% of the
+292 um that six rows under the pins give, but the repeaters that repair
+adds to drive the wires across the check cache can stand only in the
+strip or the band. With a north strip of 3.24 um they filled more than the
+rows under slice 0's pins, and global route overflowed over 27% of the die
+(trial T4). The north strip is therefore 4.86 um, with twice the rows. The
+south strip holds the controller ports' buffers and the clock spine's row
+at 1.35 um.
 
 The check cache is four banks of 97.632 um, 1.08 um apart. A bank is its two
 data ways (16.72 um each), a 2 um channel beside each and a logic column of
 60.19 um, whose 60.19 by 91.26 um carries the bank's cells at 52%. Its
-height is a data way (84 um) above its tag SRAM (6 um), 1.26 um apart, with
-the core margins, 92.34 um. The slice's width is a quarter of the check
-cache's width less the 4.32 um channels, 95.47 um. Its height, 133.11 um, is
-the one at which the free core carries the slice's cells at 55%.
+outline is the one at freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 16 16 15 15
+   :widths: 30 20 25 25
 
    * - Partition
      - Core (um2)
      - Macros with halos (um2)
      - Free core (um2)
-     - Starting utilization
-     - Placement run P2
    * - Slice
-     - 12,463
+     - 12,314
      - 742
-     - 11,721
-     - 55%
-     - 58.7%
+     - 11,572
    * - Check cache
      - 35,935
      - 15,448
      - 20,488
-     - 52%
-     - 54.5%
-
-The slice's outline was set before its RTL grew again, so placement run P2
-found it at 58.7%. In the first routed run, after the clock tree, the slice
-(37,535 cells) stood at 69% and the check cache at 56% before hold repair.
-The latest synthesis gives 6,489 um2 of standard cells in the slice and
-8,984 um2 in the check cache before scan insertion.
 
 The macro sizes are taken from the kit's LEFs.
 

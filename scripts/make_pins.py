@@ -238,11 +238,12 @@ def top_pins(bits, settings):
     used = []
     for index in range(cache_chains):
         x = cache_x + cache_places[f"scan_in[{index}]"]
+        away = 0.8
         for start, end in noc_spans:
             if start < x < end:
-                x = end + 0.5 if end - x < x - start else start - 0.5
+                x, away = (end + 0.5, 0.8) if end - x < x - start else (start - 0.5, -0.8)
         while any(abs(x - other) < 0.8 for other in used):
-            x += 0.8
+            x += away
         used.append(x)
         for offset, port in ((-0.25, "scan_in"), (0.25, "scan_out")):
             north.place(f"{port}[{cache_first + index}]", x + offset, "M7")

@@ -19,10 +19,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS)
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# Floorplan: a quarter of the check cache's width less the channels, and the height that
-# carries the slice's cells at 55% with their scan flip-flops
-export DIE_AREA = 0 0 95.472 133.11
-export CORE_AREA = 0.54 0.54 94.932 132.57
+# Floorplan: a quarter of the die's width less the channels, and the height that the 3:2
+# outline leaves between the port strip and the top band
+export DIE_AREA = 0 0 100.44 125.01
+export CORE_AREA = 0.54 0.54 99.9 124.47
 export PLAN_UTILIZATION = 55
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins/iecc_slice.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/macros_slice.tcl

@@ -20,16 +20,17 @@ export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(VIEWS))
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS))
 export ADDITIONAL_GDS = $(foreach partition,iecc_slice iecc_check_cache,$(PROJECT_DIR)/build/$(partition)/final/$(partition).gds)
 
-# Floorplan: a port strip of 6.48 um along the south edge, the slices 4.32 um apart, the top
-# band of 52.11 um for the crossbar's tracks, the check cache, and a port strip along the north
-export DIE_AREA = 0 0 397.008 290.52
-export CORE_AREA = 0.54 0.54 396.468 289.98
-export SLICE_X = 1.08 100.872 200.664 300.456
-export SLICE_Y = 6.48
-export SLICE_WIDTH = 95.472
-export SLICE_HEIGHT = 133.11
-export CACHE_X = 1.08
-export CACHE_Y = 191.7
+# Floorplan at 3:2: a port strip of 3.24 um along the south edge, the slices 4.32 um apart, the
+# top band of 52.11 um for the crossbar's tracks, the check cache at the east end of the north
+# band, and a port strip along the north edge
+export DIE_AREA = 0 0 416.88 277.56
+export CORE_AREA = 0.54 0.54 416.34 277.02
+export SLICE_X = 1.08 105.84 210.6 315.36
+export SLICE_Y = 3.24
+export SLICE_WIDTH = 100.44
+export SLICE_HEIGHT = 125.01
+export CACHE_X = 20.952
+export CACHE_Y = 180.36
 export CHANNEL_LIMIT = 12
 export PLAN_UTILIZATION = 15
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins/iecc_top.tcl
@@ -60,7 +61,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_spine.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_finish.tcl
 export CLOCK_SPINE_CELL = BUFx24_ASAP7_75t_L
-export CLOCK_SPINE_STRIP_Y = 2.7
+export CLOCK_SPINE_STRIP_Y = 1.35
 export CLOCK_SPINE_HORIZONTAL = M6
 export CLOCK_SPINE_VERTICAL = M7
 export SKIP_CTS_REPAIR_TIMING = 1

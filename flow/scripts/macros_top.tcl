@@ -13,3 +13,21 @@ foreach inst $slices x $::env(SLICE_X) {
 
 # Check cache across the north band
 put_macro [find_macro u_check_cache] $::env(CACHE_X) $::env(CACHE_Y) R0
+
+# Take the rows out of the region west of the check cache, so that it holds only the grid. It
+# is too far from the slices and the configuration unit for their logic, and the NoC buffers
+# belong in the north strip.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set cache [find_macro u_check_cache]
+set cache_low [expr {round($::env(CACHE_Y) * $units)}]
+set cache_high [expr {$cache_low + [[$cache getMaster] getHeight]}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $cache_low && [$box yMax] <= $cache_high} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Removed $removed rows beside the check cache"
