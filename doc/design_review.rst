@@ -6,8 +6,9 @@ work began, and the fixed plan was then reviewed a second time. Every row
 below is a fault that was shown with a concrete failing case. Rows R1 to R15
 come from the first review and S1 to S5 from the second. F1 and F2 are the
 counterexamples of the protocol models, which are described in the
-specification, section Protocol models. The last column names the
-testbench run (``+test=...``), model or flow step that covers the case.
+specification, section Protocol models. Rows O1 to O4 come from the review
+of the outline redrawn to 3:2. The last column names the testbench run
+(``+test=...``), model or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,46 @@ testbench run (``+test=...``), model or flow step that covers the case.
        tags again. The victim is invalidated one cycle after the compare,
        under its reservation.
      - ``+test=review``, ``make model``
+   * - O1
+     - A port strip of 8 rows (2.16 um) leaves only 2 rows free for cells.
+       One channel's NoC buffers would then need 150% of the rows under its
+       pins, and the clock spine's row at y = 2.7 um would lie inside
+       slice 0.
+     - serious
+     - Each strip is 3.24 um high (12 rows, 6 of them free), so one
+       channel's buffers take about 50% of the rows under its 46 um of NoC
+       pins. The spine's row is moved inside the south strip.
+     - placement density of the top under each channel's pins and the
+       top's port timing, routing run R9
+   * - O2
+     - The 19 um left beside the check cache can take neither the
+       configuration unit nor NoC buffers. Placed there, the configuration
+       unit would be 350 to 420 um from slice 0 or 3, about 56 ps over the
+       period on ``cfg_req``, and slice 0's 142 configuration nets would
+       overfill the middle of the band. NoC buffers there would add 17 to
+       40 ps against about 5 ps of NoC slack.
+     - moderate
+     - The configuration unit stays in the middle of the band and the NoC
+       buffers stay in the north strip. The region holds only the supply
+       grid, decap and fill cells.
+     - the top's sign-off timing of the ``cfg``, ``map`` and ``err`` ports
+       and its global route of the band, routing run R9
+   * - O3
+     - Wider slices put more of the NoC buses, which run on M7 above their
+       slices, over the banks' crossbar pins at the check cache's south
+       edge. Every global-route peak of the frozen top (148% to 152%)
+       already lies there, and under slice 3 the overlap would grow from
+       31.1 to 45.3 um.
+     - moderate
+     - The check cache is placed at the east end of the north band, which
+       cuts the overlaps under slices 0 to 3 to about 8.9, 14.7, 20.5 and
+       26.4 um.
+     - the top's congestion at the check cache's south edge, routing run
+       R9
+   * - O4
+     - The top's M6 supply pair in each port strip is laid out from the
+       core edge, so it falls into the slices' halo in the south strip and
+       outside the core in the north strip.
+     - moderate
+     - Each strip's pair is placed from that strip's own edge.
+     - the top's grid check and its drop at the strips, routing run R9
