@@ -47,6 +47,8 @@ def read_report(path):
             report[words[0]] = (float(words[2]), words[4])
         elif words[:2] in (["setup", "failing"], ["hold", "failing"]):
             report[words[0] + "_failing"] = int(words[2])
+        elif words[:1] == ["reference"] and len(words) == 11:
+            report["reference"] = (words[1], float(words[5]), float(words[8]), int(words[10]))
         elif words[:1] == ["port"] and len(words) == 7:
             report["ports"].append(words[1:3] + [words[3], words[4], number(words[5]), number(words[6])])
     return report
@@ -55,7 +57,7 @@ def read_report(path):
 def check_report(report):
     name = f"{report['corner']} corner, {report['mode']} mode"
     failures = []
-    wanted = ["parasitics", "unconstrained", "hold", "ports", "end"]
+    wanted = ["reference", "parasitics", "unconstrained", "hold", "ports", "end"]
     if report["corner"] == "slow":
         wanted.insert(2, "setup")
     for section in wanted:
@@ -68,6 +70,8 @@ def check_report(report):
     for figure in figures:
         if figure not in report:
             failures.append(f"{name}: the report gives no {figure} figure ({report['path']})")
+    if "reference" in report["sections"] and report.get("reference", (0, 0, 0, 0))[3] == 0:
+        failures.append(f"{name}: no port delay counts from the top's own registers")
     if report.get("unconstrained", 0):
         failures.append(f"{name}: {report['unconstrained']} endpoints are unconstrained")
     for side in ("setup", "hold"):
@@ -145,6 +149,10 @@ def timing(options):
     for report in reports:
         setup = f"setup {show(report['setup'][0])} ps" if "setup" in report else "setup not timed"
         hold = f"hold {show(report['hold'][0])} ps" if "hold" in report else "hold not reported"
+        if "reference" in report:
+            pin, own, every, delays = report["reference"]
+            print(f"flat: {report['corner']} corner, {report['mode']} mode: {delays} port delays count from {pin},"
+                  f" the top's registers at {own:.1f} ps against {every:.1f} ps for all")
         print(f"flat: {report['corner']} corner, {report['mode']} mode: {setup}, {hold},"
               f" {report.get('unconstrained', 'unknown')} unconstrained endpoints,"
               f" {report.get('static', 'unknown')} static in this mode")

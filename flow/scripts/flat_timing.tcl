@@ -15,6 +15,65 @@ foreach partition [dict keys $port_groups] {
   }
 }
 
+# Tell a time from the infinite arrival of a pin that no clock reaches
+proc has_time {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+# Measure the mean clock arrival at the top's own registers and at every register. Registers
+# behind a clock gate that the mode holds closed see no clock and are left out.
+set own_total 0.0
+set own_count 0
+set all_total 0.0
+set all_count 0
+set arrivals [dict create]
+set partition_instances [dict keys $instances]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![has_time $early] || ![has_time $late]} {
+    continue
+  }
+  set arrival [expr {($early + $late) / 2}]
+  set all_total [expr {$all_total + $arrival}]
+  incr all_count
+  if {[lindex [split [get_full_name $pin] /] 0] ni $partition_instances} {
+    dict set arrivals $pin $arrival
+    set own_total [expr {$own_total + $arrival}]
+    incr own_count
+  }
+}
+set own_mean [expr {$own_total / $own_count}]
+set all_mean [expr {$all_total / $all_count}]
+set reference ""
+dict for {pin arrival} $arrivals {
+  if {$reference eq "" || abs($arrival - $own_mean) < $gap} {
+    set reference $pin
+    set gap [expr {abs($arrival - $own_mean)}]
+  }
+}
+
+# Count the port delays from the top's own register nearest that mean, as the top's sign-off
+# does with the partitions as hardened blocks. The constraints read flat take the register
+# nearest the mean over the registers of both levels instead, about 17 ps earlier.
+# Each delay is set again without -add_delay, because a second reference would add a delay.
+set constraints [file rootname $::env(FLAT_REPORT)].sdc
+write_sdc $constraints
+set file [open $constraints]
+set lines [split [read $file] \n]
+close $file
+file delete $constraints
+set moved 0
+foreach line $lines {
+  if {[regexp {^set_(input|output)_delay } $line] && [regexp {\-reference_pin \[get_pins \{[^\}]*\}\]} $line old]} {
+    eval [string map [list $old {-reference_pin $reference} { -add_delay} {}] $line]
+    incr moved
+  }
+}
+puts $report "== reference"
+puts $report "reference [get_full_name $reference] [format %.1f [dict get $arrivals $reference]] own $own_count [format %.1f $own_mean] all $all_count [format %.1f $all_mean] delays $moved"
+puts "flat: port delays count from [get_full_name $reference], mean of the top's $own_count registers [format %.1f $own_mean] ps, of all $all_count [format %.1f $all_mean] ps; $moved delays set"
+
 # Count the drivers without parasitics by instance of the top. A driver whose net has no
 # load (the unused carry outputs of adder cells) has no wire to extract, so it is only counted.
 with_output_to_variable annotation {
@@ -52,11 +111,6 @@ dict for {instance count} $unannotated {
 }
 puts $report "unloaded $unloaded"
 puts "flat: $unloaded drivers without parasitics drive no load"
-
-# Tell a time from the infinite arrival of a pin that no clock reaches
-proc has_time {value} {
-  expr {[string is double -strict $value] && abs($value) < 1e20}
-}
 
 # List the endpoints without constraints. Registers whose clock gate the mode holds closed,
 # and endpoints that only such registers or constants drive, are static in this mode and
