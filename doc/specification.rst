@@ -578,9 +578,15 @@ is left for power, the clock spine with its non-default rule, and detours.
 M2 is left to the band's own cells and is not counted on. The first global
 route of the top with routed partition views overflowed by one or two
 tracks on 833 edges of M2, M4 and M6, and the top's routing now keeps a
-smaller share of every routing cell in reserve above M2. Its global route
-has not been repeated since, so the band height is not yet confirmed by
-routing.
+smaller share of every routing cell in reserve above M2. Every later
+routing of the top that reached detailed routing (routing runs R2, R3 and
+R6 to R8) ended without a violation. In run R8 global route left a
+congestion total of 14, and its most crowded cells, up to 152%, lie at
+the check cache's south edge (y = 192.7 um), where the crossbar's wires
+climb over the partition on M7, not inside the band. Run R5, which held
+the configuration unit in a region of the band, ended global route with
+88,196 overflowing gcell edges, and the region was taken out. No run has
+measured the use of the band's own tracks.
 
 Outline
 ~~~~~~~
@@ -790,9 +796,15 @@ itself, about 230 ps. The check cache's own spine from bank 1 to banks 0 and
 The partitions' trees are built of BUFx12f and BUFx16f LVT buffers, and
 every SRAM clock pin has its own buffer beside its leaf driver. In the first
 routed run the slice's insertion was 219 to 243 ps (mean 225) and the check
-cache's 262 to 300 ps (mean 270), inside their budgets. In the first top run
-the spine, then of RVT buffers, took 254 ps, and the top's clock has not
-been measured since it moved to LVT repeaters.
+cache's 262 to 300 ps (mean 270), and in routing run R7 205.0 to 230.5 ps
+(mean 216.5) and 266.0 to 321.8 ps (mean 277.5), inside their budgets
+(clock tree reports at the slow corner). In the first top run the spine,
+then of RVT buffers, took 254 ps, and five LVT BUFx24 repeaters brought it
+to 203 ps in the same run. In routing run R8 the top's own 5,337 registers
+are reached at 479.1 to 493.7 ps (mean 484.7) in the clock tree report.
+Flat run F5 measured the whole tree with derates: 487.6 to 533.6 ps of
+insertion, 513.9 to 533.6 ps at the top's own registers (section Flat
+timing).
 
 Skew is counted with the 5% early and late derate on the unshared part of
 the two clock paths. Only the spine is shared by all sinks, so the unshared
@@ -815,7 +827,9 @@ part is at most 350 ps on each side.
    * - Insertion with the late derate, 1.05 x 500
      - 525, against the limit of 595
 
-The nominal spread of 60 ps is therefore a firm target for the tree. Hold on
+The nominal spread of 60 ps is therefore a firm target for the tree. Flat
+run F5 measured a spread of 46.0 ps in the late arrivals and 91.6 ps of
+skew with derates. Hold on
 paths between partitions falls to the top, which repairs it in the band and
 the channels.
 
@@ -999,7 +1013,11 @@ timing gives the method and its pass rules, and its section Port budgets
 against flat slack compares every port group
 of both partitions with its flat slack. Flat run F5, on the routed
 partitions of routing run R7 and the routed top of run R8, closed every
-path.
+path. It counted the paths at the top's pins from the mean clock arrival
+over all registers. Flat timing now counts them from the top's own
+registers, as the top's sign-off does, and the same layouts timed that way
+miss setup by 1.1 ps on two NoC inputs of slice 1 (document Flat timing,
+section Results of run F5).
 
 .. list-table::
    :header-rows: 1
@@ -1081,7 +1099,9 @@ has 14 chains, the check cache 20 and the top 6 of its own, and the top
 connects the partitions' chains to its own scan ports, 82 in each
 direction. The scan shift simulation of routing run R2 traced at most 950
 flip-flops a chain in the slice, 935 in the check cache and 840 in the
-top's own logic, 76,923 in all.
+top's own logic, 76,923 in all. On the routed netlists of routing runs R7
+and R8 the 82 chains hold all 77,196 scan flip-flops, the longest 950, and
+every chain shifts clean (record of the second whole sign-off).
 The scan-shift mode runs at 100 MHz with ``scan_en`` held at 1.
 
 Reset
@@ -1249,14 +1269,14 @@ for the top).
      - Ceiling
      - First synthesis (run P1)
      - Placement run P2
-     - Latest synthesis
-     - Registers, latest
+     - Frozen RTL (routing run R7)
+     - Registers, frozen RTL
    * - Slice
      - 19,000
      - 38,000
      - 47,473
      - 33,968
-     - 37,526
+     - 37,620
      - 13,297
    * - Check cache
      - 21,000
@@ -1270,22 +1290,22 @@ for the top).
      - 22,000
      - 14,935
      - 15,289
-     - 15,289
-     - 5,064
+     - 14,962
+     - 5,337
    * - Block, four slices
      - 108,000
      - none
      - 276,897
      - 206,772
-     - 221,004
+     - 221,053
      - none
 
-The partitions are off their estimates. In the latest synthesis the slice
-is 2.0 times its estimate and 474 cells below its ceiling, and the check
-cache is 2.6 times its estimate and beyond its ceiling. The latest slice
-synthesis is the first with eight home-agent slots, and the first routed
-run used the slice at 37,535 cells. Two things that the estimates left out
-account for most of the difference.
+The partitions are off their estimates. In the synthesis of the frozen RTL
+(routing run R7, the same RTL in run R8) the slice is 2.0 times its
+estimate and 380 cells below its ceiling, and the check cache is 2.6 times
+its estimate and beyond its ceiling. The slice reached this size with its
+eight home-agent slots, and the first routed run used it at 37,535 cells.
+Two things that the estimates left out account for most of the difference.
 
 * The queues are register-heavy. In the slice the home agent's slots hold
   4,096 flip-flops of rows with ``HOME_CREDITS`` = 2, the read tracker
@@ -1298,8 +1318,8 @@ account for most of the difference.
   stages.
 * Synthesis maps the registers to ``DFFHQNx1``, whose only output is
   inverted, so a register that must keep its polarity needs an inverter. The
-  slice's latest synthesis holds 13,282 such flip-flops and 5,305
-  ``INVx1`` inverters.
+  slice's synthesis in routing run R7 holds 13,290 such flip-flops and
+  5,573 ``INVx1`` inverters.
 
 Nothing was added to reach a size and no function was cut to meet one.
 
@@ -1344,7 +1364,8 @@ trip.
 
 The bench run at the commit that fixed the cold streams measured 0.995 and
 1.000 for resident reads and writes, 0.882 and 0.873 for cold reads and
-writes, and a hit round trip of 10 cycles. The cold figures depend on the
-second home credit and on freeing the slots of missing touches and reads:
-with one home credit the cold reads stayed near 0.70, and
-``PREFETCH_DISTANCE`` of 7 and 8 gave 0.837 and 0.857 for reads.
+writes, and a hit round trip of 10 cycles. The bench of the second whole
+sign-off, on the frozen RTL, read the same five figures. The cold figures
+depend on the second home credit and on freeing the slots of missing
+touches and reads: with one home credit the cold reads stayed near 0.70,
+and ``PREFETCH_DISTANCE`` of 7 and 8 gave 0.837 and 0.857 for reads.
