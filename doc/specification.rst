@@ -330,7 +330,9 @@ data way is then the SRAM's access (240 ps with the 10% derate on its
 typical view), a 19-bit compare and the way select, about 0.6 ns at the slow
 corner, an estimate because the SRAM has only a typical view. The two spare
 cycles are kept for an extra crossbar stage in each direction if the placed
-wires need it.
+wires need it. The routed layouts have not needed it: in flat run F5 every
+crossbar port of the slices and the check cache closes with at least
++53.3 ps of setup.
 
 Slice stages
 ~~~~~~~~~~~~
@@ -1084,6 +1086,10 @@ current of the whole block from the die edge, and each partition takes
    * - Sum seen by a cell
      - 3.00%
      - 21.0 mV
+
+The whole sign-off of routing runs R7 and R8 measured 0.453% on VDD in the
+slice, 0.545% in the check cache and 1.144% at the top, 1.689% summed for
+a cell in the check cache (record of the second whole sign-off).
 
 The macros are taken at 8 mW for each 256x128, 5 mW for each 64x64 and 2 mW
 for each 64x28: 80 mW in the check cache, 10 mW in each slice, 120 mW in
