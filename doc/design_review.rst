@@ -195,9 +195,12 @@ of the outline redrawn to 3:2. The last column names the testbench run
        pins, and the clock spine's row at y = 2.7 um would lie inside
        slice 0.
      - serious
-     - Each strip is 3.24 um high (12 rows, 6 of them free), so one
-       channel's buffers take about 50% of the rows under its 46 um of NoC
-       pins. The spine's row is moved inside the south strip.
+     - The south strip is 3.24 um high (12 rows, 6 of them free). The
+       spine's row is moved inside it, to 1.35 um. At 3.24 um the north
+       strip held the NoC port buffers (about 41% of the rows under each
+       channel's pins) but not the repeaters that repair added in front of
+       the wires across the check cache, and global route overflowed (trial
+       T4). The north strip is 4.86 um high (18 rows, 12 of them free).
      - placement density of the top under each channel's pins and the
        top's port timing, routing run R9
    * - O2

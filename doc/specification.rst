@@ -898,10 +898,12 @@ repeated M6 or M7 wire at the slow corner. The NoC wires cross the check
 cache, where the top can place no repeater. In routing run R2 the inputs
 reached a slice 150 ps after the top's pin, and in run R3 the top's
 repeaters took 220 ps from a slice's output pin to the top's pin, so the
-NoC ports get 150 ps of wire both ways. The NoC pins are about 150 um
-from a slice's north edge (strip, check cache and band), the controller
-pins about 8 um from its south edge, and the configuration unit up to
-200 um away in the middle of the band. The crossbar stages sit in the band
+NoC ports get 150 ps of wire both ways. On the 3:2 outline the NoC pins
+are 149.3 um from a slice's north edge (north strip, check cache and band,
+4.86 + 92.34 + 52.11 um), the controller pins 3.24 um from its south edge,
+and the configuration unit up to 210 um away in the middle of the band.
+These lengths differ from those of the earlier outline (150, 8 and 200 um)
+by under 10 um, about 5 ps, so the budgets below stand. The crossbar stages sit in the band
 beside the partition that they serve. Every port has a minimum delay of 0
 and a BUFx4_ASAP7_75t_R driver. Outputs carry a 5 fF load, except where the
 top's wire from the pin is long. A slice's NoC outputs carry 25 fF, because
