@@ -46,21 +46,40 @@ $(MAKE) -j1 $(1) & first=$$!; $(MAKE) -j1 $(2) & second=$$!; \
   test $$first_status -eq 0 && test $$second_status -eq 0
 endef
 
-# Run every landing's checks in order, stopping at the first failure
+# Run every landing's checks in three parts side by side: the top's mutants, which take longest
+# and so start at once, the levels' own checks, and the flow of the partitions. Each part is
+# serial inside and writes its log under build/ci. Job counts are fixed so that a run repeats
+# exactly. The mutants of the three levels come to the 15 cores of the CI machine, and the
+# flow beside them adds a few.
+CI_LOGS := $(BUILD)/ci
+CI_TOP_MUTANT_JOBS := 9
+CI_BENCH_JOBS := 4
+CI_PARTITION_MUTANT_JOBS := 3
+CI_EARLY_JOBS := 2
+CI_SUMMARY := ^ *(PASS|FAIL|OPEN|N/A|SIGNOFF|note: survivor|ci-[a-z]+: [a-z]|equiv: [a-z_]+ ended|check_floorplan: [a-z_]+ (passes|fails))
+CI_PARTS = $(PYTHON) scripts/side_by_side.py --make "$(MAKE)" --summary '$(CI_SUMMARY)'
+
+.PHONY: ci-levels ci-flow
+
 ci:
-	@echo "ci: lock, design and bench at every level"
-	$(MAKE) test
-	@echo "ci: mutants at every level"
-	$(MAKE) mutants
-	@echo "ci: flow through placement of both partitions"
-	$(call side_by_side,place-iecc_slice,place-iecc_check_cache)
-	@echo "ci: equivalence of the placed partitions with the RTL"
-	$(call side_by_side,equiv-iecc_slice,equiv-iecc_check_cache)
-	@echo "ci: early sign-off of every level"
-	$(MAKE) $(addprefix early-,$(LEVELS))
-	@echo "ci: floorplan and scan checks of the placed partitions"
-	$(MAKE) $(addprefix check-,$(PARTITIONS))
+	@echo "ci: the top's mutants, the levels' own checks and the partitions' flow side by side"
+	@$(CI_PARTS) --logs $(CI_LOGS) "mutants-iecc_top SIGNOFF_JOBS=$(CI_TOP_MUTANT_JOBS)" ci-levels ci-flow
 	@echo "ci: passed"
+
+# Lock, design, bench and coverage of every level, then the partitions' mutants
+ci-levels:
+	@$(CI_PARTS) --prefix ci-levels --logs $(CI_LOGS)/levels \
+	  $(foreach level,$(LEVELS),"bench-$(level) SIGNOFF_JOBS=$(CI_BENCH_JOBS)")
+	@$(CI_PARTS) --prefix ci-levels --logs $(CI_LOGS)/levels \
+	  $(foreach partition,$(PARTITIONS),"mutants-$(partition) SIGNOFF_JOBS=$(CI_PARTITION_MUTANT_JOBS)")
+
+# Placement of both partitions and the top's synthesis, then equivalence and the floorplan
+# check of the placed partitions, then early sign-off of every level
+ci-flow:
+	@$(CI_PARTS) --prefix ci-flow --logs $(CI_LOGS)/flow $(addprefix place-,$(PARTITIONS)) synth-iecc_top
+	@$(CI_PARTS) --prefix ci-flow --logs $(CI_LOGS)/flow $(addprefix equiv-,$(PARTITIONS)) $(addprefix check-,$(PARTITIONS))
+	@$(CI_PARTS) --prefix ci-flow --logs $(CI_LOGS)/flow \
+	  $(foreach level,$(LEVELS),"early-$(level) EARLY_JOBS=$(CI_EARLY_JOBS)")
 
 # Rebuild every level to GDS, then run the whole sign-off of the two partitions side by side at
 # PARTITION_SIGNOFF_JOBS each, then the top's, whose levels check reads the partitions' runs, and
