@@ -7,7 +7,15 @@ below is a fault that was shown with a concrete failing case. Rows R1 to R15
 come from the first review and S1 to S5 from the second. F1 and F2 are the
 counterexamples of the protocol models, which are described in the
 specification, section Protocol models. Rows O1 to O4 come from the review
-of the outline redrawn to 3:2. The last column names the testbench run
+of the outline redrawn to 3:2, and P1 and P2 from a second review of that
+outline as drawn, 416.88 by 277.56 um. The second review found nothing
+serious in the cases it worked: a NoC bit of slices 0 and 3 and a
+controller bit from pin to slice, a configuration bit from the middle of
+the band to slices 0 and 3, the check cache's scan ports against the NoC
+pins, the M7 tracks of each NoC bus, the rows and supply pairs of both port
+strips, the slice's utilization, the channels, the clock spine and tree,
+the crossbar's longest links, the drop at the strips and the top's limits
+on die area and aspect. The last column names the testbench run
 (``+test=...``), model or flow step that covers the case.
 
 .. list-table::
@@ -197,7 +205,7 @@ of the outline redrawn to 3:2. The last column names the testbench run
      - serious
      - The south strip is 3.24 um high (12 rows, 6 of them free). The
        spine's row is moved inside it, to 1.35 um. At 3.24 um the north
-       strip held the NoC port buffers (about 41% of the rows under each
+       strip held the NoC port buffers (about 34% of the rows under each
        channel's pins) but not the repeaters that repair added in front of
        the wires across the check cache, and global route overflowed (trial
        T4). The north strip is 4.86 um high (18 rows, 12 of them free).
@@ -212,8 +220,8 @@ of the outline redrawn to 3:2. The last column names the testbench run
        40 ps against about 5 ps of NoC slack.
      - moderate
      - The configuration unit stays in the middle of the band and the NoC
-       buffers stay in the north strip. The region holds only the supply
-       grid, decap and fill cells.
+       buffers stay in the north strip. The region has no rows and holds
+       only the supply grid.
      - the top's sign-off timing of the ``cfg``, ``map`` and ``err`` ports
        and its global route of the band, routing run R9
    * - O3
@@ -235,3 +243,34 @@ of the outline redrawn to 3:2. The last column names the testbench run
      - moderate
      - Each strip's pair is placed from that strip's own edge.
      - the top's grid check and its drop at the strips, routing run R9
+   * - P1
+     - The north strip's height of 4.86 um rests on trial T4, and the
+       revision reports its routing of the top on the drawn outline as free
+       of violations but 4.5 ps short of setup in the top's flow, 21 ps
+       worse than routing run R8 (+16.5 ps). Neither run has a record, so the
+       strip's fill under each channel's pins and the paths that lost the
+       21 ps cannot be checked. No length worked here grew by more than
+       17 um (slice 0 to bank 3 on the crossbar, about 9 ps), so the
+       floorplan's wires do not explain the loss.
+     - moderate
+     - Record both runs, with the placement density of the north strip
+       under each channel's pins and the top's worst setup paths, and find
+       the cause before the top is signed off on this outline.
+     - the top's setup slack in its flow and at sign-off, and the density
+       of the north strip, routing run R9
+   * - P2
+     - O2 was worked with the spare region at the east end. With the check
+       cache at the east, the region lies 52 um above slice 0 and straight
+       under the 142 westernmost of its 366 NoC wires, which cross 92.34 um
+       of it with no row for a repeater. In trial T4 the repeaters
+       overfilled the north strip under slice 0's pins. The specification
+       said that every NoC bus crosses the check cache.
+     - minor
+     - None to the floorplan yet. The region keeps no rows, so that the
+       band's logic cannot spread into it, and the specification now
+       describes slice 0's bus. If the north strip under channel 0's pins
+       is over its density or the ``noc0`` ports lack slack, the region
+       gets rows under a soft placement blockage, which keeps placement
+       out but lets repair place its buffers there.
+     - the density of the north strip under channel 0's pins and the slack
+       of the ``noc0`` ports, routing run R9

@@ -544,8 +544,8 @@ The region west of the check cache has no rows and holds only the power
 grid. The configuration unit stays in the middle of the band, because from
 that region it would lie 350 to 420 um from slice 0 or 3, and NoC buffers
 stay in the north strip, where each channel's buffers lie under its own
-pins. The design review table lists the four findings on this outline (O1
-to O4) with the runs that test them.
+pins. The design review table lists the findings on this outline (O1 to
+O4, and P1 and P2 from its second review) with the runs that test them.
 
 Top band height
 ~~~~~~~~~~~~~~~
@@ -645,14 +645,14 @@ area at RTL freeze (115,339 um2), with the aspect at 3:2 (locked limits
      - width over height 1.502, area 115,709 um2
 
 Each slice's 366 NoC pins span 48.6 um of its north edge. Their port
-buffers alone (BUFx2, 0.324 um wide) need 119 um of row, about 41% of the
+buffers alone (BUFx2, 0.27 um wide) need 99 um of row, about 34% of the
 292 um that six rows under the pins give, but the repeaters that repair
 adds to drive the wires across the check cache can stand only in the
 strip or the band. With a north strip of 3.24 um they filled more than the
 rows under slice 0's pins, and global route overflowed over 27% of the die
-(trial T4). The north strip is therefore 4.86 um, with twice the rows. The
-south strip holds the controller ports' buffers and the clock spine's row
-at 1.35 um.
+(trial T4). The north strip is therefore 4.86 um, with twice the rows, of
+which the port buffers take about 17%. The south strip holds the
+controller ports' buffers and the clock spine's row at 1.35 um.
 
 The check cache is four banks of 97.632 um, 1.08 um apart. A bank is its two
 data ways (16.72 um each), a 2 um channel beside each and a logic column of
@@ -675,6 +675,10 @@ outline is the one at freeze.
      - 35,935
      - 15,448
      - 20,488
+
+At freeze the slice's cells took 63.8% of its free core of 11,721 um2, that
+is 7,478 um2. On the 3:2 outline the same cells take 64.6% of 11,572 um2,
+above the 55% start. The check cache keeps its 52.1%.
 
 The macro sizes are taken from the kit's LEFs.
 
@@ -741,12 +745,17 @@ below its data way, turned the same way, with its pins facing the same
 column. The two write-buffer SRAMs of a slice stand back to back at the
 middle of its south edge, with their pins facing west and east.
 
-Each NoC bus runs north to south on M7 over the check cache, straight above
-its own slice. One channel's NoC ports take 366 wires, about 25% of the
-1,491 M7 tracks above a 95.47 um slice. The slices' NoC, crossbar and
-configuration pins are on their north edges (971 pins against 1,989 M5
-tracks) and their controller and scan pins on their south edges. Each
-bank's crossbar pins are on the check cache's south edge below the bank.
+Each NoC bus runs north to south on M7 straight above its own slice. One
+channel's NoC ports take 366 wires, about 23% of the 1,569 M7 tracks above
+a 100.44 um slice, or 32% of those that the top's M7 straps leave. The
+buses of slices 1 to 3 cross the check cache. The 142 wires of slice 0's
+bus that lie west of x = 20.95 um cross the region west of it instead,
+where no repeater can stand either, so their unrepeated span (92.34 um) is
+no longer than over the check cache (94.5 um between the rows of the strip
+and the band). The slices' NoC, crossbar and configuration pins are on
+their north edges (971 pins against 2,092 M5 tracks) and their controller
+and scan pins on their south edges. Each bank's crossbar pins are on the
+check cache's south edge below the bank.
 The top's clock, reset and scan enable pins stand at the southwest corner
 on the west edge. The ports of the top's own six scan chains, which run in
 the band, stand at the band's height, those of chains 0 to 2 on the west
@@ -794,8 +803,8 @@ Clocking
 The clock enters at the southwest corner, beside the DDR PLL. One unbranched
 spine of BUFx24 LVT repeaters, with a non-default rule of twice the width
 and spacing, runs from the entry east along the south port strip on M6
-(about 200 um) and north on M7 up the channel between slices 1 and 2 (about
-165 um) to a tap in the middle of the top band. A balanced tree in the band
+(about 207 um) and north on M7 up the channel between slices 1 and 2 (about
+153 um) to a tap in the middle of the top band. A balanced tree in the band
 feeds one clock pin on each partition and the band's own registers. Each
 slice's clock pin is at the middle of its north edge. The check cache's pin
 is on its south edge in bank 1's logic column, so that it does not fall
@@ -901,9 +910,11 @@ repeaters took 220 ps from a slice's output pin to the top's pin, so the
 NoC ports get 150 ps of wire both ways. On the 3:2 outline the NoC pins
 are 149.3 um from a slice's north edge (north strip, check cache and band,
 4.86 + 92.34 + 52.11 um), the controller pins 3.24 um from its south edge,
-and the configuration unit up to 210 um away in the middle of the band.
-These lengths differ from those of the earlier outline (150, 8 and 200 um)
-by under 10 um, about 5 ps, so the budgets below stand. The crossbar stages sit in the band
+and the farthest configuration pin, on slice 3, 206 um along the band from
+its middle and 26 um below it, 232 um of wire in all. These lengths differ
+from those of the earlier outline (150.9, 6.5 and 222 um) by at most 10 um,
+about 5 ps, so the budgets below stand. The 120 ps of wire given to the
+configuration ports covers 240 um. The crossbar stages sit in the band
 beside the partition that they serve. Every port has a minimum delay of 0
 and a BUFx4_ASAP7_75t_R driver. Outputs carry a 5 fF load, except where the
 top's wire from the pin is long. A slice's NoC outputs carry 25 fF, because
@@ -1099,8 +1110,12 @@ M9, joined to the partitions through M7.
 From routing run R7 on, each partition lays its M6 pin pairs (0.288 um) every
 2.7 um over M5 straps every 2.7 um, and SRAM straps on M5 every 1.08 um. The
 top lays 0.288 um M7 straps every 2.7 um, which take 26% of M7, and 1.6 um M8
-and M9 straps every 5.4 um. The sign-off's drop analysis takes a partition's
-power in along a line of nodes at its middle, so the top's grid must carry a
+and M9 straps every 5.4 um. Below M7 the top's own cells are fed through M5
+straps and M6 pairs every 5.4 um in the band, the channels and the region
+west of the check cache. Each port strip has one M6 pair of its own, laid
+one row in from its outer edge, because the band's pattern reaches neither
+strip whole. The sign-off's drop analysis takes a partition's power in
+along a line of nodes at its middle, so the top's grid must carry a
 partition's whole current to a few crossings there: with sparser grids the
 top dropped 8.66% (runs R6 and T2 in the record of the third routing).
 

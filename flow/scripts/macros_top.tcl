@@ -14,9 +14,9 @@ foreach inst $slices x $::env(SLICE_X) {
 # Check cache across the north band
 put_macro [find_macro u_check_cache] $::env(CACHE_X) $::env(CACHE_Y) R0
 
-# Take the rows out of the region west of the check cache, so that it holds only the grid. It
-# is too far from the slices and the configuration unit for their logic, and the NoC buffers
-# belong in the north strip.
+# Take the rows out of the region west of the check cache, so that it holds only the grid and
+# the placer cannot spread the band's logic into it. The configuration unit belongs in the
+# middle of the band, and the NoC buffers in the north strip under their own pins.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cache [find_macro u_check_cache]
