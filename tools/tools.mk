@@ -13,7 +13,8 @@ SYNTHESIS_INPUTS = tools/synth.tcl
 ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # Router hooks that use the router's own commands, passed to the flow by name
-ROUTER_HOOKS = CLOCK_SPINE_LAYERS_TCL=$(PROJECT_DIR)/tools/spine_layers.tcl
+ROUTER_HOOKS = CLOCK_SPINE_LAYERS_TCL=$(PROJECT_DIR)/tools/spine_layers.tcl \
+  ECO_TIMING_TCL=$(PROJECT_DIR)/tools/eco_timing.tcl
 
 # Equivalence rules
 include $(dir $(lastword $(MAKEFILE_LIST)))equivalence.mk
