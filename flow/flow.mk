@@ -158,7 +158,8 @@ run-route-%:
 ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
 	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/eco --log $(BUILD)/$*/eco.log \
-	  --file $(BUILD)/$*/stamps/route --file flow/scripts/eco_ports.tcl --value "$(ECO_PORT_BUFFER)" -- \
+	  --file $(BUILD)/$*/stamps/route --file flow/scripts/eco_ports.tcl --file tools/eco_timing.tcl \
+	  --file flow/$*/config.mk --value "$(ECO_PORT_BUFFER)" -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-eco-$*
 
 run-eco-%:

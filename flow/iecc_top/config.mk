@@ -85,5 +85,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/report_route.tcl
 export ROUTE_SETUP_LIMIT = -80
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_setup.tcl
 
+# Timing ECO on the routed layout: the NoC wires across the check cache leave the top's setup
+# slack within a few ps of zero at sign-off (routing run R9), with drivers that repair sized
+# before the wires were routed
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN = 10
+
 # The partitions' SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*

@@ -56,10 +56,6 @@ foreach bterm [$block getBTerms] {
 }
 puts [format "ECO: %d input and %d output ports meet logic directly" [llength $inputs] [llength $outputs]]
 
-if {[llength $inputs] + [llength $outputs] == 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
-}
 
 # The point inside the core nearest a port's pin
 proc eco_port_place {bterm} {
@@ -73,49 +69,56 @@ proc eco_port_place {bterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Hold every placed cell where it stands; only the new buffers move into rows
 remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+if {[llength $inputs] + [llength $outputs] > 0} {
+  # Hold every placed cell where it stands; only the new buffers move into rows
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
-}
 
-global_route -start_incremental
-set touched {}
-foreach bterm $inputs {
-  set net [$bterm getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  global_route -start_incremental
+  set touched {}
+  foreach bterm $inputs {
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $loads \
+      -location [eco_port_place $bterm] -buffer_name eco_port_in -net_name eco_port_in]
+    puts "ECO: input [$bterm getName] now meets [get_full_name $buffer] ($buffer_master)"
+    lappend touched $net
   }
-  set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $loads \
-    -location [eco_port_place $bterm] -buffer_name eco_port_in -net_name eco_port_in]
-  puts "ECO: input [$bterm getName] now meets [get_full_name $buffer] ($buffer_master)"
-  lappend touched $net
-}
-foreach bterm $outputs {
-  set net [$bterm getNet]
-  set buffer [insert_buffer -buffer_cell $buffer_master -net $net \
-    -location [eco_port_place $bterm] -buffer_name eco_port_out -net_name eco_port_out]
-  puts "ECO: output [$bterm getName] is now driven by [get_full_name $buffer] ($buffer_master)"
-  lappend touched $net
+  foreach bterm $outputs {
+    set net [$bterm getNet]
+    set buffer [insert_buffer -buffer_cell $buffer_master -net $net \
+      -location [eco_port_place $bterm] -buffer_name eco_port_out -net_name eco_port_out]
+    puts "ECO: output [$bterm getName] is now driven by [get_full_name $buffer] ($buffer_master)"
+    lappend touched $net
+  }
+
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Route the touched nets and the new ones again from their guides
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
 
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Route the touched nets and the new ones again from their guides
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Mend the last setup and hold misses on the extracted layout, where a timing ECO is given
+if {[info exists ::env(ECO_TIMING_TCL)] && $::env(ECO_TIMING_TCL) ne ""} {
+  source $::env(ECO_TIMING_TCL)
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
