@@ -54,6 +54,7 @@ module iecc_tb;
   localparam int RESET_HOLD_EDGES = 4;
   localparam int PROGRESS_LIMIT = 4000;
   localparam int QUIET_CYCLES = 300;
+  localparam int WRITE_BUFFER_LINES = 16;
 
   // Bank lookup of a read, from noc_rd acceptance (slice request register at 5, lookup at bank cycle 4)
   localparam int LOOKUP_CYCLES = 9;
@@ -1519,6 +1520,8 @@ module iecc_tb;
 
   // Reset in mid-traffic
   task automatic test_reset();
+    int unsigned accepted;
+    int unsigned answered;
     note("first access in the first cycle after the power-on reset");
     for (int slice = 0; slice < 4; slice++) begin
       read_line(stream_line(32'h1000, slice, 0));
@@ -1571,6 +1574,16 @@ module iecc_tb;
       dirty_check_lines(32'h1E00 + 32'h40 * pass);
       flush_and_audit("flush after a reset in a flush");
     end
+
+    note("write buffer filled in front of a held controller from the first cycle after a reset");
+    assert_reset();
+    accepted = writes_accepted[3];
+    answered = writes_answered[3];
+    queue_held_writes(32'h2400, 3, 1'b1);
+    wait_cycles(8);
+    release_reset();
+    check_held_writes("held write buffer after a reset", 32'h2400, 3, 1'b1, accepted, answered);
+    flush_and_audit("held write buffer after a reset");
   endtask
 
   // Write one line of each check line over a range of granules, so that every bank holds dirty lines
@@ -1814,6 +1827,74 @@ module iecc_tb;
     end
     controller_write_hold[0] = 1'b0;
     wait_quiet("writes after the held controller");
+  endtask
+
+  // Lines of a held write buffer. Plain, they come four to a half-line, so the four update slots hold all
+  // sixteen. Spread, twelve come three to a half-line and take every slot, and the last four wait in the
+  // completed-write queue, so the buffer and that queue are full together. The extra line is the seventeenth.
+  function automatic line_t held_write_line(input int unsigned base, input int slice, input bit spread,
+                                            input int index);
+    if (!spread) return stream_line(base + index / 4, slice, index % 4);
+    if (index < 12) return stream_line(base + index / 3, slice, index % 3);
+    return stream_line(base + 4 + (index - 12), slice, 0);
+  endfunction
+
+  // Queue sixteen writes and one more to a slice whose controller takes no write beats
+  task automatic queue_held_writes(input int unsigned base, input int slice, input bit spread);
+    controller_write_hold[slice] = 1'b1;
+    for (int index = 0; index <= WRITE_BUFFER_LINES; index++) begin
+      write_line(held_write_line(base, slice, spread, index), scoreboard::random_line());
+    end
+  endtask
+
+  // Every entry of the write buffer must take a line while the controller is held, the seventeenth line must
+  // wait, and once the port is released every write is acknowledged once and every line reads back as written
+  task automatic check_held_writes(input string label, input int unsigned base, input int slice, input bit spread,
+                                   input int unsigned accepted, input int unsigned answered);
+    int unsigned started;
+    started = cycle;
+    while (writes_accepted[slice] - accepted < WRITE_BUFFER_LINES && cycle - started < 400) begin
+      @(negedge clk);
+    end
+    wait_cycles(200);
+    note($sformatf("%s: %0d of %0d writes accepted while mc%0d_wr is held", label, writes_accepted[slice] - accepted,
+                   WRITE_BUFFER_LINES, slice));
+    if (writes_accepted[slice] - accepted < WRITE_BUFFER_LINES) begin
+      scoreboard::fail($sformatf("%s: %0d writes accepted while mc%0d_wr is held, the write buffer holds %0d",
+                                 label, writes_accepted[slice] - accepted, slice, WRITE_BUFFER_LINES));
+    end
+    if (writes_accepted[slice] - accepted > WRITE_BUFFER_LINES) begin
+      scoreboard::fail($sformatf("%s: %0d writes accepted while mc%0d_wr is held, beyond the write buffer's %0d",
+                                 label, writes_accepted[slice] - accepted, slice, WRITE_BUFFER_LINES));
+    end
+    if (writes_answered[slice] != answered) begin
+      scoreboard::fail($sformatf("%s: %0d writes acknowledged while mc%0d_wr takes no beats", label,
+                                 writes_answered[slice] - answered, slice));
+    end
+
+    // Release the port and read every line back
+    controller_write_hold[slice] = 1'b0;
+    wait_quiet($sformatf("%s: writes after the release", label));
+    if (writes_answered[slice] - answered != WRITE_BUFFER_LINES + 1) begin
+      scoreboard::fail($sformatf("%s: %0d acknowledgements for %0d writes", label, writes_answered[slice] - answered,
+                                 WRITE_BUFFER_LINES + 1));
+    end
+    for (int index = 0; index <= WRITE_BUFFER_LINES; index++) begin
+      read_line(held_write_line(base, slice, spread, index));
+    end
+    wait_quiet($sformatf("%s: read back", label));
+  endtask
+
+  task automatic review_write_room();
+    int unsigned accepted;
+    int unsigned answered;
+    for (int spread = 0; spread < 2; spread++) begin
+      accepted = writes_accepted[0];
+      answered = writes_answered[0];
+      queue_held_writes(32'h9800 + 32'h10 * spread, 0, 1'(spread));
+      check_held_writes(spread ? "held write buffer, completed writes queued" : "held write buffer",
+                        32'h9800 + 32'h10 * spread, 0, 1'(spread), accepted, answered);
+    end
   endtask
 
   // Slice 0 reads G + 1 and then G, so that G is its current half-line and G + 1 the prefetched next one
@@ -2157,6 +2238,9 @@ module iecc_tb;
 
     note("write buffer full in front of a held controller");
     review_write_buffer();
+
+    note("sixteen writes into the write buffer in front of a held controller");
+    review_write_room();
 
     note("read of a prefetched half-line that is already loaded");
     review_prefetch_loaded();

@@ -272,13 +272,17 @@ module iecc_intake
   );
 
   // The map hold stops new lines only, so that a line already begun can
-  // finish. A new line also needs room for the one line that can still be inside.
+  // finish. A new line also needs room for every line accepted here that the
+  // write path has not yet taken. A line that it has taken is already counted
+  // in its room, and counting it again here would leave one buffer entry unused.
   logic [1:0] write_count_kept;
+  logic [2:0] lines_inside;
   logic       write_line_allowed;
 
   assign write_count_kept = write_count - 2'(write_pop);
   assign port_in_line_next = write_push ? !noc_wr_last : port_in_line;
-  assign write_line_allowed = !map_hold && !class_stale && write_room >= 5'd2;
+  assign lines_inside = lines_accepted + 3'(write_line_push) - lines_taken - 3'(write_line_take);
+  assign write_line_allowed = !map_hold && !class_stale && write_room > 5'(lines_inside);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
