@@ -434,6 +434,16 @@ cycles on each of its read and write paths.
      - 2
      - Cache prefetch touches
 
+A write line is accepted only while the write buffer, the acknowledgement
+places and the completed-write queue each have a place for it and for
+every line that the intake holds and the write path has not yet taken. No
+beat then waits inside the slice once its line is accepted. While
+``mc<c>_wr_ready`` is held low, a slice takes lines until its write buffer
+holds 16, or until four lines, those still arriving included, wait in the
+completed-write queue for an update slot. Lines that gather three or four
+to a half-line fill all 16 entries, and the seventeenth line waits at
+``noc<c>_wr_ready``.
+
 The read tracker must hold every read from acceptance until its last beat
 has been corrected. With a controller read latency ``L`` and a line every
 four cycles, it needs ``(L + 4) / 4`` entries. Its 16 entries cover a
@@ -657,10 +667,10 @@ The macro sizes are taken from the kit's LEFs.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at revision 55785e9, the last RTL change, on which the
-layouts of routing runs R4 and R6 and flat run F3 were built, and every
-later run (routing runs R7 and R8, flat runs F4 and F5) too. The outline
-that the starting utilizations give is the outline at freeze.
+The RTL was frozen at revision 55785e9, on which the layouts of routing
+runs R4 and R6 and flat run F3 were built, and every later run (routing
+runs R7 and R8, flat runs F4 and F5) too. The outline that the starting
+utilizations give is the outline at freeze.
 
 .. list-table::
    :header-rows: 1
@@ -678,11 +688,16 @@ that the starting utilizations give is the outline at freeze.
      - 1.37:1, long edges north and south
 
 A later RTL change needs a reason from a report, a review or a failing
-test, and its commit names that reason. One such reason is known at
-freeze: with the controller's write port held, a slice accepts 15 lines
-of writes, not the 16 of its write buffer (section Queues and credits),
-because the room that the write path reports to the intake also counts the
-places of the completed-write queue.
+test, and its commit names that reason. One such change has been made, at
+revision 2a5b86b. Its reason is a failing testbench case: with the
+controller's write port held, a slice accepted 15 lines of writes, not the
+16 of its write buffer (section Queues and credits). The intake kept one
+line of room for a line that it might still hold, also when that line had
+already entered the write path and was counted in the room that the write
+path reports, completed-write queue included. The intake now keeps room
+for exactly the lines that it holds. The change is in the slice's intake
+alone, and no layout, flat run or whole sign-off has been built from it
+yet (run record Write room).
 
 Macros and pins
 ~~~~~~~~~~~~~~~
