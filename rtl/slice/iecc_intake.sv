@@ -275,14 +275,22 @@ module iecc_intake
   // finish. A new line also needs room for every line accepted here that the
   // write path has not yet taken. A line that it has taken is already counted
   // in its room, and counting it again here would leave one buffer entry unused.
+  // Both compares are made ahead of the port's valid, which then only selects
+  // one, because the count through the port's handshake missed the clock.
   logic [1:0] write_count_kept;
-  logic [2:0] lines_inside;
+  logic [2:0] lines_inside_held;
+  logic [2:0] lines_inside_pushed;
+  logic       room_held;
+  logic       room_pushed;
   logic       write_line_allowed;
 
   assign write_count_kept = write_count - 2'(write_pop);
   assign port_in_line_next = write_push ? !noc_wr_last : port_in_line;
-  assign lines_inside = lines_accepted + 3'(write_line_push) - lines_taken - 3'(write_line_take);
-  assign write_line_allowed = !map_hold && !class_stale && write_room > 5'(lines_inside);
+  assign lines_inside_held = lines_accepted - lines_taken - 3'(write_line_take);
+  assign lines_inside_pushed = lines_inside_held + 3'd1;
+  assign room_held = write_room > 5'(lines_inside_held);
+  assign room_pushed = write_room > 5'(lines_inside_pushed);
+  assign write_line_allowed = !map_hold && !class_stale && (write_line_push ? room_pushed : room_held);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
