@@ -65,5 +65,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/report_route.tcl
 export ROUTE_SETUP_LIMIT = -20
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_setup.tcl
 
+# Timing ECO on the routed layout: the check cache's hold slack at sign-off was +4.4 ps
+# (routing run R7)
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 10
+
 # Fake SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -66,5 +66,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/report_route.tcl
 export ROUTE_SETUP_LIMIT = -20
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_setup.tcl
 
+# Timing ECO on the routed layout: the port ECO's buffer on an output that repair had left bare
+# drives the NoC output's 25 fF alone, and a routed slice read hold 4 to 6 ps worse inside flat
+# timing than alone
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 15
+
 # Fake SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fakeregfile.*
