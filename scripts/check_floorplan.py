@@ -22,6 +22,10 @@ TURNS = {
 }
 
 
+# Spare cells for metal-only changes, counted apart from the design's own
+SPARE = re.compile(r"spare_\d+_\w+")
+
+
 class Failures:
     def __init__(self):
         self.items = []
@@ -135,15 +139,20 @@ def check_utilization(design, settings, masters, failures):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     blocked = 0.0
     cells = 0.0
-    for part in design["components"].values():
+    spares = [0, 0.0]
+    for name, part in design["components"].items():
         width, height = masters[part["master"]]["size"]
         if part["master"] in macros_masters(masters):
             blocked += (width + 2 * halo_x) * (height + 2 * halo_y)
+        elif SPARE.fullmatch(name):
+            spares[0] += 1
+            spares[1] += width * height
         elif not re.match(r"(FILLER|DECAP)", part["master"]):
             cells += width * height
     utilization = 100 * cells / (core_area - blocked)
     plan = float(settings["PLAN_UTILIZATION"])
-    print(f"check_floorplan: utilization {utilization:.1f}% of the free core (plan {plan:.0f}%)")
+    print(f"check_floorplan: utilization {utilization:.1f}% of the free core (plan {plan:.0f}%), "
+          f"without the {spares[0]} cells of the spare groups, {spares[1]:.1f} um2")
     failures.check(plan - 8 <= utilization <= plan + 12,
                    f"utilization {utilization:.1f}% is not within -8 and +12 points of the plan's {plan:.0f}%")
 
@@ -289,8 +298,10 @@ def check_chains(design, settings, level, failures):
                 loads[net].append((instance, pin, master))
     port_net = {pin: net for net, connections in design["nets"].items() for instance, pin in connections if instance == "PIN"}
 
-    scan_flops = {name for name, part in design["components"].items() if part["master"].startswith("SDFH")}
-    plain = [name for name, part in design["components"].items()
+    # Spare flip-flops stay off the chains
+    own = {name: part for name, part in design["components"].items() if not SPARE.fullmatch(name)}
+    scan_flops = {name for name, part in own.items() if part["master"].startswith("SDFH")}
+    plain = [name for name, part in own.items()
              if re.match(r"DFF", part["master"]) and not part["master"].startswith("DFFASRHQN")]
     failures.check(not plain, f"{len(plain)} flip-flops are not scan flip-flops, such as {plain[:1]}")
     limit = int(settings.get("SCAN_CHAIN_LIMIT", 1000))
@@ -331,6 +342,8 @@ def check_chains(design, settings, level, failures):
         print(f"check_floorplan: chain {chain} holds {length} flip-flops")
     missing = len(scan_flops - chained)
     failures.check(missing == 0, f"{missing} scan flip-flops are on no chain")
+    spares = sorted(chained & {name for name in design["components"] if SPARE.fullmatch(name)})
+    failures.check(not spares, f"{len(spares)} spare flip-flops are on a chain, such as {spares[:1]}")
 
 
 def check_layers(design, settings, level, failures):

@@ -16,11 +16,12 @@ LEVELS = ["iecc_top", "iecc_slice", "iecc_check_cache"]
 SLVT_LIMIT = 25.0
 
 KIT_CELL = r"\w+_ASAP7_75t_(R|L|SL|SRAM)"
+SPARE = r"\\?spare_\d+_\w+"
 KEYWORDS = {"module", "macromodule", "primitive", "function", "task", "assign", "input", "output", "inout", "wire"}
 
 
 def read_modules(path):
-    """Instances of each module of a netlist, by master."""
+    """Instances of each module of a netlist, by master, spare cells left out."""
     modules = {}
     current = None
     for line in open(path):
@@ -32,7 +33,7 @@ def read_modules(path):
             current = None
             continue
         found = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
-        if current is not None and found and found.group(1) not in KEYWORDS:
+        if current is not None and found and found.group(1) not in KEYWORDS and not re.fullmatch(SPARE, found.group(2)):
             current[found.group(1)] += 1
     return modules
 
@@ -79,8 +80,8 @@ def main():
     if options.top not in netlists:
         parser.error(f"no netlist for the top {options.top}")
     need(KEY, netlists.values())
-    print(f"{KEY}: a cell is an instance of a kit standard cell, so SRAMs, partitions, fillers, taps "
-          "and decaps are left out")
+    print(f"{KEY}: a cell is an instance of a kit standard cell, so SRAMs, partitions, fillers, taps, "
+          "decaps and spare cells are left out")
     print(f"{KEY}: SLVT cells are those whose names end in _SL, at most {SLVT_LIMIT:g}% flat and at every level")
 
     # Count each level on its own

@@ -5,7 +5,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from check_floorplan import LEF_DIR, macros_masters, read_def, read_lefs, read_settings
+from check_floorplan import LEF_DIR, SPARE, macros_masters, read_def, read_lefs, read_settings
 from targets_shared import finish, need, physical_kind
 
 KEY = "partition_utilization"
@@ -17,11 +17,11 @@ STARTING = {"iecc_slice": 55.0, "iecc_check_cache": 52.0}
 
 def areas(design, masters, halos):
     """Count and area of each kind of instance, and the macros' area with their halos."""
-    totals = {kind: [0, 0.0] for kind in ("cells", "macros", "filler", "tap", "decap")}
+    totals = {kind: [0, 0.0] for kind in ("cells", "macros", "filler", "tap", "decap", "spare")}
     blocked = 0.0
     unknown = set()
     large = macros_masters(masters)
-    for part in design["components"].values():
+    for name, part in design["components"].items():
         master = part["master"]
         if master not in masters:
             unknown.add(master)
@@ -30,6 +30,8 @@ def areas(design, masters, halos):
         if master in large:
             kind = "macros"
             blocked += (width + 2 * halos[0]) * (height + 2 * halos[1])
+        elif SPARE.fullmatch(name):
+            kind = "spare"
         else:
             kind = physical_kind(master) or "cells"
         totals[kind][0] += 1
@@ -76,7 +78,7 @@ def check_partition(level, final_def, floorplan_def, config, masters, misses, er
     print(f"{KEY}: {level}: core {core_area:,.1f} um2, {totals['macros'][0]} macros "
           f"{totals['macros'][1]:,.1f} um2 ({blocked:,.1f} um2 with halos of {halos[0]:g} and {halos[1]:g} um), "
           f"free core {free_area:,.1f} um2")
-    for kind in ("cells", "tap", "decap", "filler"):
+    for kind in ("cells", "tap", "decap", "filler", "spare"):
         count, area = totals[kind]
         print(f"{KEY}: {level}: layout {kind:7} {count:8,} instances {area:10,.1f} um2 "
               f"({100 * area / free_area:5.1f}% of the free core)")
@@ -125,7 +127,7 @@ def main():
     print(f"{KEY}: the floorplan holds the synthesized netlist with its scan flip-flops, before any buffer, "
           "clock tree or repair cell")
     print(f"{KEY}: it must be at least the specification's figure, because a lower one means a larger die")
-    print(f"{KEY}: taps, decaps and fillers are counted apart and never as utilization")
+    print(f"{KEY}: taps, decaps, fillers and spare cells are counted apart and never as utilization")
     masters = read_lefs(lefs)
     misses = []
     errors = []

@@ -11,6 +11,7 @@ FLOP = re.compile(r"SDF\w*")
 BUFFER = re.compile(r"(BUF|HB|CKBUF)\w*")
 INVERTER = re.compile(r"(INV|CKINV)\w*")
 KIT_CELL = re.compile(r"(\w+_ASAP7_75t_)(R|L|SL|SRAM)")
+SPARE = re.compile(r"spare_\d+_\w+")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 
 
@@ -324,12 +325,13 @@ class Design:
                     raise ChainError(f"{name}: {module.instances[number][1]} port {inner['end']} is unconnected")
 
     def flop_count(self, name):
+        """Scan flip-flops of a module and its blocks, spare flip-flops left out"""
         module = self.modules[name]
         count = 0
-        for cell, _, _ in module.instances:
+        for cell, instance, _ in module.instances:
             if cell in self.modules:
                 count += self.flop_count(cell)
-            elif FLOP.fullmatch(cell):
+            elif FLOP.fullmatch(cell) and not SPARE.fullmatch(instance.lstrip("\\")):
                 count += 1
         return count
 
