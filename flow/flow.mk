@@ -60,7 +60,8 @@ FLOOR_SCRIPTS_iecc_check_cache := flow/scripts/macros_check_cache.tcl flow/scrip
 FLOOR_SCRIPTS_iecc_top := flow/scripts/macros_top.tcl flow/scripts/pdn_top.tcl
 FLOOR_SCRIPTS = flow/scripts/macros_common.tcl flow/scripts/floorplan_finish.tcl flow/scripts/scan_swap.tcl flow/scripts/stage_setup.tcl \
   flow/scripts/write_def.tcl $(FLOOR_SCRIPTS_$(1))
-PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl flow/scripts/place_checks.tcl
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/scripts/place_repair.tcl \
+  flow/scripts/report_place.tcl flow/scripts/place_checks.tcl
 CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl flow/scripts/report_clock.tcl
 CTS_SCRIPTS_iecc_top := flow/scripts/clock_spine.tcl tools/spine_layers.tcl
 ROUTE_SCRIPTS := flow/scripts/report_route.tcl
@@ -124,6 +125,15 @@ $(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
 run-place-%:
 	$(call ORFS,$*) do-place
 	$(call ROUTER_SCRIPT,$*,flow/scripts/write_def.tcl,$(BUILD)/$*/results/3_place.odb,DEF=$(BUILD)/$*/def/3_place.def)
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/count_cells.py --config flow/$*/config.mk $(BUILD)/$*/def/3_place.def
+
+# Count the spare cells of a layout with none, and pass only when the count fails
+.PHONY: spares-fault
+spares-fault:
+	@echo "spares-fault: counting a slice layout that holds no spare cells"
+	@cd $(PROJECT_DIR) && if $(PYTHON) scripts/count_cells.py --config flow/iecc_slice/config.mk tests/cases/slice_sparse.def; \
+	  then echo "spares-fault: FAIL the count passed a layout without spare cells"; exit 1; \
+	  else echo "spares-fault: the count fails on a layout without spare cells, as it must"; fi
 
 # Clock tree, with the SRAMs on the register tree and setup and hold repaired at both corners
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
@@ -179,6 +189,7 @@ run-gds-%:
 	cp $(BUILD)/$*/results/6_final.odb $(BUILD)/$*/final/$*.odb
 	cp $(BUILD)/$*/results/6_final.v $(BUILD)/$*/final/$*.v
 	cp $(BUILD)/$*/results/6_final.sdc $(BUILD)/$*/final/$*.sdc
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/count_cells.py --config flow/$*/config.mk $(BUILD)/$*/final/$*.v
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk final-picture-$*
 
 # Abstracts of a routed partition for the top: one session a corner

@@ -43,6 +43,13 @@ export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl
 
+# Spare cells for metal-only changes: one group of these kinds, with a tie cell, at each point of a
+# grid of columns by stripes over the free rows, created after global placement
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_GRID = 2 3
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/spare_cells.tcl
+
 # Clock tree: the SRAM clock pins join the register tree once it is built, and the constraints
 # are read again before repair, so that port budgets count from the mean arrival
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_prepare.tcl

@@ -54,6 +54,13 @@ export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl
 
+# Spare cells for metal-only changes: one group of these kinds, with a tie cell, at each point of a
+# grid of columns by stripes over the free rows, created after global placement
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO21x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_GRID = 4 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/spare_cells.tcl
+
 # Clock: a spine of repeaters from the pin at the southwest corner along the south port strip
 # and up the middle channel to a tap in the middle of the band, and a balanced tree from there
 # to the partitions' clock pins and the band's registers
