@@ -709,6 +709,70 @@ edge and of 3 to 5 on the east edge (from routing run R8; at the corner,
 flat run F4 missed by 8.9 ps at the end of a chain in the middle of the
 band).
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare cells for a later metal-only change. They stand
+in groups, each a tie-low cell with one cell of every spare kind beside it.
+The groups are spread on a grid over the level's free rows. The rows are
+cut into stripes of equal free length from south to north and each stripe
+into columns of equal free area, and a group is placed where a column's
+middle meets the row nearest its stripe's middle. Most of the top's free
+rows lie in the band, so its one stripe falls there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 40 14 14
+
+   * - Level
+     - Grid, columns by stripes
+     - Kinds, one of each a group
+     - Spare cells
+     - Tie cells
+   * - Slice
+     - 2 by 3
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO21x1``,
+       ``OA21x2``, ``SDFHx1``
+     - 42
+     - 6
+   * - Check cache
+     - 4 by 2
+     - as the slice
+     - 56
+     - 8
+   * - Top
+     - 4 by 1
+     - ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``SDFHx1``
+     - 16
+     - 4
+
+Every spare is a regular-threshold cell. NAND2, NOR2 and the inverter make
+any small gate, AO21 and OA21 make a select or an enable, the buffer splits
+a net, and ``SDFHx1`` is the design's own scan flip-flop. The partitions get
+about one spare cell for every 900 to 1,000 synthesized cells, and one
+group for every 2,000 to 2,600 um2 of free core, so that a change anywhere
+in a partition finds a group within about 40 um. The top's four groups stand
+above the four slices in the band, where its crossbar and configuration
+unit lie. A partition's group with its tie cell takes 0.89 um2, so the
+spares add less than 0.1% to any level's cell area.
+
+Every input of a spare, the flip-flop's clock and scan pins included, is
+tied to its group's tie cell, and every output is left open. The spare
+flip-flops are therefore on no scan chain and no clock tree. Sign-off
+takes a register whose clock pin is constant as tied, and needs no entry
+for it. The gates, the tie cells and their nets are dont_touch, so that
+repair and buffer removal leave them. The flip-flops are not, because a
+dont_touch flip-flop stops the clock tree step, and with a constant clock
+they have no path for repair to change.
+
+Spares are named ``spare_GROUP_KIND`` (the tie cell ``spare_GROUP_tie``),
+are created after global placement, once the chains are stitched, and are
+counted apart from the design. The utilization, cell count and SLVT share
+figures leave them out and report them separately, and the scan checks
+leave them off the chains. The placement and final steps fail when a
+layout holds other spares than its settings ask for (``SPARE_CELLS``,
+``SPARE_GRID`` and ``SPARE_TIE``).
+
 Placed and routed results
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
