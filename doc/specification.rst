@@ -718,8 +718,8 @@ RTL freeze
 
 The RTL was frozen at revision 55785e9, on which the layouts of routing
 runs R4 and R6 and flat run F3 were built, and every later run (routing
-runs R7 and R8, flat runs F4 and F5) too. The outline that the starting
-utilizations give is the outline at freeze.
+runs R7 and R8, flat runs F4 and F5) too. The outline at freeze, in the
+table below, was redrawn at 3:2 within the same die area (section Outline).
 
 .. list-table::
    :header-rows: 1
@@ -744,9 +744,14 @@ controller's write port held, a slice accepted 15 lines of writes, not the
 line of room for a line that it might still hold, also when that line had
 already entered the write path and was counted in the room that the write
 path reports, completed-write queue included. The intake now keeps room
-for exactly the lines that it holds. The change is in the slice's intake
-alone, and no layout, flat run or whole sign-off has been built from it
-yet (run record Write room).
+for exactly the lines that it holds (run record Write room). A second
+change, at revision 7165aab, has a timing report as its reason: with the
+first change, the count of lines inside the intake came after the NoC
+write valid, and the slice's setup slack fell to +0.7 ps in the flow on
+the path from ``noc_wr_valid`` to ``noc_wr_ready``. Both compares of the
+room are now made ahead of the valid, which only selects one, with the same
+logic. Both changes are in the slice's intake alone. Routing run R9 and the
+later runs are built from them.
 
 Macros and pins
 ~~~~~~~~~~~~~~~
