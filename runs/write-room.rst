@@ -122,18 +122,98 @@ guards behind the intake's own room checks (a full acknowledgement queue,
 and the read path's ready).
 
 At the top, mutant 17, which leaves the write pointer of bank 3's output
-queue out of reset, was caught before by the reset run and now survives.
-That queue takes a flit only when the crossbar holds the bank's output
+queue out of reset, was caught before by the reset run and survived the
+fix. That queue takes a flit only when the crossbar holds the bank's output
 register, and a trace of it in the reset run counted no flit before five
-of its six resets and two in all. Whether a lost reset of it shows
-therefore rests on where the resets fall. Two variants were tried in a
-scratch copy of the bench against the mutant and caught nothing: six and
-then nine resets in the middle of a flush at further offsets, and eight
-resets while banks 2 and 3 wrote back dirty lines of every set to one home
-channel (which also took the reset run from 1 s to 10 s). The bench is
-therefore unchanged, and a case that backs up bank 3's output across a
-reset is still missing. The other
-survivors at the top are the same as before.
+of its six resets and two in all. Two variants were tried in a scratch copy
+of the bench against the mutant and caught nothing: six and then nine
+resets in the middle of a flush at further offsets, and eight resets while
+banks 2 and 3 wrote back dirty lines of every set to one home channel
+(which also took the reset run from 1 s to 10 s). A later change of the
+bench catches it, as the next section describes. The other survivors at
+the top are the same as before.
+
+Bank 3's output queue across a reset
+------------------------------------
+
+The mutant check gives mutant 17 as follows.
+
+.. code-block:: text
+
+   note: survivor 17 (all): rtl/cache/iecc_bank_fifo.sv:26: u_check_cache.u_bank0.u_output.u_queue.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_check_cache.u_bank3.u_output.u_queue.write_pointer
+
+The write pointer keeps counting through a reset while the read pointer
+and the count are cleared. The queue has two entries and a one-bit
+pointer, so the pointers are out of step after a reset only when the queue
+has taken an odd number of flits since the start, and this shows only when
+the queue takes flits again after that reset. In the reset run the count
+was even at every reset. Its flushes do not back up the queue, because the
+four check lines that share ``C[26:2]`` have four different homes, so the
+writebacks of one set leave the four banks toward four slices.
+
+The reset run now has a case after its three resets in a flush. It writes
+one line in each of sets 0 to 3 of every bank, to check lines that are all
+homed on slice 1, and flushes. The four banks then write back to slice 1 at
+once, and bank 3's queue takes seven flits in the flush, 25, 26, 38, 42,
+43, 68 and 69 cycles after the flush packet is queued (trace in a scratch
+copy of the RTL). Three passes reset the block 31, 55 and 31 cycles into
+such a flush, when the queue has taken two, five and two flits. After each
+reset the pass dirties new homed lines, flushes them and audits DRAM.
+Between the first and second reset the queue takes twelve flits, and
+between the second and third nine, so one of the three resets falls after
+an odd count whatever came before, and the flush after it takes flits
+through a queue that is out of step.
+
+The bench was built against the mutated source of the mutant check with
+mutant 17 selected. From the check's own start (every variable at 1) the
+reset run fails in the flush of the third pass, which is never
+acknowledged:
+
+.. code-block:: text
+
+   [8818] reset: flush of homed lines after a reset: DRAM matches every written line and its check bytes
+   ERROR cycle 13321: watchdog: 1 requests in flight and no answer for 4000 cycles
+   BENCH FAIL watchdog: 1 requests in flight and no answer for 4000 cycles
+
+From six random starts it fails as well, in the third pass or earlier. In
+a scratch copy of the RTL, the pointer was set out of step after one
+chosen reset. After the reset of the third flush pass and after each of
+the three new resets, the following flush hung in the same way.
+
+``signoff run signoff/iecc_top.toml -j 6 --only mutants`` then reports
+mutant 17 caught by ``test=reset``, with the same draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (2a5b86b)
+     - After
+   * - Top mutants caught, all modules and control logic
+     - 26 of 30 and 14 of 20
+     - 27 of 30 and 14 of 20
+   * - Flits taken by bank 3's output queue in the reset run
+     - 2
+     - 32
+   * - Reset run, cycles and wall time (s)
+     - 8049 and 0.66
+     - 10473 and 0.87
+   * - Top line and branch coverage (%)
+     - 99.44 and 98.68
+     - 99.44 and 98.68
+   * - Slice line and branch coverage (%)
+     - 99.27 and 98.28
+     - 99.27 and 98.28
+
+The top's survivors are now 8, 25 and 26 of all modules and 93, 101, 103,
+104, 107 and 109 of the control logic. With ``--only
+lock,design,bench,coverage`` at 6 jobs the top, the slice and the check
+cache pass their bench and coverage checks (lock is not applicable in a
+checkout without the locked limits), and the lists of uncovered lines of
+the top and the slice are the same as before. The twelve runs of the top
+took 13.7 s together. The figures before come from the same commands on
+the revision before this change. The mutant checks of the slice and the
+check cache were not run again.
 
 Not checked
 -----------

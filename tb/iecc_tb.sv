@@ -64,6 +64,11 @@ module iecc_tb;
   localparam int F2_FILL_DELAY = 30;
   localparam int F2_UPDATE_DELAY = 4;
 
+  // Writebacks meeting at one slice, and resets in their flush
+  localparam int HOMED_SLICE = 1;
+  localparam int HOMED_SETS = 4;
+  localparam int HOMED_RESET_OFFSETS [3] = '{31, 55, 31};
+
   logic clk = 1'b0;
   logic rst_n = 1'b1;
   real period_ns = 1.0;
@@ -1561,8 +1566,7 @@ module iecc_tb;
     push_mixed(32'h1A00, 32'h1B00, 2);
     flush_and_audit("after reset");
 
-    // Writebacks of every bank meet at the home slices and back up into the banks' output queues. Each pass
-    // resets at another point of the flush, and the next flush must then write back correct lines.
+    // Each pass resets at another point of the flush, and the next flush must then write back correct lines
     for (int pass = 0; pass < 3; pass++) begin
       note($sformatf("reset in the middle of a flush, pass %0d", pass));
       dirty_check_lines(32'h1C00 + 32'h40 * pass);
@@ -1573,6 +1577,23 @@ module iecc_tb;
       release_reset();
       dirty_check_lines(32'h1E00 + 32'h40 * pass);
       flush_and_audit("flush after a reset in a flush");
+    end
+
+    // Every bank writes back to one home slice at once, so bank 3's writebacks wait in its output queue. That
+    // queue has taken two flits of the flush at the first offset and five at the second, so a write pointer
+    // that missed its reset is out of step after one of the three resets, whatever came before. Each flush
+    // after a reset must pass its writebacks through the queue intact.
+    foreach (HOMED_RESET_OFFSETS[pass]) begin
+      note($sformatf("reset %0d cycles into a flush whose writebacks meet at slice %0d", HOMED_RESET_OFFSETS[pass],
+                     HOMED_SLICE));
+      dirty_homed_lines(32'h2800 + 32'h100 * pass);
+      flush_packet();
+      wait_cycles(HOMED_RESET_OFFSETS[pass]);
+      assert_reset();
+      wait_cycles(8);
+      release_reset();
+      dirty_homed_lines(32'h2880 + 32'h100 * pass);
+      flush_and_audit("flush of homed lines after a reset");
     end
 
     note("write buffer filled in front of a held controller from the first cycle after a reset");
@@ -1594,6 +1615,18 @@ module iecc_tb;
       end
     end
     wait_quiet("dirty check lines");
+  endtask
+
+  // Write one line of a few sets in every bank, all homed on one slice
+  task automatic dirty_homed_lines(input int unsigned tag);
+    check_t check;
+    for (int set = 0; set < HOMED_SETS; set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        check = check_with_home(tag, set, bank, HOMED_SLICE);
+        write_line(owned_line(check, 2 * (bank % 2) + set % 2, 0), scoreboard::random_line());
+      end
+    end
+    wait_quiet("homed dirty lines");
   endtask
 
   // Flush command whose answer nothing waits for
