@@ -76,6 +76,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # budget with about 20 ps to spare for routing
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CLOCK_BUDGET = 595
+# Clock the slices one buffer later than the tree balanced them: their registers came out about
+# 24 ps ahead of the top's own (mean 518 ps), which left the NoC inputs into the slices 6.6 ps
+# short at sign-off while the slices' outputs had 49 ps in hand (routing run R9)
+export PARTITION_CLOCK_CELL = BUFx4_ASAP7_75t_L
+export PARTITION_CLOCK_INSTANCES = u_slice*
 
 # Repair: hold at both corners, with the partitions' hold at their pins taken from their views.
 # Keep 20 ps of hold and 10 ps of setup, because in run R2 flat timing read the crossings up to

@@ -143,6 +143,24 @@ dict for {inst_name pin_names} $by_macro {
 }
 global_connect
 
+# Clock the partitions that the level names one buffer later than the tree balanced them, where
+# their registers would otherwise lie early against the level's own (PARTITION_CLOCK_CELL)
+if {[info exists ::env(PARTITION_CLOCK_CELL)] && $::env(PARTITION_CLOCK_CELL) ne ""} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $::env(PARTITION_CLOCK_INSTANCES) [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set units [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell $::env(PARTITION_CLOCK_CELL) -load_pins [get_pins [$inst getName]/clk] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name partition_clock_delay -net_name partition_clock_delay]
+    [[$inst findITerm clk] getNet] setSigType CLOCK
+    puts "Clock tree: [$inst getName]/clk one $::env(PARTITION_CLOCK_CELL) later, behind [get_full_name $buffer]"
+  }
+}
+
 # Read the constraints again with the tree built, so that port budgets count from the mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
