@@ -3,9 +3,13 @@
 
 import argparse
 import math
+import re
 import subprocess
 import sys
 from pathlib import Path
+
+# Spare cells for metal-only changes, whose flip-flops have a tied clock
+SPARE = re.compile(r"(^|/)spare_\d+_")
 
 
 def fail_or_open(failures, key, pending):
@@ -192,6 +196,10 @@ def clock(options):
             shared = (words[1], early, late)
         else:
             sinks.append((late, early, words[0], words[1]))
+    spares = [pin for pin in unclocked if SPARE.search(pin)]
+    unclocked = [pin for pin in unclocked if not SPARE.search(pin)]
+    if spares:
+        print(f"flat: {len(spares)} spare flip-flops have their clock tied low and are left out")
     if unclocked:
         failures.append(f"{len(unclocked)} clock pins see no clock, among them {', '.join(unclocked[:3])}")
     if shared is None or not sinks:

@@ -76,11 +76,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # budget with about 20 ps to spare for routing
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CLOCK_BUDGET = 595
-# Clock the slices one buffer later than the tree balanced them: their registers came out about
-# 24 ps ahead of the top's own (mean 518 ps), which left the NoC inputs into the slices 6.6 ps
-# short at sign-off while the slices' outputs had 49 ps in hand (routing run R9)
-export PARTITION_CLOCK_CELL = BUFx4_ASAP7_75t_L
-export PARTITION_CLOCK_INSTANCES = u_slice*
+# Clock the slices one buffer (about 38 ps) later than the tree balanced them. Without it their
+# registers came out about 30 ps ahead of the top's own (mean 518 ps), and the NoC inputs into
+# slice 1 missed by 6.6 ps at sign-off while the slices' outputs kept 49 ps (routing run R9).
+# Delaying the check cache as well, whose registers lie about 50 ps ahead in flat timing, broke
+# the top's routed timing in both trials (record of the fourth routing).
+export PARTITION_CLOCK_DELAYS = u_slice0 BUFx4_ASAP7_75t_L u_slice1 BUFx4_ASAP7_75t_L \
+  u_slice2 BUFx4_ASAP7_75t_L u_slice3 BUFx4_ASAP7_75t_L
 
 # Repair: hold at both corners, with the partitions' hold at their pins taken from their views.
 # Keep 20 ps of hold and 10 ps of setup, because in run R2 flat timing read the crossings up to

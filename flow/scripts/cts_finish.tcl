@@ -143,21 +143,21 @@ dict for {inst_name pin_names} $by_macro {
 }
 global_connect
 
-# Clock the partitions that the level names one buffer later than the tree balanced them, where
-# their registers would otherwise lie early against the level's own (PARTITION_CLOCK_CELL)
-if {[info exists ::env(PARTITION_CLOCK_CELL)] && $::env(PARTITION_CLOCK_CELL) ne ""} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match $::env(PARTITION_CLOCK_INSTANCES) [$inst getName]]} {
-      continue
+# Clock each partition that the level names later than the tree balanced it, by a buffer on its
+# clock pin (PARTITION_CLOCK_DELAYS, instance and buffer cell)
+if {[info exists ::env(PARTITION_CLOCK_DELAYS)]} {
+  set units [$block getDbUnitsPerMicron]
+  foreach {instance cell} $::env(PARTITION_CLOCK_DELAYS) {
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      error "no partition $instance to clock later"
     }
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set units [$block getDbUnitsPerMicron]
-    set buffer [insert_buffer -buffer_cell $::env(PARTITION_CLOCK_CELL) -load_pins [get_pins [$inst getName]/clk] \
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $instance/clk] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name partition_clock_delay -net_name partition_clock_delay]
+      -buffer_name partition_clock_delay -net_name partition_clock_delay
     [[$inst findITerm clk] getNet] setSigType CLOCK
-    puts "Clock tree: [$inst getName]/clk one $::env(PARTITION_CLOCK_CELL) later, behind [get_full_name $buffer]"
+    puts "Clock tree: $instance/clk behind $cell"
   }
 }
 
