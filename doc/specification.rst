@@ -961,7 +961,18 @@ part is at most 350 ps on each side.
 
 The nominal spread of 60 ps is therefore a firm target for the tree. Flat
 run F5 measured a spread of 46.0 ps in the late arrivals and 91.6 ps of
-skew with derates. Hold on
+skew with derates.
+
+On the 3:2 outline (routing run R9) the top's own registers are reached at
+505.1 to 523.0 ps (mean 518.3), 33 ps later than in R8, and the tree builder
+left the partitions' registers ahead of them. The top's clock tree step
+therefore puts a BUFx4 on each slice's clock pin once the tree is built,
+about 38 ps, which the NoC inputs into the slices need at the top's
+sign-off. The check cache's registers still lie about 50 ps ahead of the
+rest: flat timing of R9 measures 439.7 to 595.3 ps of insertion with
+derates and 130.6 ps of skew, over both limits. Two trials that also
+delayed the check cache's clock pin broke the top's routed timing, and the
+miss stands in the pending list (record of the fourth routing). Hold on
 paths between partitions falls to the top, which repairs it in the band and
 the channels.
 

@@ -119,8 +119,55 @@ ahead of every other level (late arrival 512 to 540 ps against 550 to
    flat: FAIL skew 130.6 ps between u_slice3/u_mc_arbiter.wr_head[129]$_DFFE_PP_/CLK and
          u_check_cache/u_bank2.entry_answer_tag[47]$_DFFE_PP_/CLK is over 100 ps
 
-The tree builder balances the partitions' clock pins coarsely. The top's
-clock tree step now puts a chain of buffers on a partition's clock pin
-after the tree is built (``PARTITION_CLOCK_DELAYS``): one BUFx4 on slices 0
-to 2 and three on the check cache. Slice 3, the furthest from the tap,
-gets none.
+The tree builder balances the partitions' clock pins coarsely, and the
+spread that the flat clock allows is small: with 5% derates on some 520 ps
+of insertion, a register's late and early arrivals lie about 75 ps apart,
+and only 25 ps of that is taken back on the shared spine, so every level's
+registers must lie within about 50 ps of each other. The top's clock tree
+step now puts a buffer on a partition's clock pin once the tree is built
+(``PARTITION_CLOCK_DELAYS``). A BUFx4 there adds about 38 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Buffers on the clock pins
+     - Global route setup (ps)
+     - Routed, after the ECO (ps)
+     - Sign-off setup / hold (ps)
+     - Flat clock insertion / skew (ps)
+   * - R9, first with spares
+     - none
+     - -63.3
+     - -0.4
+     - -6.6 / +14.4
+     - not run
+   * - R9
+     - BUFx4 on each slice
+     - -1.4
+     - +20.7
+     - +6.0 / +17.0
+     - 595.3 / 130.6
+   * - T5
+     - BUFx4 on each slice, three on the check cache
+     - -69.7
+     - -35.8
+     - not run
+     - not run
+   * - T6
+     - BUFx4 on slices 0 to 2, BUFx12f on slice 3, BUFx4 on the check
+       cache
+     - -143.9 (stopped; a second run let through)
+     - -87.4
+     - not run
+     - not run
+
+Trials T5 and T6 aimed at bringing the check cache's registers into line,
+but both broke the top's routed timing on the NoC inputs into the slices,
+which the ECO could not mend (T6's worst net ran 193 ps through a wire of
+43 fF). R9 keeps a buffer on each slice alone. Its flat clock misses the
+insertion limit by 0.3 ps, at slice 3, and the skew limit by 30.6 ps,
+between slice 3 and bank 2 of the check cache. The miss stands in the
+pending list. A next attempt should balance the check cache inside the
+tree builder's run (its clock pin's latency) rather than after it, and
+judge the change at global route.

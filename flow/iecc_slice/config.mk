@@ -23,7 +23,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 # outline leaves between the port strip and the top band
 export DIE_AREA = 0 0 100.44 125.01
 export CORE_AREA = 0.54 0.54 99.9 124.47
-export PLAN_UTILIZATION = 55
+# Starting utilization of the slice on the 3:2 outline (64.5% on the floorplan of routing run
+# R9), around which the floorplan check bounds the placed utilization
+export PLAN_UTILIZATION = 64
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins/iecc_slice.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/macros_slice.tcl
 export MACRO_PLACE_HALO = 2 2
