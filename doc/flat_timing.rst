@@ -74,9 +74,10 @@ every register clocked in its mode, midway between early and late, and
 sets every port delay again from the top's own register nearest the mean
 of the top's registers. The report names that register and both means,
 and the check fails on a report without them. On the layouts of run F5
-the top's 5,337 registers average 488.2 ps at the slow corner and 316.3 ps
-at the fast corner, against 471.2 ps and 305.6 ps over all 77,046
-registers clocked in functional mode.
+the top's 5,337 registers averaged 488.2 ps at the slow corner and
+316.3 ps at the fast corner, against 471.2 ps and 305.6 ps over all 77,046
+registers clocked in functional mode. Counted that way, F5's inputs lost
+about 18 ps of setup and missed by 1.1 ps on two NoC inputs of slice 1.
 
 Setup is reported at the slow corner and hold at both corners. For every
 partition instance and every port group of the port budget tables in the
@@ -123,15 +124,16 @@ arrival, less the derate pessimism on the spine that every sink shares
 insertion and 100 ps of skew. The pairs that set the skew often share more
 of the tap tree than the spine, so the figure is slightly pessimistic.
 
-Results of run F5
+Results of run F6
 -----------------
 
-Run F5 timed the routed partitions of routing run R7 and the routed top of
-run R8: the RTL of revision 55785e9 with the denser supply grids, the ECO
-stage, and the top's own scan ports at the band's height (revision
-6795226). Earlier runs F1 to F4 and the fixes between them are recorded
-with the runs; F4 missed by 8.9 ps at the top's own port ``scan_out[3]``,
-whose chain ended mid-band while its port stood at the southwest corner.
+Run F6 timed the routed layouts of routing run R9: the 3:2 outline, the
+two RTL changes after the freeze, the spare cells, the timing ECO and a
+BUFx4 on each slice's clock pin (revision 9a63e32). The port paths count
+from the top's own registers, whose 5,337 clock pins average 537.0 ps at
+the slow corner and 350.2 ps at the fast corner, against 520.4 ps and
+334.2 ps over every register. Earlier runs F1 to F5 and the fixes between
+them are recorded with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -143,38 +145,31 @@ whose chain ended mid-band while its port stood at the southwest corner.
      - Failing endpoints
      - Static endpoints
    * - Slow, functional
-     - +16.8
-     - +31.2
+     - +0.7
+     - +38.0
      - 0
-     - 303
+     - 288
    * - Slow, shift
-     - +360.6
-     - +31.2
+     - +173.6
+     - +38.0
      - 0
      - 0
    * - Fast, functional
      - not timed
-     - +6.4
+     - +10.9
      - 0
-     - 303
+     - 288
    * - Fast, shift
      - not timed
-     - +5.1
+     - +10.9
      - 0
      - 0
 
-Every path closes, the crossings between the levels among them.
-
-Run F5 counted the port paths from the mean over all registers. Timed again
-on the same inputs from the top's own registers, the inputs at the top's
-pins lose about 18 ps of setup and its outputs gain about 16 ps. Setup at
-the slow corner in functional mode then fails by 1.1 ps on two endpoints in
-slice 1, from ``noc1_rsp_ready`` into ``u_read_path.u_beats.count[3]`` and
-from ``noc1_wr_data[23]`` (-0.5 ps), where the slice alone has +1.1 ps on
-its NoC inputs. Hold at the fast corner rises from +5.1 ps to +8.5 ps,
-because the worst hold path of F5 started at ``scan_in[5]``. The crossings
-between the levels do not change. The miss stands in the pending list
-until the next flat run.
+The worst setup path runs from ``noc1_rd_id[3]`` into slice 1's read
+queue: a NoC input whose wire crosses the check cache, counted from the
+top's registers, which the tree clocks after the slices. The worst hold
+path lies inside the check cache, on a scan input of bank 2's lock table.
+Every crossing between the levels closes.
 
 .. list-table::
    :header-rows: 1
@@ -184,27 +179,24 @@ until the next flat run.
      - ps
      - Where
    * - Insertion, latest (late arrival)
-     - 533.6
-     - the top's crossbar, ``u_xbar.u_upward.g_source[3]``
+     - 595.3
+     - slice 3, ``u_mc_arbiter``
    * - Insertion, earliest (late arrival)
-     - 487.6
-     - slice 2
-   * - Spread of the late arrivals
-     - 46.0
-     -
+     - 512.5
+     - check cache
    * - Earliest early arrival
-     - 416.8
-     - slice 2, ``u_write_path.g_ack[0].u_id``
-   * - Pessimism on the shared spine
-     - 25.2
-     - ``clk`` to ``clock_spine_repeater_4``
+     - 439.7
+     - check cache, bank 2
    * - Skew with derates
-     - 91.6
+     - 130.6
      - limit 100
 
-Both limits are met at every pin. The late arrivals by level are 513.9 to
-533.6 ps at the top's registers, 489.8 to 529.3 ps in the check cache, and
-487.6 to 526.1 ps over the four slices.
+The clock misses both limits: insertion by 0.3 ps at slice 3, and skew by
+30.6 ps between slice 3 and bank 2 of the check cache. The late arrivals
+by level are 561.4 to 586.1 ps at the top's registers, 512.5 to 539.8 ps in
+the check cache, and 549.8 to 595.3 ps over the four slices. The top's
+tree clocks the check cache's registers about 50 ps ahead of the rest, and
+the miss stands in the pending list (record of the fourth routing).
 
 Port budgets against flat slack
 -------------------------------
@@ -220,7 +212,6 @@ leaves open) shows the worst instance that has one.
 
 The table is generated by ``scripts/flat_report.py`` from the reports of
 ``make flat-timing`` and copied here by ``make flat-table``. Do not edit it
-by hand. The table below is that of run F5, which counted the paths at the
-top's pins from the mean over all registers (section Method).
+by hand. The table below is that of run F6.
 
 .. include:: flat_port_budgets.rst

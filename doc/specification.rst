@@ -548,7 +548,10 @@ of the north band, and a second port buffer strip under the NoC pins.
 The die height is 3.24 + 125.01 + 52.11 + 92.34 + 4.86 = 277.56 um, and its
 width is four slices with 4.32 um between them and 1.08 um at each side,
 416.88 um. The check cache's east edge lines up with slice 3's. Plain
-channels between the slices are 4.32 um, within the 12 um limit.
+channels between the slices are 4.32 um, within the 12 um limit. Macro
+placement snaps each partition to the placement grid, so that in routing
+run R9 slices 0 and 2 and the check cache stand up to 0.072 um east of the
+positions above, and the channel check measures 4.248, 4.392 and 4.248 um.
 
 The region west of the check cache has no rows and holds only the power
 grid. The configuration unit stays in the middle of the band, because from

@@ -350,6 +350,66 @@ design or the flow stands beside this table.
      - 0
      - 6,093
      - Second whole sign-off of every level
+   * - T4
+     - iecc_top
+     - global route, stopped
+     - -264.3 (flow, global route let through)
+     - not judged
+     - not judged
+     - 27% of the die over what detailed routing can fill, up to 533%
+     - not run
+     - not recorded
+     - Fourth routing: the 3:2 outline
+   * - R9
+     - iecc_slice
+     - GDS and views, timing ECO
+     - +16.1 (flow)
+     - 0
+     - +18.4 (flow)
+     - 66 (congestion total, global route)
+     - 0
+     - 9,461
+     - Fourth routing: the 3:2 outline
+   * - R9
+     - iecc_check_cache
+     - GDS and views, timing ECO
+     - +20.6 (flow)
+     - 0
+     - +10.9 (flow)
+     - 12 (congestion total, global route)
+     - 0
+     - 24,176
+     - Fourth routing: the 3:2 outline
+   * - R9
+     - iecc_top
+     - GDS, slices' clock pins one buffer later, timing ECO
+     - +20.7 (flow), +6.0 (sign-off slack)
+     - 0
+     - +17.7 (flow), +17.0 (sign-off slack)
+     - 8 (congestion total, global route)
+     - 0
+     - not recorded
+     - Fourth routing: the 3:2 outline
+   * - T5
+     - iecc_top
+     - GDS, check cache's clock pin three buffers later
+     - -35.8 (flow, after the ECO)
+     - -0.33 (flow)
+     - +17.1 (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Fourth routing: the 3:2 outline
+   * - T6
+     - iecc_top
+     - GDS, every partition's clock pin later
+     - -87.4 (flow, after the ECO)
+     - -1.11 (flow)
+     - +11.8 (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Fourth routing: the 3:2 outline
    * - H1
      - every level
      - hand-off views, read back
