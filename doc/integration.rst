@@ -10,12 +10,13 @@ you time it by its Liberty models or flat with its netlists and
 parasitics. What its ports carry is specified in the interface
 description.
 
-Figures below name the run that made them. Routing run R8 (revision
-6795226) is the top as signed off, on the partitions of routing run R7
-(revision 5ae905b), and flat run F5 times both levels together. The
-outline is being redrawn, so the figures marked R8 or F5 will change with
-the next sign-off. Take the outline and every pin position from the pin
-map and the manifest of your hand-off build, never from this document.
+Figures below name the run that made them. Routing run R9 (revision
+9a63e32) lays out every level on the 3:2 outline, and flat run F6 times
+its levels together. The figures marked R7 or R8 come from the last whole
+sign-off, of the top of routing run R8 (revision 6795226) on the
+partitions of routing run R7 (revision 5ae905b). Take the outline and
+every pin position from the pin map and the manifest of your hand-off
+build, never from this document.
 
 Hand-off views
 --------------
@@ -83,9 +84,34 @@ read in each hand-off.
 Outline and pins
 ----------------
 
-The block is a rectangle with its long edges north and south. In run R8
-it is 397.008 by 290.520 um, and its supply pins are on M9 over the whole
-die. Signal pins are on M5, M6 and M7 at the die edge, 0.4 um deep.
+The block is a rectangle with its long edges north and south. In routing
+run R9 it is 416.88 by 277.56 um (1.50:1, 115,709 um2), and its supply
+pins are on M9 over the whole die. Signal pins are on M5, M6 and M7 at the
+die edge, 0.4 um deep. The check cache stands at the east end of the north
+band, and the region west of it holds only the power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Region (run R9)
+     - Lower left (um)
+     - Size (um)
+   * - South port strip
+     - 0, 0
+     - 416.88 by 3.24
+   * - Slices 0 to 3
+     - 1.08, 105.84, 210.60 and 315.36, all at 3.24
+     - 100.44 by 125.01 each
+   * - Top band
+     - 0, 128.25
+     - 416.88 by 52.11
+   * - Check cache
+     - 20.952, 180.36
+     - 394.848 by 92.34
+   * - North port strip
+     - 0, 272.70
+     - 416.88 by 4.86
 
 .. list-table::
    :header-rows: 1
@@ -109,52 +135,57 @@ die. Signal pins are on M5, M6 and M7 at the die edge, 0.4 um deep.
 ``pins/iecc_top_pin_map.csv`` gives each bus with its edge, layers, pin
 count and first and last position along the edge, and
 ``pins/iecc_top_pins.csv`` every pin shape. Place your NoC and controller
-port logic against its channel's stretch of edge. The controller pins
-are about 8 um from their slice, and the NoC pins about 150 um, because
-the NoC wires cross the check cache.
+port logic against its channel's stretch of edge. In run R9 the
+controller pins are 3.24 um from their slice, and the NoC pins 149.3 um,
+because the NoC wires cross the north strip, the check cache and the band.
 
 Clock
 -----
 
 The clock enters on ``clk`` at the southwest corner and runs along a
 spine of repeaters to a tap in the middle of the block, and from there
-through a balanced tree to every register and SRAM. Flat run F5 measured,
-at the slow corner with the 5% late derate, the arrival of the clock edge
+through a balanced tree to every register and SRAM. The spare flip-flops
+are left out, because their clock pins are tied. In routing run R9 each
+slice's clock pin has a BUFx4 after the tree. Flat run F6 measured, at the
+slow corner with the 5% late derate, the late arrival of the clock edge
 after the edge at ``clk``:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Sinks (run F5)
+   * - Sinks (run F6)
      - Earliest (ps)
      - Latest (ps)
      - Mean (ps)
    * - Every flip-flop and SRAM clock pin
-     - 487.6
-     - 533.6
-     - 506.6
+     - 512.5
+     - 595.3
+     - 558.8
    * - The top's own registers, port registers included
-     - 513.9
-     - 533.6
-     - 523.4
+     - 561.4
+     - 586.1
+     - 575.4
    * - Slices 0 to 3
-     - 487.6
-     - 526.1
-     - 501.8 to 512.7
+     - 549.8
+     - 595.3
+     - 561.0 to 578.4
    * - Check cache
-     - 489.8
-     - 529.3
-     - 504.4
+     - 512.5
+     - 539.8
+     - 524.8
 
-The skew with derates is 91.6 ps against the limit of 100 ps. Your
-controllers and NoC port registers share this clock, so balance your tree
-to them to the same insertion: clock them about 520 ps (run F5) after the
-edge at the block's ``clk`` pin, within the 100 ps skew across the
-hierarchy, and never later than 595 ps. The port budgets below count from
-the mean clock arrival at the top's own registers, which include every
-port register, so a register of yours clocked at that mean sees exactly
-the budget.
+The block itself currently misses the flat clock limits. In run F6 the
+skew with derates is 130.6 ps against the limit of 100 ps, and the latest
+insertion 595.3 ps against 595 ps, because the top's tree clocks the check
+cache's registers about 50 ps ahead of the rest. Your controllers and NoC
+port registers share this clock, so balance your tree to them at the mean
+of the top's own registers: clock them about 575 ps (run F6, late arrival)
+after the edge at the block's ``clk`` pin, within the 100 ps skew budget
+across the hierarchy, and never later than 595 ps. The port budgets below
+count from the mean clock arrival at the top's own registers, which
+include every port register, so a register of yours clocked at that mean
+sees exactly the budget.
 
 Reset
 -----
@@ -239,30 +270,33 @@ both modes.
      - No hold check
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the block's own
-timing. In flat run F5 every path across the partitions closed, with
-setup +16.8 ps at the slow corner and hold +5.1 ps at the fast corner.
+timing. In flat run F6, which counts the port paths from the top's own
+registers, every path across the partitions closes, with setup +0.7 ps at
+the slow corner (``noc1_rd_id[3]`` into slice 1) and hold +10.9 ps at the
+fast corner.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are 1.6 um
 wide straps on M9, running north to south over the whole die, ``VSS`` and
-``VDD`` alternating, 5.4 um apart for each net (run R8). The block's M8
-straps run east to west under them at the same width and pitch, and join
-M7 straps every 2.7 um, which feed the partitions' M6 pins. Connect your
-grid to every M9 strap; the strap positions stand in the pin map under
-``across``. Keep your own M9 off the block's outline except where you
+``VDD`` alternating, 5.4 um apart for each net (runs R8 and R9). The
+block's M8 straps run east to west under them at the same width and pitch,
+and join M7 straps every 2.7 um, which feed the partitions' M6 pins.
+Connect your grid to every M9 strap; the strap positions stand in the pin
+map under ``across``. Keep your own M9 off the block's outline except where you
 join its straps, because the abstract blocks every layer.
 
 The block's static drop limit is 3% per rail, 2.25% for the top level and
 0.75% for each partition, and sign-off measured it with every M9 strap at
 the supply. The worst sum of the levels' drops was 1.689% on ``VDD``
 (1.144% in the top in run R8 and 0.545% in the check cache in run R7).
-Your grid may therefore drop 1.31% (9.2 mV at 0.70 V) up to the block's
-straps while every cell in the block stays within 3%. This share will
-change with the sign-off of the new outline. Sign-off's power analysis of
-run R8 gave 261.8 mW for the whole block on the bench's workload, of which
-120 mW are the SRAMs at their assumed power.
+On these runs your grid may drop 1.31% (9.2 mV at 0.70 V) up to the
+block's straps while every cell in the block stays within 3%. Sign-off's
+power analysis of run R8 gave 261.8 mW for the whole block on the bench's
+workload, of which 120 mW are the SRAMs at their assumed power. The whole
+sign-off of routing run R9 will restate the drops, your grid's share and
+the power in the release record.
 
 Scan
 ----
@@ -271,10 +305,11 @@ The block has 82 scan chains, each with its own ``scan_in`` and
 ``scan_out`` bit, and one ``scan_en``. Bits 5 to 0 are the top's own
 chains, bits ``6+14s`` to ``19+14s`` the chains of slice ``s``, and bits
 81 to 62 the check cache's. Every flip-flop is scanned except the 24 of the
-reset synchronizers, and the clock gates are enabled by ``scan_en``. The
-longest chain holds 950 flip-flops, and the scan shift simulation of runs
-R7 and R8 shifted every chain clean. Shift with ``scan_en`` at 1 at
-100 MHz on ``clk``, with the shift budgets above. A chain may invert its
+reset synchronizers and the spare flip-flops, and the clock gates are
+enabled by ``scan_en``. In runs R7 and R8 the longest chain held 950
+flip-flops, and the scan shift simulation shifted every chain clean.
+Shift with ``scan_en`` at 1 at 100 MHz on ``clk``, with the shift budgets
+above. A chain may invert its
 data, because the kit's scan flip-flop has only an inverted output: take
 each chain's polarity from the netlist.
 
@@ -284,43 +319,59 @@ Known limits
 * The SRAMs have a typical timing view only. They carry a 10% derate both
   ways, and every timing figure and every timing model of the block is an
   estimate.
-* The outline is being redrawn to the 3:2 aspect of the specification.
-  The sign-off pending list holds this one open item: the aspect of 1.367
-  (run R8) against the 1.45 to 1.55 of the locked limits.
-* The margins are thin in places: the slice's setup slack at sign-off is
-  +1.5 ps and the top's +4.7 ps, flat hold at the fast corner +5.1 ps, and
-  flat skew 91.6 of 100 ps (runs R7, R8 and F5).
+* The block misses the flat clock limits in flat run F6, with a skew of
+  130.6 ps against 100 ps and an insertion of 595.3 ps against 595 ps. The
+  top's tree clocks the check cache's registers about 50 ps ahead of the
+  rest. The sign-off pending list holds this one open item (the flat
+  clock).
+* The margins are thin on the NoC inputs. The top's sign-off slack run on
+  routing run R9 gives setup +6.0 ps, worst on the NoC inputs of slice 1,
+  and hold +17.0 ps. Flat run F6 gives setup +0.7 ps (``noc1_rd_id[3]``
+  into slice 1) and hold +10.9 ps. These inputs' wires cross the check
+  cache, and their paths count from the top's own registers, which the
+  tree clocks after the slices. The BUFx4 on each slice's clock pin after
+  the tree is there to give them time.
 * The slow and fast SPEF carry the same parasitics, since the kit has one
   RC corner.
-* A slice accepts 15 lines of writes, not 16, while the controller's write
-  port is held (specification, section RTL freeze).
 
-Signed-off run
---------------
+Sign-off
+--------
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Level
-     - Whole sign-off
+     - Result
      - Run and revision
    * - Slice
-     - PASS, setup +1.5 ps, hold +13.6 ps
+     - whole sign-off PASS, setup +1.5 ps, hold +13.6 ps
      - routing run R7, revision 5ae905b
    * - Check cache
-     - PASS, setup +35.2 ps, hold +4.4 ps
+     - whole sign-off PASS, setup +35.2 ps, hold +4.4 ps
      - routing run R7, revision 5ae905b
    * - Top
-     - PASS, setup +4.7 ps, hold +15.1 ps, drop 1.144% on ``VDD``
+     - whole sign-off PASS, setup +4.7 ps, hold +15.1 ps, drop 1.144%
+       on ``VDD``
      - routing run R8, revision 6795226
    * - Flat timing and clock
      - setup +16.8 ps, hold +5.1 ps, insertion 487.6 to 533.6 ps, skew
        91.6 ps
      - flat run F5
+   * - Top
+     - slack and electrical checks, setup +6.0 ps, hold +17.0 ps
+     - routing run R9, revision 9a63e32
+   * - Flat timing and clock
+     - setup +0.7 ps, hold +10.9 ps, insertion 512.5 to 595.3 ps, skew
+       130.6 ps, clock pending
+     - flat run F6
 
-The RTL is frozen at revision 55785e9, and every layout above was built
-from it.
+The first four rows are the last whole sign-off. The layouts of routing
+run R9 have had the top's slack and electrical checks and flat run F6, and
+their whole sign-off will restate every figure in the release record. The
+RTL was frozen at revision 55785e9, and the layouts of runs R7 and R8 were
+built from it. Run R9 adds two changes to the slice's intake, revisions
+2a5b86b and 7165aab (specification, section RTL freeze).
 
 ECOs
 ----
@@ -386,12 +437,16 @@ functional one takes the copy's:
    except = ["spare_*"]
    reason = "a metal-only change reconnects spare cells on M2 to M4"
 
-A metal-only ECO uses the spare cells. They are named ``spare_*``, are
-placed after global placement with their inputs tied, and keep their
-places in the released layout. The ECO's script disconnects a spare's
-inputs from their ties, connects them and its output to the changed nets,
-removes the wires of every net whose pins changed, and routes those nets
-again incrementally, leaving every cell, fill and base layer in place.
+A metal-only ECO uses the spare cells, which every level carries from
+routing run R9 on. They stand in groups, each with one cell of every spare
+kind beside a tie-low cell, spread on a grid over the level's free rows
+(specification, section Spare cells). They are named ``spare_*``, are
+placed after global placement with their inputs tied and their outputs
+open, and keep their places in the released layout. The ECO's script
+disconnects a spare's inputs from their ties, connects them and its output
+to the changed nets, removes the wires of every net whose pins changed,
+and routes those nets again incrementally, leaving every cell, fill and
+base layer in place.
 The ``[frozen]`` table then holds the base layers, pins, outline and clock
 tree to the start and allows wiring only on the layers that it names.
 
