@@ -7,10 +7,11 @@ set mode $::env(SIGNOFF_MODE)
 set report [open $::env(FLAT_REPORT) w]
 puts $report "flat timing $::env(FLAT_TOP) corner $corner mode $mode"
 
-# Find the partition instances
+# Find the partition instances. The hand-off's flat netlist writes each further copy of a
+# partition as a module of its own, named after the partition with a number.
 set instances {}
 foreach partition [dict keys $port_groups] {
-  foreach cell [get_cells -quiet -filter "ref_name == $partition" *] {
+  foreach cell [get_cells -quiet -filter "ref_name =~ ${partition}*" *] {
     lappend instances [get_full_name $cell] $partition
   }
 }
