@@ -12,9 +12,9 @@ description.
 
 Figures below name the run that made them. Routing run R9 (revision
 9a63e32) lays out every level on the 3:2 outline, and flat run F6 times
-its levels together. The figures marked R7 or R8 come from the last whole
-sign-off, of the top of routing run R8 (revision 6795226) on the
-partitions of routing run R7 (revision 5ae905b). Take the outline and
+its levels together; ``make signoff`` from a clean clone of that revision
+gave the whole sign-off of every level. Figures marked R7 or R8 come from
+the earlier outline. Take the outline and
 every pin position from the pin map and the manifest of your hand-off
 build, never from this document.
 
@@ -289,14 +289,12 @@ join its straps, because the abstract blocks every layer.
 
 The block's static drop limit is 3% per rail, 2.25% for the top level and
 0.75% for each partition, and sign-off measured it with every M9 strap at
-the supply. The worst sum of the levels' drops was 1.689% on ``VDD``
-(1.144% in the top in run R8 and 0.545% in the check cache in run R7).
-On these runs your grid may drop 1.31% (9.2 mV at 0.70 V) up to the
-block's straps while every cell in the block stays within 3%. Sign-off's
-power analysis of run R8 gave 261.8 mW for the whole block on the bench's
-workload, of which 120 mW are the SRAMs at their assumed power. The whole
-sign-off of routing run R9 will restate the drops, your grid's share and
-the power in the release record.
+the supply. In the whole sign-off of routing run R9 the worst sum of the
+levels' drops was 1.906% on ``VSS`` (1.395% in the top and 0.511% in the
+check cache), and 1.373% on ``VDD``. Your grid may therefore drop 1.09%
+(7.6 mV at 0.70 V) up to the block's straps while every cell in the block
+stays within 3%. Sign-off's power analysis of R9 gave 262.9 mW for the
+whole block on the bench's workload.
 
 Scan
 ----
@@ -306,7 +304,7 @@ The block has 82 scan chains, each with its own ``scan_in`` and
 chains, bits ``6+14s`` to ``19+14s`` the chains of slice ``s``, and bits
 81 to 62 the check cache's. Every flip-flop is scanned except the 24 of the
 reset synchronizers and the spare flip-flops, and the clock gates are
-enabled by ``scan_en``. In runs R7 and R8 the longest chain held 950
+enabled by ``scan_en``. In runs R7 to R9 the longest chain held 950
 flip-flops, and the scan shift simulation shifted every chain clean.
 Shift with ``scan_en`` at 1 at 100 MHz on ``clk``, with the shift budgets
 above. A chain may invert its
@@ -345,32 +343,23 @@ Sign-off
      - Result
      - Run and revision
    * - Slice
-     - whole sign-off PASS, setup +1.5 ps, hold +13.6 ps
-     - routing run R7, revision 5ae905b
+     - whole sign-off PASS, setup +19.0 ps, hold +17.8 ps, drop 0.453%
+     - routing run R9, revision 9a63e32
    * - Check cache
-     - whole sign-off PASS, setup +35.2 ps, hold +4.4 ps
-     - routing run R7, revision 5ae905b
+     - whole sign-off PASS, setup +34.3 ps, hold +10.6 ps, drop 0.545%
+     - routing run R9, revision 9a63e32
    * - Top
-     - whole sign-off PASS, setup +4.7 ps, hold +15.1 ps, drop 1.144%
-       on ``VDD``
-     - routing run R8, revision 6795226
-   * - Flat timing and clock
-     - setup +16.8 ps, hold +5.1 ps, insertion 487.6 to 533.6 ps, skew
-       91.6 ps
-     - flat run F5
-   * - Top
-     - slack and electrical checks, setup +6.0 ps, hold +17.0 ps
+     - whole sign-off PASS, setup +6.0 ps, hold +17.0 ps, drop 1.395%
+       on ``VSS``
      - routing run R9, revision 9a63e32
    * - Flat timing and clock
      - setup +0.7 ps, hold +10.9 ps, insertion 512.5 to 595.3 ps, skew
        130.6 ps, clock pending
      - flat run F6
 
-The first four rows are the last whole sign-off. The layouts of routing
-run R9 have had the top's slack and electrical checks and flat run F6, and
-their whole sign-off will restate every figure in the release record. The
-RTL was frozen at revision 55785e9, and the layouts of runs R7 and R8 were
-built from it. Run R9 adds two changes to the slice's intake, revisions
+These are the figures of ``make signoff`` from a clean clone of revision
+9a63e32 (record of the third whole sign-off). The RTL was frozen at
+revision 55785e9, and R9 adds two changes to the slice's intake, revisions
 2a5b86b and 7165aab (specification, section RTL freeze).
 
 ECOs

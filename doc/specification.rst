@@ -862,27 +862,28 @@ because the SRAMs have only a typical timing view.
    :widths: 22 26 26 26
 
    * - Level
-     - Placement run P2, setup WNS
+     - Placement, setup WNS
      - Whole sign-off, setup WNS
      - Whole sign-off, hold WNS
-   * - Slice (routing run R7)
-     - +33.1 ps
-     - +1.5 ps
-     - +13.6 ps
-   * - Check cache (routing run R7)
-     - +49.9 ps
-     - +35.2 ps
-     - +4.4 ps
-   * - Top, partitions as routed views (routing run R8)
-     - +54.6 ps
-     - +4.7 ps
-     - +15.1 ps
+   * - Slice (routing run R9)
+     - +51.0 ps
+     - +19.0 ps
+     - +17.8 ps
+   * - Check cache (routing run R9)
+     - +50.8 ps
+     - +34.3 ps
+     - +10.6 ps
+   * - Top, partitions as routed views (routing run R9)
+     - +54.3 ps
+     - +6.0 ps
+     - +17.0 ps
 
 Every level finished detailed routing with no violation, and sign-off's
-DRC found none. The whole sign-off of the slice and the check cache gave
-SIGNOFF PASS, and the top's too. The runs that led here, with
-their failures, are recorded with the runs (routing runs R1 to R8, flat
-runs F1 to F5).
+DRC found none. The whole sign-off gave SIGNOFF PASS at the slice, the check cache and the top. The runs that led
+here, with their failures, are recorded with the runs (routing runs R1 to
+R9, flat runs F1 to F6). Routing runs R7 and R8 on the earlier outline had
+given +1.5 and +13.6 ps at the slice, +35.2 and +4.4 ps at the check cache
+and +4.7 and +15.1 ps at the top.
 
 Clocking
 --------

@@ -390,6 +390,36 @@ design or the flow stands beside this table.
      - 0
      - not recorded
      - Fourth routing: the 3:2 outline
+   * - R9
+     - iecc_slice
+     - whole sign-off, PASS
+     - +19.0 (sign-off)
+     - 0
+     - +17.8 (sign-off)
+     - 66 (congestion total, global route)
+     - 0
+     - 8,998
+     - Third whole sign-off of every level
+   * - R9
+     - iecc_check_cache
+     - whole sign-off, PASS
+     - +34.3 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 12 (congestion total, global route)
+     - 0
+     - 12,264
+     - Third whole sign-off of every level
+   * - R9
+     - iecc_top
+     - whole sign-off, PASS
+     - +6.0 (sign-off)
+     - 0
+     - +17.0 (sign-off)
+     - 8 (congestion total, global route)
+     - 0
+     - 6,415
+     - Third whole sign-off of every level
    * - T5
      - iecc_top
      - GDS, check cache's clock pin three buffers later

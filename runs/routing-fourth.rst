@@ -9,6 +9,21 @@ five minutes from floorplan to GDS. Trial T4 and the intermediate R9 layouts
 below were built in the working checkout; the figures of the final R9
 layouts come from the whole sign-off (run record Third whole sign-off).
 
+Layouts of R9
+-------------
+
+.. image:: ../doc/images/iecc_top.png
+   :width: 600
+   :alt: Top of R9: check cache at the east end of the north band, band, four slices
+
+.. image:: ../doc/images/iecc_check_cache.png
+   :width: 600
+   :alt: Check cache of R9: four banks, each with its data ways at the sides and tags below
+
+.. image:: ../doc/images/iecc_slice.png
+   :width: 300
+   :alt: Slice of R9: the write-buffer SRAMs back to back at the middle of the south edge
+
 Congestion: the north strip (trial T4)
 --------------------------------------
 
