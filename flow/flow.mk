@@ -163,12 +163,14 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: grt-%
 run-route-%:
 	$(call ORFS,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed database: a buffer back on each data port that timing repair left bare,
-# with only the new cells legalized and the touched nets routed again
+# ECO on the routed database: a buffer back on each data port that timing repair left bare, and
+# the clock changes that a level names, with only the new cells legalized and the touched nets
+# routed again
 ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
 	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/eco --log $(BUILD)/$*/eco.log \
-	  --file $(BUILD)/$*/stamps/route --file flow/scripts/eco_ports.tcl --file tools/eco_timing.tcl \
+	  --file $(BUILD)/$*/stamps/route --file flow/scripts/eco_ports.tcl --file flow/scripts/eco_clock.tcl \
+	  --file tools/eco_timing.tcl \
 	  --file flow/$*/config.mk --value "$(ECO_PORT_BUFFER)" -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-eco-$*
 

@@ -84,6 +84,16 @@ export CLOCK_BUDGET = 595
 export PARTITION_CLOCK_DELAYS = u_slice0 BUFx4_ASAP7_75t_L u_slice1 BUFx4_ASAP7_75t_L \
   u_slice2 BUFx4_ASAP7_75t_L u_slice3 BUFx4_ASAP7_75t_L
 
+# Flat clock, as an ECO on the routed layout so that nothing else moves: in flat run F6 the check
+# cache's registers arrived at 512.5 to 539.8 ps (late, slow corner), about 45 ps ahead of the
+# slices' (548.5 to 595.3) and the top's (561.4 to 586.1), and slice 3 was 0.3 ps over the
+# insertion limit. A BUFx4 on the check cache's clock pin moves its registers about 38 ps later.
+# Slice 3's delay buffer as a BUFx4f was about 10 ps faster in a trial timing (slow corner, the
+# routed wires of F6). The paths between the check cache and the rest kept 128 ps of setup and
+# 92 ps of hold in F6.
+export ECO_CLOCK_DELAYS = u_check_cache BUFx4_ASAP7_75t_L
+export ECO_CLOCK_SIZES = u_slice3 BUFx4f_ASAP7_75t_L
+
 # Repair: hold at both corners, with the partitions' hold at their pins taken from their views.
 # Keep 20 ps of hold and 10 ps of setup, because in run R2 flat timing read the crossings up to
 # 11 ps worse than the top's own flow, and sign-off read its setup 8 ps worse.
@@ -101,8 +111,11 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_setup.tcl
 
 # Timing ECO on the routed layout: the NoC wires across the check cache leave the top's setup
 # slack within a few ps of zero at sign-off (routing run R9), with drivers that repair sized
-# before the wires were routed
-export ECO_SETUP_MARGIN = 15
+# before the wires were routed. The NoC inputs read about 9 ps worse at sign-off than the ECO's
+# last round, and about 8 ps worse again in flat timing, which derates the slices' input paths
+# and their clocks where the slices' views carry nominal delays (with the clock ECO: flow +16.0,
+# sign-off +7.0, flat -1.6 ps at slice 2), so the ECO aims at 25 ps.
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 10
 
 # The partitions' SRAMs have no layout of their own

@@ -1,4 +1,5 @@
-# ECO on the routed database: a buffer on every data port that meets logic directly.
+# ECO on the routed database: a buffer on every data port that meets logic directly, and the
+# clock changes that a level names (eco_clock.tcl).
 #
 # The floorplan stage buffers every data port, but timing repair after it may take such a buffer
 # out again (routing run R4 of the slice lost the one on mc_wr_ready). This stage puts one back
@@ -6,6 +7,7 @@
 # fills again. With nothing to mend it writes the database unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_clock.tcl]
 load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
@@ -69,8 +71,11 @@ proc eco_port_place {bterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+set clock_changes [expr {([info exists ::env(ECO_CLOCK_SIZES)] && $::env(ECO_CLOCK_SIZES) ne "")
+  || ([info exists ::env(ECO_CLOCK_DELAYS)] && $::env(ECO_CLOCK_DELAYS) ne "")}]
+
 remove_fillers
-if {[llength $inputs] + [llength $outputs] > 0} {
+if {[llength $inputs] + [llength $outputs] > 0 || $clock_changes} {
   # Hold every placed cell where it stands; only the new buffers move into rows
   set held {}
   foreach inst [$block getInsts] {
@@ -100,6 +105,9 @@ if {[llength $inputs] + [llength $outputs] > 0} {
     puts "ECO: output [$bterm getName] is now driven by [get_full_name $buffer] ($buffer_master)"
     lappend touched $net
   }
+  if {$clock_changes} {
+    lappend touched {*}[eco_clock_changes $block]
+  }
 
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -108,7 +116,7 @@ if {[llength $inputs] + [llength $outputs] > 0} {
   check_placement -verbose
 
   # Route the touched nets and the new ones again from their guides
-  foreach net $touched {
+  foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
