@@ -104,6 +104,17 @@ signoff:
 	test $$status -eq 0 && echo "signoff: every level and every own check passed" \
 	  || { echo "signoff: failed, see the steps above"; exit 1; }
 
+# Release: the whole sign-off above at the release bars, judged against the committed record of
+# main figures, then the hand-off views and their read-back, all from the same layouts
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_BARS=--release || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-read || status=1; \
+	test $$status -eq 0 && echo "release: sign-off, hand-off and read-back passed" \
+	  || { echo "release: failed, see the steps above"; exit 1; }
+
 -include tools/tools.mk
 -include tools/simulation.mk
 -include flow/flow.mk

@@ -222,9 +222,12 @@ floorplan-iecc_top: $(foreach partition,$(PARTITIONS),views-$(partition))
 FINAL_INPUTS_iecc_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/stamps/gds)
 
 # Whole sign-off of one level; run one at a time, because each takes most of the memory. The
-# run renews the level's row of main figures in runs/signoff.csv, which is committed.
+# run renews the level's row of main figures in runs/signoff.csv, which is committed. With
+# SIGNOFF_BARS=--release it judges the release bars instead and compares its figures with the
+# committed rows, which it leaves as they are.
+SIGNOFF_BARS ?= --record
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-%
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$*
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(BUILD)/signoff/$*
 
 # Placement checks against the floorplan and scan targets
 $(foreach level,$(LEVELS),check-$(level)): check-%: place-%
