@@ -57,7 +57,7 @@ iecc_top,max_delays_ns,1
 iecc_top,outline_aspect,1.50195
 iecc_top,period_ns,1
 iecc_top,power_mw,262.919
-iecc_top,setup_slack_ns,0.006
+iecc_top,setup_slack_ns,0.021002
 iecc_top,synth_cells,14957
 iecc_top,timed_endpoints,30834
 iecc_top,wire_length_um,810191
