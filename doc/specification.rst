@@ -972,13 +972,21 @@ On the 3:2 outline (routing run R9) the top's own registers are reached at
 left the partitions' registers ahead of them. The top's clock tree step
 therefore puts a BUFx4 on each slice's clock pin once the tree is built,
 about 38 ps, which the NoC inputs into the slices need at the top's
-sign-off. The check cache's registers still lie about 50 ps ahead of the
-rest: flat timing of R9 measures 439.7 to 595.3 ps of insertion with
-derates and 130.6 ps of skew, over both limits. Two trials that also
-delayed the check cache's clock pin broke the top's routed timing, and the
-miss stands in the pending list (record of the fourth routing). Hold on
-paths between partitions falls to the top, which repairs it in the band and
-the channels.
+sign-off. The check cache's registers still lay about 45 ps ahead of the
+rest, and slice 3's about 10 ps behind: flat timing of R9 measured 595.3 ps
+of insertion and 130.6 ps of skew, over both limits. Two trials that
+delayed the check cache's clock pin in the clock tree step broke the top's
+routed timing (record of the fourth routing).
+
+Routing run R10 makes both moves as an ECO on the routed top, where nothing
+else moves: a BUFx4 on the check cache's clock pin, and slice 3's delay
+buffer resized to BUFx4f (settings ``ECO_CLOCK_DELAYS`` and
+``ECO_CLOCK_SIZES`` of the top). Flat run F8 measures 545.1 to 586.1 ps of
+insertion (late arrival) and 92.8 ps of skew with derates, within both
+limits (record of the fifth routing). A change to the top's tree or to a
+partition's tree needs these cells chosen again from a new flat clock
+report. Hold on paths between partitions falls to the top, which repairs it
+in the band and the channels.
 
 Port budgets
 ------------
@@ -1164,40 +1172,40 @@ timing gives the method and its pass rules, and its section Port budgets
 against flat slack compares every port group
 of both partitions with its flat slack. Flat run F5, on the routed
 partitions of routing run R7 and the routed top of run R8, closed every
-path. It counted the paths at the top's pins from the mean clock arrival
+path, counting the paths at the top's pins from the mean clock arrival
 over all registers. Flat timing now counts them from the top's own
-registers, as the top's sign-off does, and the same layouts timed that way
-miss setup by 1.1 ps on two NoC inputs of slice 1 (document Flat timing,
-section Results of run F5).
+registers, as the top's sign-off does. Flat run F8, on the layouts of
+routing run R10, closes every path and meets the clock limits (document
+Flat timing, section Results of run F8).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 40 20
 
    * - Check
-     - Run F5
+     - Run F8
      - Limit
    * - Setup, slow corner, functional mode
      - +16.8 ps
      - 0
    * - Setup, slow corner, shift mode
-     - +360.6 ps
+     - +172.3 ps
      - 0
    * - Hold, fast corner
-     - +6.4 ps (functional), +5.1 ps (shift)
+     - +10.9 ps (functional and shift)
      - 0
    * - Hold, slow corner
-     - +31.2 ps
+     - +38.0 ps
      - 0
    * - Clock insertion at every flip-flop and SRAM (late arrival)
-     - 487.6 to 533.6 ps
+     - 545.1 to 586.1 ps
      - 595 ps
    * - Clock skew with derates
-     - 91.6 ps
+     - 92.8 ps
      - 100 ps
 
 The skew is counted as in section Clocking. The late arrivals alone spread
-by 46.0 ps, and early against late adds the rest.
+by 41.0 ps, and early against late adds the rest.
 
 Power
 -----
@@ -1356,13 +1364,16 @@ property that traffic drains).
        queue and the crossbar, a second set, the flush walk, and more than
        one credit.
 
-The pipeline model at the size above explores 4,252,063 states in 81 s
-without an error. The message model, with slice 0 writing one line, slice
-1 using only the other line and a write buffer of one line, explores
-9,010,756 states in 207 s without an error. At the size in its file (two
-lines written by slice 0, both also used by slice 1, and a write buffer of
-two lines) it has not been run to completion within five minutes, so that
-size is not checked.
+Both models are run by ``make model`` with the sizes in their files. In
+the run of 2026-12-22 (rumur 2025.02.02, four threads) the pipeline model
+at the size above explored 8,287,354 states in 87 s, and the message
+model, with slice 0 writing one line, slice 1 using only the other line
+and a write buffer of one line, 5,354,659 states in 54 s, both without an
+error. An earlier text here gave 4,252,063 and 9,010,756 states for them;
+no record names the run or the sizes behind those figures. A larger
+message model (two lines written by slice 0, both also used by slice 1,
+and a write buffer of two lines) has not been run to completion within
+five minutes, so that size is not checked.
 
 F1. The oldest read can be left without a check-line buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
