@@ -10,11 +10,13 @@ you time it by its Liberty models or flat with its netlists and
 parasitics. What its ports carry is specified in the interface
 description.
 
-Figures below name the run that made them. Routing run R9 (revision
-9a63e32) lays out every level on the 3:2 outline, and flat run F6 times
-its levels together; ``make signoff`` from a clean clone of that revision
-gave the whole sign-off of every level. Figures marked R7 or R8 come from
-the earlier outline. Take the outline and
+Figures below name the run that made them. Release 1.0 is revision
+c2ce364: routing run R10 lays out every level on the 3:2 outline (the
+layouts of routing run R9, with the clock ECO on the routed top), flat run
+F8 times its levels together, and ``make release`` from a clean clone of
+that revision gave the whole sign-off of every level at the release bars
+and the hand-off views. Figures marked R7 or R8 come from the earlier
+outline. Take the outline and
 every pin position from the pin map and the manifest of your hand-off
 build, never from this document.
 
@@ -145,47 +147,48 @@ Clock
 The clock enters on ``clk`` at the southwest corner and runs along a
 spine of repeaters to a tap in the middle of the block, and from there
 through a balanced tree to every register and SRAM. The spare flip-flops
-are left out, because their clock pins are tied. In routing run R9 each
-slice's clock pin has a BUFx4 after the tree. Flat run F6 measured, at the
-slow corner with the 5% late derate, the late arrival of the clock edge
-after the edge at ``clk``:
+are left out, because their clock pins are tied. In routing run R10 each
+slice's clock pin has a delay buffer after the tree (BUFx4, slice 3
+BUFx4f), and the check cache's clock pin a BUFx4 put in by the ECO stage
+on the routed top. Flat run F8 measured, at the slow corner with the 5%
+late derate, the late arrival of the clock edge after the edge at ``clk``:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Sinks (run F6)
+   * - Sinks (run F8)
      - Earliest (ps)
      - Latest (ps)
      - Mean (ps)
    * - Every flip-flop and SRAM clock pin
-     - 512.5
-     - 595.3
-     - 558.8
-   * - The top's own registers, port registers included
-     - 561.4
+     - 545.1
      - 586.1
-     - 575.4
+     - 564.4
+   * - The top's own registers, port registers included
+     - 560.6
+     - 585.8
+     - 574.5
    * - Slices 0 to 3
-     - 549.8
-     - 595.3
-     - 561.0 to 578.4
+     - 548.6
+     - 586.1
+     - 561.0 to 569.1
    * - Check cache
-     - 512.5
-     - 539.8
-     - 524.8
+     - 545.1
+     - 572.4
+     - 557.4
 
-The block itself currently misses the flat clock limits. In run F6 the
-skew with derates is 130.6 ps against the limit of 100 ps, and the latest
-insertion 595.3 ps against 595 ps, because the top's tree clocks the check
-cache's registers about 50 ps ahead of the rest. Your controllers and NoC
-port registers share this clock, so balance your tree to them at the mean
-of the top's own registers: clock them about 575 ps (run F6, late arrival)
-after the edge at the block's ``clk`` pin, within the 100 ps skew budget
-across the hierarchy, and never later than 595 ps. The port budgets below
-count from the mean clock arrival at the top's own registers, which
-include every port register, so a register of yours clocked at that mean
-sees exactly the budget.
+The block meets the flat clock limits: in run F8 the skew with derates is
+92.8 ps against the limit of 100 ps, and the latest insertion 586.1 ps
+against 595 ps. Your controllers and NoC port registers share this clock,
+so balance your tree to them at the mean of the top's own registers: clock
+them about 575 ps (run F8, late arrival) after the edge at the block's
+``clk`` pin, within the 100 ps skew budget across the hierarchy, and never
+later than 595 ps. The skew budget is nearly used inside the block (7 ps
+left in F8), so a register of yours clocked far from that mean adds to the
+block's own spread. The port budgets below count from the mean clock
+arrival at the top's own registers, which include every port register, so
+a register of yours clocked at that mean sees exactly the budget.
 
 Reset
 -----
@@ -270,10 +273,10 @@ both modes.
      - No hold check
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the block's own
-timing. In flat run F6, which counts the port paths from the top's own
-registers, every path across the partitions closes, with setup +0.7 ps at
-the slow corner (``noc1_rd_id[3]`` into slice 1) and hold +10.9 ps at the
-fast corner.
+timing. In flat run F8, which counts the port paths from the top's own
+registers, every path across the partitions closes, with setup +16.8 ps at
+the slow corner (``noc2_rd_addr[18]`` into slice 2) and hold +10.9 ps at
+the fast corner.
 
 Power
 -----
@@ -289,11 +292,11 @@ join its straps, because the abstract blocks every layer.
 
 The block's static drop limit is 3% per rail, 2.25% for the top level and
 0.75% for each partition, and sign-off measured it with every M9 strap at
-the supply. In the whole sign-off of routing run R9 the worst sum of the
+the supply. In the release sign-off of routing run R10 the worst sum of the
 levels' drops was 1.906% on ``VSS`` (1.395% in the top and 0.511% in the
 check cache), and 1.373% on ``VDD``. Your grid may therefore drop 1.09%
 (7.6 mV at 0.70 V) up to the block's straps while every cell in the block
-stays within 3%. Sign-off's power analysis of R9 gave 262.9 mW for the
+stays within 3%. Sign-off's power analysis of R10 gave 262.9 mW for the
 whole block on the bench's workload.
 
 Scan
@@ -304,7 +307,7 @@ The block has 82 scan chains, each with its own ``scan_in`` and
 chains, bits ``6+14s`` to ``19+14s`` the chains of slice ``s``, and bits
 81 to 62 the check cache's. Every flip-flop is scanned except the 24 of the
 reset synchronizers and the spare flip-flops, and the clock gates are
-enabled by ``scan_en``. In runs R7 to R9 the longest chain held 950
+enabled by ``scan_en``. In runs R7 to R10 the longest chain held 950
 flip-flops, and the scan shift simulation shifted every chain clean.
 Shift with ``scan_en`` at 1 at 100 MHz on ``clk``, with the shift budgets
 above. A chain may invert its
@@ -317,18 +320,19 @@ Known limits
 * The SRAMs have a typical timing view only. They carry a 10% derate both
   ways, and every timing figure and every timing model of the block is an
   estimate.
-* The block misses the flat clock limits in flat run F6, with a skew of
-  130.6 ps against 100 ps and an insertion of 595.3 ps against 595 ps. The
-  top's tree clocks the check cache's registers about 50 ps ahead of the
-  rest. The sign-off pending list holds this one open item (the flat
-  clock).
-* The margins are thin on the NoC inputs. The top's sign-off slack run on
-  routing run R9 gives setup +6.0 ps, worst on the NoC inputs of slice 1,
-  and hold +17.0 ps. Flat run F6 gives setup +0.7 ps (``noc1_rd_id[3]``
-  into slice 1) and hold +10.9 ps. These inputs' wires cross the check
+* The flat clock meets its limits with little to spare: 92.8 ps of skew
+  against 100 ps in flat run F8, 586.1 ps of insertion against 595 ps.
+  The check cache's clock pin and slice 3's carry delay cells that the top's
+  ECO stage chose from flat arrivals; a later change to any clock tree
+  needs them chosen again.
+* The NoC inputs have the least setup margin: the top's sign-off of
+  release 1.0 gives setup +21.0 ps (``noc1_wr_data[106]`` into slice 1)
+  and hold +17.0 ps, and flat run F8 setup +16.8 ps (``noc2_rd_addr[18]``
+  into slice 2) and hold +10.9 ps. These inputs' wires cross the check
   cache, and their paths count from the top's own registers, which the
-  tree clocks after the slices. The BUFx4 on each slice's clock pin after
-  the tree is there to give them time.
+  tree clocks a little after the slices' registers. The BUFx4 on each
+  slice's clock pin after the tree is there to give them time.
+* The sign-off pending list is empty.
 * The slow and fast SPEF carry the same parasitics, since the kit has one
   RC corner.
 
@@ -343,24 +347,25 @@ Sign-off
      - Result
      - Run and revision
    * - Slice
-     - whole sign-off PASS, setup +19.0 ps, hold +17.8 ps, drop 0.453%
-     - routing run R9, revision 9a63e32
+     - release sign-off PASS, setup +19.0 ps, hold +17.8 ps, drop 0.453%
+     - release 1.0, routing run R10, revision c2ce364
    * - Check cache
-     - whole sign-off PASS, setup +34.3 ps, hold +10.6 ps, drop 0.545%
-     - routing run R9, revision 9a63e32
+     - release sign-off PASS, setup +34.3 ps, hold +10.6 ps, drop 0.545%
+     - release 1.0, routing run R10, revision c2ce364
    * - Top
-     - whole sign-off PASS, setup +6.0 ps, hold +17.0 ps, drop 1.395%
+     - release sign-off PASS, setup +21.0 ps, hold +17.0 ps, drop 1.395%
        on ``VSS``
-     - routing run R9, revision 9a63e32
+     - release 1.0, routing run R10, revision c2ce364
    * - Flat timing and clock
-     - setup +0.7 ps, hold +10.9 ps, insertion 512.5 to 595.3 ps, skew
-       130.6 ps, clock pending
-     - flat run F6
+     - setup +16.8 ps, hold +10.9 ps, insertion 545.1 to 586.1 ps, skew
+       92.8 ps
+     - flat run F8, equal in the release run
 
-These are the figures of ``make signoff`` from a clean clone of revision
-9a63e32 (record of the third whole sign-off). The RTL was frozen at
-revision 55785e9, and R9 adds two changes to the slice's intake, revisions
-2a5b86b and 7165aab (specification, section RTL freeze).
+These are the figures of ``make release`` from a clean clone of revision
+c2ce364 (record of release 1.0), which also built the hand-off views and
+read them back. The RTL was frozen at revision 55785e9, and R9 and R10
+carry two changes to the slice's intake, revisions 2a5b86b and 7165aab
+(specification, section RTL freeze).
 
 ECOs
 ----

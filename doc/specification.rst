@@ -873,15 +873,17 @@ because the SRAMs have only a typical timing view.
      - +50.8 ps
      - +34.3 ps
      - +10.6 ps
-   * - Top, partitions as routed views (routing run R9)
+   * - Top, partitions as routed views (routing run R10)
      - +54.3 ps
-     - +6.0 ps
+     - +21.0 ps
      - +17.0 ps
 
 Every level finished detailed routing with no violation, and sign-off's
-DRC found none. The whole sign-off gave SIGNOFF PASS at the slice, the check cache and the top. The runs that led
+DRC found none. The whole sign-off at the release bars (release 1.0,
+revision c2ce364) gave SIGNOFF PASS at the slice, the check cache and the
+top; the partitions' layouts of R10 are those of R9. The runs that led
 here, with their failures, are recorded with the runs (routing runs R1 to
-R9, flat runs F1 to F6). Routing runs R7 and R8 on the earlier outline had
+R10, flat runs F1 to F8). Routing runs R7 and R8 on the earlier outline had
 given +1.5 and +13.6 ps at the slice, +35.2 and +4.4 ps at the check cache
 and +4.7 and +15.1 ps at the top.
 

@@ -450,3 +450,63 @@ design or the flow stands beside this table.
      - not run
      - not recorded
      - First hand-off build
+   * - T7
+     - iecc_top
+     - GDS, clock ECO on the routed top, timing ECO aiming at 15 ps
+     - +7.0 (sign-off timing); -1.6 (flat F7)
+     - 0 (sign-off timing)
+     - +17.0 (sign-off timing)
+     - 8 (congestion total, global route, as R9)
+     - 0
+     - not recorded
+     - Fifth routing: the flat clock as an ECO
+   * - R10
+     - iecc_top
+     - GDS, clock ECO on the routed top, timing ECO aiming at 25 ps
+     - +37.5 (flow); +21.0 (sign-off timing); +16.8 (flat F8)
+     - 0 (sign-off timing)
+     - +17.7 (flow); +17.0 (sign-off timing)
+     - 8 (congestion total, global route, as R9)
+     - 0
+     - 6,563 (flow, taps included)
+     - Fifth routing: the flat clock as an ECO
+   * - R10
+     - iecc_slice
+     - release sign-off, PASS (layout of R9)
+     - +19.0 (sign-off)
+     - 0
+     - +17.8 (sign-off)
+     - 66 (congestion total, global route)
+     - 0
+     - 8,998
+     - Release 1.0
+   * - R10
+     - iecc_check_cache
+     - release sign-off, PASS (layout of R9)
+     - +34.3 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 12 (congestion total, global route)
+     - 0
+     - 12,264
+     - Release 1.0
+   * - R10
+     - iecc_top
+     - release sign-off, PASS
+     - +21.0 (sign-off)
+     - 0
+     - +17.0 (sign-off)
+     - 8 (congestion total, global route)
+     - 0
+     - 6,419
+     - Release 1.0
+   * - H2
+     - every level
+     - hand-off views of release 1.0, read back
+     - +35.3 (top, read back), +16.8 (flat, read back)
+     - 0
+     - +10.9 (flat, read back)
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.0
