@@ -47,7 +47,7 @@ iecc_top,bench_read_beats_per_cycle,0.995
 iecc_top,bench_workload_end_ns,5266
 iecc_top,bench_workload_start_ns,3881
 iecc_top,bench_write_beats_per_cycle,1
-iecc_top,cell_area_um2,6415.11
+iecc_top,cell_area_um2,6419.09
 iecc_top,core_area_um2,114960
 iecc_top,die_area_um2,115709
 iecc_top,excepted_endpoints,96
@@ -56,8 +56,8 @@ iecc_top,hold_slack_ns,0.01698
 iecc_top,max_delays_ns,1
 iecc_top,outline_aspect,1.50195
 iecc_top,period_ns,1
-iecc_top,power_mw,262.919
+iecc_top,power_mw,262.924
 iecc_top,setup_slack_ns,0.021002
 iecc_top,synth_cells,14957
 iecc_top,timed_endpoints,30834
-iecc_top,wire_length_um,810191
+iecc_top,wire_length_um,810283
