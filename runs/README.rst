@@ -510,3 +510,23 @@ design or the flow stands beside this table.
      - not run
      - not recorded
      - Release 1.0
+   * - C1
+     - every level
+     - ``make signoff`` from an empty build folder in a clean clone of release 1.0, PASS at every level
+     - +19.0 (slice), +34.3 (check cache), +21.0 (top), +16.8 (flat)
+     - 0
+     - +17.8 (slice), +10.6 (check cache), +17.0 (top), +10.9 (flat)
+     - not judged
+     - 0
+     - 8,998, 12,264, 6,419
+     - Release 1.0
+   * - H3
+     - every level
+     - hand-off views of C1, read back
+     - +35.3 (top, read back), +16.8 (flat, read back)
+     - 0
+     - +10.9 (flat, read back)
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.0

@@ -90,7 +90,8 @@ the top's within the allowed 2%. The top's setup slack row had been
 renewed from the same layout by ``signoff run --only timing --record`` in
 the working checkout (revision c2ce364); its cell area reads 6,419.1 um2
 against the recorded 6,415.1 of R9 and its wire length 810,283 um against
-810,191, since the timing ECO of R10 added repeaters.
+810,191, since the timing ECO of R10 added repeaters. Run C1 (section
+make signoff from a clean checkout) renewed those rows.
 
 Own checks
 ----------
@@ -141,6 +142,56 @@ against the abstracts. It does not place the abstract in a trial floorplan
 or route to it, and it reads no model into a tool other than the router's
 timing.
 
+make signoff from a clean checkout
+----------------------------------
+
+In run C1, ``make signoff`` with its default ``--record``, then ``make
+handoff`` and ``make handoff-read``, ran once more in a fresh clone of
+revision c2ce364 with an empty build folder, on a machine whose cache
+folders held no earlier build, so that every result was made again from
+committed files: synthesis and the flow of every level, the partitions'
+views, the whole sign-off of every level, the own checks, the hand-off
+views (run H3) and their read-back. It started at 13:14:24 and ended at
+14:46:41 (92 minutes): the flow of every level 5 minutes, the slice's
+sign-off 17 and the check cache's 32 side by side, the top's 50 (a CI
+trial of revision ed195e6 ran beside it), the own checks 4, and the
+hand-off with its read-back 2.
+
+* The slice and the check cache gave SIGNOFF PASS with 27 checks passed,
+  the top SIGNOFF PASS with 29 (levels read both partitions' PASS, goals 8
+  of 8, DRC clean at every level). With ``--record`` the record check has
+  nothing to compare and is not applicable.
+* Every figure equals the release run's: setup and hold +19.0 and +17.8 ps
+  (slice), +34.3 and +10.6 ps (check cache), +21.0 and +17.0 ps (top); the
+  drops 0.453/0.429%, 0.545/0.511% and 0.828/1.395%; the flow's top slack
+  after the timing ECO +37.55 and +17.71 ps, as in R10. The layouts rebuilt
+  from an empty folder therefore give the release's figures.
+* The own checks passed as in the release run: IR split 1.906% on VSS,
+  targets, flat timing (+16.8 ps setup, +10.9 ps hold), flat clock (545.1
+  to 586.1 ps, skew 92.8 ps), reset
+  (49, 21 and 17 cases) and scan shift (82, 14 and 20 chains), ending in
+  ``signoff: every level and every own check passed``.
+* ``--record`` rewrote three rows of the top in ``runs/signoff.csv``: cell
+  area 6,415.11 to 6,419.09 um2, wire length 810,191 to 810,283 um and
+  power 262.919 to 262.924 mW. The renewed file was committed after the
+  release. Since the rewrite came before the hand-off, H3's manifest names
+  the commit as c2ce364 ``-dirty``; it lists 38 files, as H2's did.
+* ``make handoff-read`` read back 16 reports with no failure, with the
+  figures given above for H2.
+
+Excerpt of the run's log:
+
+::
+
+    SIGNOFF PASS iecc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS iecc_check_cache: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS iecc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    ir_split: iecc_top and iecc_check_cache VSS: 1.395% + 0.511% = 1.906% against 3%
+    signoff: every level and every own check passed
+    handoff: read back 16 reports, 0 failures
+
 Against the README
 ------------------
 
@@ -154,10 +205,12 @@ What failed or went unchecked
 -----------------------------
 
 * Nothing failed in the release run.
-* ``make signoff`` with its default ``--record`` was not run again end to
-  end for this revision: the release ran the same target with
-  ``--release`` in its place, which runs every check and compares with the
-  record instead of rewriting it.
+* ``make signoff`` with its default ``--record`` ran from a clean
+  checkout with an empty build folder (section above) and passed; the
+  manifest of that run's hand-off is marked ``-dirty`` because the record
+  was rewritten first.
+* The hand-off files of H2 and H3 were not compared byte for byte: H2's
+  build was gone when H3 ran.
 * Every timing figure rests on the SRAMs' typical-only timing and is an
   estimate.
 * The flat clock meets its skew limit with 7.2 ps to spare (92.8 ps of
