@@ -295,10 +295,11 @@ check region.
 A request is rejected when its channel under the current map is not the
 slice's own, when ``L`` lies outside ``[PROT_BASE, PROT_LIMIT)`` (unsigned,
 limit exclusive), or when ``config`` is set on a channel other than 0. With
-the reset values the protected data is the first 56 GiB, which occupies the
-channel-local range below 14 GiB, and the check region of 1.75 GiB in each
-channel begins at 14 GiB. If you move the map, you must keep every channel's
-check region clear of the local addresses of protected data.
+the reset values the channel hash is on, the protected data is the first
+56 GiB, which occupies the channel-local range below 14 GiB, and the check
+region of 1.75 GiB in each channel begins at 14 GiB. If you move the map,
+you must keep every channel's check region clear of the local addresses of
+protected data.
 
 Check bytes
 -----------
@@ -389,11 +390,11 @@ ignored.
    * - 0x00
      - ID
      - RO
-     - ``64'h0000_0001_1ECC_0001``
+     - ``64'h0000_0001_1ECC_0002``
    * - 0x01
      - MAP_CTRL
      - RW
-     - Bit 0 enables the channel hash (reset 0). Map write.
+     - Bit 0 enables the channel hash (reset 1). Map write.
    * - 0x02
      - CHECK_BASE
      - RW
@@ -978,7 +979,12 @@ included. The reset sequence and its minimum length are given in the
 specification, section Reset.
 
 A request presented from the first cycle after the reset ends is accepted
-when ``ready`` rises and is served normally. Reads and writes that need the
-check cache wait in the slice until the banks have initialized their tags
-and returned their credits, 64 cycles after the reset plus the credit path.
-Configuration reads and rejected requests need no credits.
+when ``ready`` rises and is served normally. It is classified under the
+reset values of the map, with the channel hash on, so the NoC must send
+every request to its hashed channel from the first cycle. You need no map
+write before you first use protected DRAM, and a request sent to its
+channel without the hash is rejected unless the hash leaves it there. Reads
+and writes that need the check cache wait in the slice until the banks have
+initialized their tags and returned their credits, 64 cycles after the
+reset plus the credit path. Configuration reads and rejected requests need
+no credits.

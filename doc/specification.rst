@@ -52,7 +52,7 @@ Requests carry a 36-bit byte address ``A`` and move whole 64-byte lines of
 four 128-bit beats. Data interleaves across the channels every 256 bytes.
 The channel of a line is ``A[9:8]``, XORed with a two-bit fold of
 ``A[35:10]`` when the map's hash is enabled, and its address within the
-channel is ``{A[35:10], A[7:0]}``.
+channel is ``{A[35:10], A[7:0]}``. The hash is enabled from reset.
 
 The check line that covers a data line is ``C = A[35:9]``. Its 512 bytes are
 two 256-byte granules, which lie on two channels. Each of the two slices
@@ -267,14 +267,19 @@ Configuration
 You configure the block with packets on channel 0: a NoC read or write with
 ``config`` set. The configuration unit holds the map registers, the error
 counters and the last error record of every source, and executes map writes
-and the flush command. A map write stops intake on all four slices, waits
-until the whole block is idle, applies the value and restarts intake. You
-must hold the NoC's own traffic while you change the hash, because the NoC
-routes by the same map. A flush walks every set of every bank, ahead of
-queued requests but behind replays and woken requests, and writes back
-every dirty check line. The order of configuration packets, the map-write
-sequence and its cycle counts are given in the interface description,
-section Configuration.
+and the flush command. The ID register and the reset values of the map are
+those of the interface description, section Configuration. The block
+leaves reset with the channel hash enabled, so the NoC must route every
+request by the hashed channel from the first cycle after reset, and you
+need no map write before you first use protected DRAM.
+
+A map write stops intake on all four slices, waits until the whole block is
+idle, applies the value and restarts intake. You must hold the NoC's own
+traffic while you change the hash, because the NoC routes by the same map.
+A flush walks every set of every bank, ahead of queued requests but behind
+replays and woken requests, and writes back every dirty check line. The
+order of configuration packets, the map-write sequence and its cycle counts
+are given in the interface description, section Configuration.
 
 Latency
 -------
@@ -1294,8 +1299,8 @@ does the following:
 * Every queue, the write buffer, the read tracker, the check-line buffers,
   the lock tables and every credit counter are emptied. Reads and writes in
   flight are dropped without a response.
-* The configuration registers return to their reset values and the error
-  counters and records are cleared.
+* The configuration registers return to their reset values, the channel
+  hash enabled, and the error counters and records are cleared.
 * The contents of the check cache are discarded. After the reset each bank
   writes every tag entry invalid, with a correct code, before it returns its
   first credits (64 cycles).
@@ -1541,3 +1546,30 @@ sign-off, on the frozen RTL, read the same five figures. The cold figures
 depend on the second home credit and on freeing the slots of missing
 touches and reads: with one home credit the cold reads stayed near 0.70,
 and ``PREFETCH_DISTANCE`` of 7 and 8 gave 0.837 and 0.857 for reads.
+
+Change history
+--------------
+
+You can tell the releases apart by the ID register. A document cannot hold
+the hash of its own commit, so the revision of release 1.1 is given in the
+README's status and in the record of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Release
+     - Revision
+     - Change
+   * - 1.0
+     - c2ce364
+     - First release. ID reads ``64'h0000_0001_1ECC_0001``, and MAP_CTRL
+       resets to 0, with the channel hash off.
+   * - 1.1
+     - given in the README's status and in the record of release 1.1
+     - MAP_CTRL bit 0, the channel hash enable, resets to 1. The block
+       leaves reset with the hashed channel map, and the SoC needs no map
+       write, with its NoC traffic held, before it first uses protected
+       DRAM. ID reads ``64'h0000_0001_1ECC_0002``. The partitions keep the
+       layouts of release 1.0, and the change to the top is made as a
+       metal-only ECO.
