@@ -761,6 +761,16 @@ room are now made ahead of the valid, which only selects one, with the same
 logic. Both changes are in the slice's intake alone. Routing run R9 and the
 later runs are built from them.
 
+A third change, for release 1.1, has a failing testbench case as its
+reason. The testbench reads ID and MAP_CTRL after every reset and sends a
+read in the first cycle after every reset to a channel that only the hash
+gives its line, and on the RTL of release 1.0 every run fails, because
+that release leaves reset with the hash off and reads ID
+``64'h0000_0001_1ECC_0001`` (run record Hash from reset). The change sets
+the reset value of the hash enable to 1 in the configuration unit and the
+ID value in the common package, and changes no partition (section Change
+history).
+
 Macros and pins
 ~~~~~~~~~~~~~~~
 

@@ -39,7 +39,8 @@ package iecc_model;
   localparam logic [7:0] REGISTER_ERR_LAST = 8'h18;
 
   // Register values after reset
-  localparam logic [63:0] ID_VALUE = 64'h0000_0001_1ECC_0001;
+  localparam logic [63:0] ID_VALUE = 64'h0000_0001_1ECC_0002;
+  localparam logic HASH_ENABLE_RESET = 1'b1;
   localparam local_t CHECK_BASE_RESET = 28'hE00_0000;
   localparam line_t PROT_BASE_RESET = 30'h0000_0000;
   localparam line_t PROT_LIMIT_RESET = 30'h3800_0000;
@@ -393,7 +394,7 @@ package iecc_model;
   function automatic logic [63:0] register_reset_value(input logic [7:0] index);
     case (index)
       REGISTER_ID: return ID_VALUE;
-      REGISTER_MAP_CTRL: return 64'h0;
+      REGISTER_MAP_CTRL: return 64'(HASH_ENABLE_RESET);
       REGISTER_CHECK_BASE: return 64'(CHECK_BASE_RESET);
       REGISTER_PROT_BASE: return 64'(PROT_BASE_RESET);
       REGISTER_PROT_LIMIT: return 64'(PROT_LIMIT_RESET);

@@ -60,7 +60,7 @@ package iecc_pkg;
   localparam logic [7:0] REG_ERR_LAST = 8'h18;
 
   // Reset values of the map
-  localparam logic [63:0] ID_VALUE = 64'h0000_0001_1ECC_0001;
+  localparam logic [63:0] ID_VALUE = 64'h0000_0001_1ECC_0002;
   localparam logic [27:0] CHECK_BASE_RESET = 28'hE00_0000;
   localparam logic [29:0] PROT_BASE_RESET = 30'h0000_0000;
   localparam logic [29:0] PROT_LIMIT_RESET = 30'h3800_0000;

@@ -474,7 +474,7 @@ module iecc_tb;
     scoreboard::forget_unflushed();
 
     // Return the map to its reset values, as the block does
-    map_hash = 1'b0;
+    map_hash = HASH_ENABLE_RESET;
     map_check_base = CHECK_BASE_RESET;
     map_prot_base = PROT_BASE_RESET;
     map_prot_limit = PROT_LIMIT_RESET;
@@ -484,6 +484,37 @@ module iecc_tb;
     @(negedge clk);
     rst_n = 1'b1;
     last_progress = cycle;
+  endtask
+
+  // Line of a granule that the map places on a channel
+  function automatic line_t line_on_channel(input int unsigned granule, input int channel, input int position);
+    line_t line;
+    line = stream_line(granule, channel, position);
+    if (map_hash) begin
+      line[3:2] = 2'(channel) ^ fold(line[29:4]);
+    end
+    return line;
+  endfunction
+
+  // Queue a read on every channel, to be presented in the first cycle after the reset ends
+  // Each granule is one that the hash moves, so a block that leaves reset without the hash rejects every read.
+  int unsigned hashed_granule = 32'h3000;
+
+  task automatic queue_hashed_reads();
+    while (fold(hashed_granule[25:0]) == 2'b00) begin
+      hashed_granule++;
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      read_line(line_on_channel(hashed_granule, channel, channel));
+    end
+    hashed_granule++;
+  endtask
+
+  // Read ID and MAP_CTRL as a reset leaves them
+  task automatic expect_reset_registers(input string label);
+    note($sformatf("%s: ID and MAP_CTRL at their reset values", label));
+    expect_register(REGISTER_ID, ID_VALUE, 64'hFFFF_FFFF_FFFF_FFFF);
+    expect_register(REGISTER_MAP_CTRL, register_reset_value(REGISTER_MAP_CTRL), 64'hFFFF_FFFF_FFFF_FFFF);
   endtask
 
   // Beats in a window of every slice, read data or write beats
@@ -610,6 +641,10 @@ module iecc_tb;
     int unsigned stream_start;
     int unsigned stream_end;
 
+    // Turn the hash off, so that every slice streams on its own channel and the timed reads stay on channel 0
+    note("channel hash off");
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+
     // Start the read stream at check line 0x1000 and the write stream at 0x2000, one line of each in a set
     read_granule = 32'h800;
     write_granule = 32'h1000;
@@ -702,6 +737,11 @@ module iecc_tb;
     dirty_granule = 32'h2000;
     write_granule = 32'h4000;
     read_granule = 32'h6000;
+
+    // Turn the hash off, so that every slice streams on its own channel
+    note("channel hash off");
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+
     note("filling the check cache with dirty lines");
     for (int granule = 0; granule < DIRTY_GRANULES; granule++) begin
       write_line(stream_line(dirty_granule + granule, 0, 0), scoreboard::random_line());
@@ -982,8 +1022,9 @@ module iecc_tb;
     note($sformatf("latency %0d %0d %0d %0d, response ready %0d%%, hash %0d, configuration reads %0d, map writes %0d",
                    controller_latency[0], controller_latency[1], controller_latency[2], controller_latency[3],
                    response_ready_percent, seed % 2 == 0, mix_config, map_writes));
-    if (seed % 2 == 0) begin
-      map_write(REGISTER_MAP_CTRL, 64'h1);
+    // Keep the hash of the reset map on even seeds, and turn it off on odd ones
+    if (seed % 2 != 0) begin
+      map_write(REGISTER_MAP_CTRL, 64'h0);
     end
 
     // Four tags in two sets of every bank, so that sets overflow their two ways
@@ -1220,6 +1261,10 @@ module iecc_tb;
     data_line_t flip;
     logic [63:0] checks;
 
+    // Turn the hash off, so that each slice owns the lines that the cases give it
+    note("channel hash off");
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+
     note("single-bit data error");
     line = owned_line(make_check(32'h500, 1, 0), 0, 0);
     value = scoreboard::final_value(line);
@@ -1366,15 +1411,20 @@ module iecc_tb;
       packet = '0;
       packet.line = 30'(REGISTER_MAP_CTRL);
       packet.config_packet = 1'b1;
-      packet.data[63:0] = 64'h1;
+      packet.data[63:0] = 64'(!HASH_ENABLE_RESET);
       packet.mask = 8'hFF;
       write_pending[channel].push_back(packet);
     end
     wait_quiet("configuration writes on channels 1 to 3");
-    expect_register(REGISTER_MAP_CTRL, 64'h0, 64'h1);
+    expect_register(REGISTER_MAP_CTRL, 64'(HASH_ENABLE_RESET), 64'h1);
     for (int channel = 1; channel < 4; channel++) begin
       expect_event(SOURCE_SLICE0 + channel, EVENT_REJECTED, 30'(REGISTER_MAP_CTRL));
     end
+
+    // Turn the hash off, so that the cases below start from the unhashed map and enable it later
+    note("map write that turns the hash off");
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+    expect_register(REGISTER_MAP_CTRL, 64'h0, 64'h1);
 
     note("requests that belong to another channel");
     clear_events();
@@ -1502,6 +1552,7 @@ module iecc_tb;
     end
 
     // Queue an access on every port, so that each is driven in the first cycle after reset
+    queue_hashed_reads();
     for (int slice = 0; slice < 4; slice++) begin
       read_line(stream_line(cold_granule, slice, 2));
       write_line(stream_line(after_granule, slice, 0), scoreboard::random_line());
@@ -1511,6 +1562,7 @@ module iecc_tb;
     wait_reads_accepted(0, reads_accepted[0] + 1);
     note($sformatf("first read after reset accepted %0d cycles after the release", cycle - release_cycle));
     wait_quiet("accesses after reset");
+    expect_reset_registers("reset in traffic");
 
     // Read lines whose fills were in flight at the reset
     for (int granule = 0; granule < 4; granule++) begin
@@ -1528,19 +1580,22 @@ module iecc_tb;
     int unsigned accepted;
     int unsigned answered;
     note("first access in the first cycle after the power-on reset");
+    queue_hashed_reads();
     for (int slice = 0; slice < 4; slice++) begin
       read_line(stream_line(32'h1000, slice, 0));
       write_line(stream_line(32'h1100, slice, 0), scoreboard::random_line());
     end
     release_reset();
     wait_quiet("first accesses");
+    expect_reset_registers("power-on reset");
 
     note("traffic, then a flush");
     push_mixed(32'h1200, 32'h1300, 4);
     flush_and_audit("before reset");
 
-    note("map register and error record set before the reset");
+    note("map registers and error record set before the reset");
     map_write(REGISTER_PROT_LIMIT, 64'h3000_0000);
+    map_write(REGISTER_MAP_CTRL, 64'(!HASH_ENABLE_RESET));
     read_line(stream_line(32'h1200, 1, 0), 0);
     wait_quiet("rejected read");
     expect_event(SOURCE_SLICE0, EVENT_REJECTED, stream_line(32'h1200, 1, 0));
@@ -1558,11 +1613,13 @@ module iecc_tb;
     note($sformatf("asserting reset with %0d requests in flight", scoreboard::busy_count()));
     assert_reset();
     wait_cycles(8);
+    queue_hashed_reads();
     for (int slice = 0; slice < 4; slice++) begin
       read_line(stream_line(32'h1900, slice, 1));
     end
     release_reset();
     wait_quiet("after second reset");
+    expect_reset_registers("reset in streams");
     push_mixed(32'h1A00, 32'h1B00, 2);
     flush_and_audit("after reset");
 
@@ -1574,7 +1631,9 @@ module iecc_tb;
       wait_cycles(60 + 25 * pass);
       assert_reset();
       wait_cycles(8);
+      queue_hashed_reads();
       release_reset();
+      expect_reset_registers("reset in a flush");
       dirty_check_lines(32'h1E00 + 32'h40 * pass);
       flush_and_audit("flush after a reset in a flush");
     end
@@ -1591,7 +1650,9 @@ module iecc_tb;
       wait_cycles(HOMED_RESET_OFFSETS[pass]);
       assert_reset();
       wait_cycles(8);
+      queue_hashed_reads();
       release_reset();
+      expect_reset_registers("reset in a homed flush");
       dirty_homed_lines(32'h2880 + 32'h100 * pass);
       flush_and_audit("flush of homed lines after a reset");
     end
@@ -1600,10 +1661,12 @@ module iecc_tb;
     assert_reset();
     accepted = writes_accepted[3];
     answered = writes_answered[3];
+    queue_hashed_reads();
     queue_held_writes(32'h2400, 3, 1'b1);
     wait_cycles(8);
     release_reset();
     check_held_writes("held write buffer after a reset", 32'h2400, 3, 1'b1, accepted, answered);
+    expect_reset_registers("reset under held writes");
     flush_and_audit("held write buffer after a reset");
   endtask
 
@@ -1867,9 +1930,9 @@ module iecc_tb;
   // completed-write queue, so the buffer and that queue are full together. The extra line is the seventeenth.
   function automatic line_t held_write_line(input int unsigned base, input int slice, input bit spread,
                                             input int index);
-    if (!spread) return stream_line(base + index / 4, slice, index % 4);
-    if (index < 12) return stream_line(base + index / 3, slice, index % 3);
-    return stream_line(base + 4 + (index - 12), slice, 0);
+    if (!spread) return line_on_channel(base + index / 4, slice, index % 4);
+    if (index < 12) return line_on_channel(base + index / 3, slice, index % 3);
+    return line_on_channel(base + 4 + (index - 12), slice, 0);
   endfunction
 
   // Queue sixteen writes and one more to a slice whose controller takes no write beats
@@ -2227,11 +2290,17 @@ module iecc_tb;
 
   task automatic test_review();
     note("R7: first access in the first cycle after reset");
+    queue_hashed_reads();
     for (int slice = 0; slice < 4; slice++) begin
       read_line(stream_line(32'h8000, slice, 0));
     end
     release_reset();
     wait_quiet("R7 first access");
+    expect_reset_registers("power-on reset");
+
+    // Turn the hash off, so that each slice owns the lines that the cases give it
+    note("channel hash off");
+    map_write(REGISTER_MAP_CTRL, 64'h0);
 
     note("R1 and R5: read and write streams on every slice");
     push_mixed(32'h8001, 32'h8100, 8);
@@ -2323,7 +2392,9 @@ module iecc_tb;
     $display("[0] %s: seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     wait_cycles(16);
     if (test_name != "reset" && test_name != "review") begin
+      queue_hashed_reads();
       release_reset();
+      expect_reset_registers("power-on reset");
     end
 
     case (test_name)

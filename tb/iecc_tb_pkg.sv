@@ -69,7 +69,7 @@ package iecc_tb_pkg;
   bit trace = 1'b0;
 
   // Map as software has set it
-  logic map_hash = 1'b0;
+  logic map_hash = HASH_ENABLE_RESET;
   local_t map_check_base = CHECK_BASE_RESET;
   line_t map_prot_base = PROT_BASE_RESET;
   line_t map_prot_limit = PROT_LIMIT_RESET;
@@ -211,6 +211,17 @@ package iecc_tb_pkg;
       logic [29:0] key;
       key = dram_key(channel, local_line);
       dram[key] = merge_line(dram_read(channel, local_line), data, mask);
+    endfunction
+
+    // Data line as it lies in DRAM where a map placed it
+    // A location never written holds the line's own default, whatever map is in force now.
+    static function automatic data_line_t stored_line(input line_t line, input logic hash_enable);
+      logic [29:0] key;
+      key = dram_key(channel_of(line, hash_enable), local_of(line));
+      if (dram.exists(key)) begin
+        return dram[key];
+      end
+      return default_line(line);
     endfunction
 
     // Check line as it lies in DRAM at its home
@@ -543,7 +554,7 @@ package iecc_tb_pkg;
         end
         expected = final_value(line);
         hash_used = history[line][history[line].size()-1].hash;
-        stored = dram_read(channel_of(line, hash_used), local_of(line));
+        stored = stored_line(line, hash_used);
         if (stored != expected) begin
           differences++;
           if (differences <= 4) begin

@@ -204,7 +204,7 @@ module iecc_config
 
   always_ff @(posedge map_clk) begin
     if (!rst_n) begin
-      map_hash_enable <= 1'b0;
+      map_hash_enable <= 1'b1;
       map_check_base <= CHECK_BASE_RESET;
       map_prot_base <= PROT_BASE_RESET;
       map_prot_limit <= PROT_LIMIT_RESET;
