@@ -115,6 +115,61 @@ with the reads after reset and a map write, which moves its traffic by a
 few cycles, and both stay above their bound of 0.80. The coverage of every
 level is that of release 1.0.
 
+Resets in a flush, timed at the ports
+-------------------------------------
+
+The reset run resets the block six times in the middle of a flush. Those
+resets were timed by cycle counts from the flush packet (60, 85 and 110
+cycles, and 31, 55 and 31 cycles for the flushes whose writebacks meet at
+slice 1), which had been chosen from traces inside the design. They are
+now timed by what the controller ports show. The bench counts the beats
+of check-line writes (``mc<c>_wr`` beats whose address lies in the check
+region) from the flush packet's first beat, and asserts reset at the
+falling edge at which the count reaches its target. The plain passes count
+every controller and reset after 76, 128 and 176 beats. The homed passes
+count slice 1's controller and reset after 4, 18 and 4 beats, 27, 53 and
+27 cycles into the flush. By the flit times that the record Write room
+gives for bank 3's output queue (25 and 26, then 38, 42 and 43, then 68
+cycles), the queue has then taken two, five and two flits, as with the
+cycle counts. No new trace was taken inside the design. FLUSH
+cannot be read as 1 from the configuration port during the flush, because
+a read of it waits behind the flush's own packet, so the beats are the
+only view of the flush at the ports.
+
+The run fails with ``BENCH FAIL`` when a reset does not fall inside its
+flush: when the flush has been answered before the target, when no write
+beat was seen, or when the target is not reached within 2000 cycles. A
+temporary change of the targets (0 beats for the first plain pass, 400 for
+the second homed pass, whose flush writes 64 beats) made both guards fire:
+
+.. code-block:: text
+
+   ERROR cycle 3565: reset in a flush: no write-back of the flush was seen before its reset
+   [3565] reset: asserting reset 0 cycles after the flush packet, 0 write beats into the flush
+   ERROR cycle 9203: reset in a flush: the flush was answered after 64 write beats, before its reset
+   [9203] reset: asserting reset 285 cycles after the flush packet, 64 write beats into the flush
+   BENCH FAIL reset in a flush: no write-back of the flush was seen before its reset
+
+The change was not kept. With the targets above the run prints:
+
+.. code-block:: text
+
+   [3623] reset: asserting reset 58 cycles after the flush packet, 76 write beats into the flush
+   [5226] reset: asserting reset 211 cycles after the flush packet, 128 write beats into the flush
+   [6732] reset: asserting reset 107 cycles after the flush packet, 176 write beats into the flush
+   [7972] reset: asserting reset 27 cycles after the flush packet, 4 write beats into the flush
+   [9029] reset: asserting reset 53 cycles after the flush packet, 18 write beats into the flush
+   [10060] reset: asserting reset 27 cycles after the flush packet, 4 write beats into the flush
+
+A scratch copy of the RTL in which the write pointer of bank 3's output
+queue keeps its value through a reset (the lost reset of top mutant 17 of
+release 1.0) was run with the new timing. With assertions on it stops at
+the home agent's assertion ``header_has_slot`` of slice 1 after the third
+homed reset, and with assertions off, as the mutant check builds it, it
+fails with ``BENCH FAIL watchdog: 1 requests in flight and no answer for
+4000 cycles``, as it did with the cycle counts. The reset run takes 11,761
+cycles, against 11,644 with the cycle counts.
+
 Not checked
 -----------
 

@@ -64,10 +64,14 @@ module iecc_tb;
   localparam int F2_FILL_DELAY = 30;
   localparam int F2_UPDATE_DELAY = 4;
 
-  // Writebacks meeting at one slice, and resets in their flush
+  // Resets in a flush, after a number of its check-line write beats at every controller
+  localparam int FLUSH_RESET_BEATS [3] = '{76, 128, 176};
+  localparam int FLUSH_RESET_TIMEOUT = 2000;
+
+  // Writebacks meeting at one slice, and resets in their flush after a number of write beats at its controller
   localparam int HOMED_SLICE = 1;
   localparam int HOMED_SETS = 4;
-  localparam int HOMED_RESET_OFFSETS [3] = '{31, 55, 31};
+  localparam int HOMED_RESET_BEATS [3] = '{4, 18, 4};
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -469,6 +473,11 @@ module iecc_tb;
   // Reset of the block together with its NoC and controllers
   task automatic assert_reset();
     @(negedge clk);
+    reset_now();
+  endtask
+
+  // Assert reset in this cycle, from a falling edge
+  task automatic reset_now();
     rst_n = 1'b0;
     scoreboard::discard_in_flight();
     scoreboard::forget_unflushed();
@@ -1627,9 +1636,7 @@ module iecc_tb;
     for (int pass = 0; pass < 3; pass++) begin
       note($sformatf("reset in the middle of a flush, pass %0d", pass));
       dirty_check_lines(32'h1C00 + 32'h40 * pass);
-      flush_packet();
-      wait_cycles(60 + 25 * pass);
-      assert_reset();
+      reset_in_flush(FLUSH_RESET_BEATS[pass], -1);
       wait_cycles(8);
       queue_hashed_reads();
       release_reset();
@@ -1639,16 +1646,14 @@ module iecc_tb;
     end
 
     // Every bank writes back to one home slice at once, so bank 3's writebacks wait in its output queue. That
-    // queue has taken two flits of the flush at the first offset and five at the second, so a write pointer
-    // that missed its reset is out of step after one of the three resets, whatever came before. Each flush
-    // after a reset must pass its writebacks through the queue intact.
-    foreach (HOMED_RESET_OFFSETS[pass]) begin
-      note($sformatf("reset %0d cycles into a flush whose writebacks meet at slice %0d", HOMED_RESET_OFFSETS[pass],
+    // queue has taken two flits of the flush by the fourth write beat at the home's controller and five by the
+    // eighteenth, so a write pointer that missed its reset is out of step after one of the three resets,
+    // whatever came before. Each flush after a reset must pass its writebacks through the queue intact.
+    foreach (HOMED_RESET_BEATS[pass]) begin
+      note($sformatf("reset %0d write beats into a flush whose writebacks meet at slice %0d", HOMED_RESET_BEATS[pass],
                      HOMED_SLICE));
       dirty_homed_lines(32'h2800 + 32'h100 * pass);
-      flush_packet();
-      wait_cycles(HOMED_RESET_OFFSETS[pass]);
-      assert_reset();
+      reset_in_flush(HOMED_RESET_BEATS[pass], HOMED_SLICE);
       wait_cycles(8);
       queue_hashed_reads();
       release_reset();
@@ -1690,6 +1695,48 @@ module iecc_tb;
       end
     end
     wait_quiet("homed dirty lines");
+  endtask
+
+  // Send a flush, and assert reset once its check-line writes have given a number of beats at the controllers,
+  // at every channel or at one
+  task automatic reset_in_flush(input int unsigned beats, input int channel);
+    int unsigned answers;
+    int unsigned accepted;
+    int unsigned beats_before [4];
+    int unsigned seen;
+    int unsigned started;
+
+    // Count beats from the flush packet's first beat
+    answers = capture_ack.size();
+    accepted = writes_accepted[0];
+    beats_before = controller_check_beats;
+    flush_packet();
+    wait_writes_accepted(0, accepted + 1);
+    started = cycle;
+    seen = 0;
+    while (seen < beats && capture_ack.size() == answers && cycle - started < FLUSH_RESET_TIMEOUT) begin
+      @(negedge clk);
+      seen = 0;
+      for (int index = 0; index < 4; index++) begin
+        if (channel < 0 || channel == index) begin
+          seen += controller_check_beats[index] - beats_before[index];
+        end
+      end
+    end
+
+    // Fail unless the reset falls inside the flush
+    if (capture_ack.size() != answers) begin
+      scoreboard::fail($sformatf("reset in a flush: the flush was answered after %0d write beats, before its reset",
+                                 seen));
+    end else if (seen == 0) begin
+      scoreboard::fail("reset in a flush: no write-back of the flush was seen before its reset");
+    end else if (seen < beats) begin
+      scoreboard::fail($sformatf("reset in a flush: %0d of %0d write beats seen in %0d cycles", seen, beats,
+                                 FLUSH_RESET_TIMEOUT));
+    end
+    note($sformatf("asserting reset %0d cycles after the flush packet, %0d write beats into the flush",
+                   cycle - started, seen));
+    reset_now();
   endtask
 
   // Flush command whose answer nothing waits for

@@ -116,6 +116,9 @@ module iecc_tb_controller
         end else if (wr_addr != write_address) begin
           scoreboard::fail($sformatf("mc%0d_wr_addr changes within a line", CHANNEL));
         end
+        if (in_check_region(wr_addr, map_check_base)) begin
+          controller_check_beats[CHANNEL]++;
+        end
         write_data[128*write_beat +: 128] = wr_data;
         write_mask[2*write_beat +: 2] = wr_mask;
         if (wr_last != (write_beat == 3)) begin

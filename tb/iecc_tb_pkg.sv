@@ -129,6 +129,7 @@ package iecc_tb_pkg;
   int unsigned controller_fill_reads [4] = '{0, 0, 0, 0};
   int unsigned controller_data_writes [4] = '{0, 0, 0, 0};
   int unsigned controller_check_writes [4] = '{0, 0, 0, 0};
+  int unsigned controller_check_beats [4] = '{0, 0, 0, 0};
   int unsigned fill_data_done_at [4] = '{0, 0, 0, 0};
   int unsigned data_write_started_at [4] = '{0, 0, 0, 0};
   int unsigned last_progress = 0;
