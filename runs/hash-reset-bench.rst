@@ -18,7 +18,8 @@ of a line that lies on that channel only under the hash, so that the read
 is presented in the first cycle after the reset ends. Each reset takes a
 new granule whose fold is not 0. ID and MAP_CTRL are then read: in every
 run after the power-on reset, in the reset run after each of its ten
-resets, and in the review run after both of its resets.
+resets, and in the review run after both of its resets. The workload run
+is the exception, as section Mutants describes.
 
 The runs that assumed the hash off from reset now write MAP_CTRL
 themselves, so that they test what they tested before: the workload, cold
@@ -169,6 +170,53 @@ homed reset, and with assertions off, as the mutant check builds it, it
 fails with ``BENCH FAIL watchdog: 1 requests in flight and no answer for
 4000 cycles``, as it did with the cycle counts. The reset run takes 11,761
 cycles, against 11,644 with the cycle counts.
+
+Mutants
+-------
+
+``make mutants-iecc_top SIGNOFF_JOBS=4`` with the bench of the two
+commits above caught 26 of 30 mutants of all modules and 14 of 20 of the
+control logic, one fewer than release 1.0. The new survivor was mutant 6:
+
+.. code-block:: text
+
+   note: survivor 6 (all): rtl/cache/iecc_lock_table.sv:288: 'entry_kind[e] != ENTRY_SPARE' stuck at 0, in the logic of u_check_cache.u_bank1.u_lock_table.locked_members
+
+A run against the mutated source of the mutant check showed that the
+workload run catches it (``write_beats_per_cycle is 0.900, below its bound
+0.95``) when it starts without the four reads and the register reads after
+its power-on reset, and misses it with them, because they move its streams
+off the race at bank 1's lock table. The workload run therefore starts as
+in release 1.0 apart from its map write, and every other run keeps the
+reads in the first cycle and the register reads. With that change the
+mutant check gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Reads after reset in every run
+     - Workload run as in release 1.0
+   * - Top mutants caught, all modules and control logic
+     - 27 of 30 and 14 of 20
+     - 26 of 30 and 14 of 20
+     - 27 of 30 and 14 of 20
+   * - Survivors, all modules
+     - 8, 25, 26
+     - 6, 8, 25, 26
+     - 8, 25, 26
+   * - Survivors, control logic
+     - 93, 101, 103, 104, 107, 109
+     - the same
+     - the same
+
+Mutant 17 is caught by the reset run in both runs of the check. No drawn
+mutant lies on a changed line, and the survivors have the numbers that the
+record Write room lists for the bench of release 1.0. With the final bench, lock, design, bench and coverage pass at every
+level, and the twelve runs took 16.4 s (top), 17.1 s (slice) and 19.3 s
+(check cache) summed, with coverage as in release 1.0. The mutant checks
+of the slice and the check cache were not run.
 
 Not checked
 -----------

@@ -2438,10 +2438,16 @@ module iecc_tb;
     rst_n = 1'b0;
     $display("[0] %s: seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     wait_cycles(16);
+    // Keep the workload run's start as in release 1.0. Four more check lines and the register reads ahead of its
+    // streams moved them off a race at bank 1's lock table that the run is seen to catch.
     if (test_name != "reset" && test_name != "review") begin
-      queue_hashed_reads();
+      if (test_name != "workload") begin
+        queue_hashed_reads();
+      end
       release_reset();
-      expect_reset_registers("power-on reset");
+      if (test_name != "workload") begin
+        expect_reset_registers("power-on reset");
+      end
     end
 
     case (test_name)
