@@ -1290,6 +1290,9 @@ module iecc_tb;
     fill_failure_read(make_check(32'h506, 2, 1));
     fill_failure_write(make_check(32'h507, 2, 3));
 
+    note("update parked on a line whose fill fails twice");
+    update_parked_on_failed_fill(make_check(32'h520, 2, 3));
+
     note("correctable and uncorrectable tag errors in every bank");
     for (int bank = 0; bank < 4; bank++) begin
       tag_error_correctable(32'h508 + 2 * bank, bank);
@@ -1385,6 +1388,9 @@ module iecc_tb;
     expect_event(SOURCE_SLICE0, EVENT_REJECTED, line);
     read_line(line);
     wait_quiet("read on the right channel");
+
+    note("rejected write and read entering their paths together, a normal write next");
+    rejected_write_behind_read();
 
     note("requests outside the protected region");
     base = stream_line(32'h600, 0, 0);
@@ -2246,6 +2252,9 @@ module iecc_tb;
     note("R3: three lines in one set, and misses on dirty sets");
     review_set_conflicts();
 
+    note("victim choice while a writeback waits at its home");
+    victim_behind_writeback(32'h3A0, 50, 2);
+
     note("R4: misses and hits homed on the same channel");
     review_shared_port();
 
@@ -2301,6 +2310,137 @@ module iecc_tb;
     note("case 5: reset with reads outstanding at slow controllers");
     reset_in_traffic(300, 32'h8400, 32'h8500, 32'h8600, 32'h8700);
     flush_and_audit("review after reset");
+  endtask
+
+  // Key of a check line's place in its home channel
+  function automatic logic [29:0] home_key(input check_t check);
+    return scoreboard::dram_key(home_of(check), home_local(check, map_check_base));
+  endfunction
+
+  // A rejected write whose event waits behind a rejected read, with a normal write taken in the next cycle
+  // Two configuration reads held by noc0_rsp_ready keep the rejected read in its queue and the rejected write in
+  // the write stage, so that the rejected read and write enter their paths in one cycle and the normal write in
+  // the next. The error record must name the rejected write's line.
+  task automatic rejected_write_behind_read();
+    read_command_t command;
+    line_t read_rejected;
+    line_t write_rejected;
+    line_t write_kept;
+    int unsigned reads_before;
+    int unsigned writes_before;
+    int unsigned ready_before;
+    read_rejected = unprotected_line(0);
+    write_rejected = unprotected_line(0);
+    write_kept = stream_line(32'h740, 0, 1);
+    write_kept[3:2] = map_hash ? fold(write_kept[29:4]) : 2'b00;
+    clear_events();
+
+    // Hold the answers of two configuration reads, then queue the rejected read behind them
+    ready_before = response_ready_percent;
+    response_ready_percent = 0;
+    reads_before = reads_accepted[0];
+    writes_before = writes_accepted[0];
+    for (int index = 0; index < 2; index++) begin
+      command = '0;
+      command.line = 30'(REGISTER_PROT_LIMIT);
+      command.config_packet = 1'b1;
+      command.kind = EXPECT_GIVEN;
+      command.given = register_outcome(register_value(REGISTER_PROT_LIMIT), STATUS_CLEAN);
+      read_pending[0].push_back(command);
+    end
+    read_line(read_rejected, 0);
+    wait_reads_accepted(0, reads_before + 3);
+
+    // Queue the rejected write and the normal one, then release the answers
+    write_line(write_rejected, scoreboard::random_line(), 8'hFF, 0);
+    write_line(write_kept, scoreboard::random_line(), 8'hFF, 0);
+    wait_writes_accepted(0, writes_before + 2);
+    wait_cycles(20);
+    response_ready_percent = ready_before;
+    wait_quiet("rejected write behind a rejected read");
+    expect_event(SOURCE_SLICE0, EVENT_REJECTED, write_rejected);
+    expect_counts(SOURCE_SLICE0, 0, 2);
+  endtask
+
+  // An update parked behind an update whose fill fails twice
+  // In an idle bank the first update holds request slot 0 until its fill has failed, and the second, from the
+  // other half's slice, parks on the line in slot 1. Both must be acknowledged with ERROR.
+  task automatic update_parked_on_failed_fill(input check_t check);
+    line_t first;
+    line_t second;
+    int channel;
+    int unsigned accepted;
+    first = line_of_half(check, 1'b0, 2'd1);
+    second = line_of_half(check, 1'b1, 2'd1);
+    channel = int'(channel_of(first, map_hash));
+    wait_idle("before an update parked on a failing fill", 100);
+    injections.push_back(fill_error(check, 2));
+    clear_events();
+    accepted = writes_accepted[channel];
+    write_line(first, scoreboard::random_line(), 8'hFF, -1, 1'b1, STATUS_ERROR);
+    wait_writes_accepted(channel, accepted + 1);
+    wait_cycles(20);
+    write_line(second, scoreboard::random_line(), 8'hFF, -1, 1'b1, STATUS_ERROR);
+    wait_quiet("update parked on a failing fill");
+    expect_event(SOURCE_BANK0 + int'(bank_of(check)), EVENT_FILL_FAILED, event_line_of_bank(check));
+    expect_counts(SOURCE_BANK0 + int'(bank_of(check)), 0, 1);
+    read_line(first);
+    read_line(second);
+    wait_quiet("reads after the parked update");
+  endtask
+
+  // Victim choice while the writeback of an earlier victim waits at its home
+  // The set holds a dirty line and a clean one. A miss evicts the dirty line, whose writeback is held at the
+  // controller, and installs a third line, which a hit on the clean line then makes the LRU way. The victim
+  // entry holds only the written-back line, so the next miss must evict the third line and keep the clean one.
+  task automatic victim_behind_writeback(input int unsigned tag, input int set, input int bank);
+    check_t dirty;
+    check_t clean;
+    check_t installed;
+    check_t missing;
+    logic hash_before;
+    int home;
+    hash_before = map_hash;
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+    dirty = check_with_home(tag, set, bank, 3);
+    clean = check_with_home(tag + 32'h40, set, bank, 0);
+    installed = check_with_home(tag + 32'h80, set, bank, 2);
+    missing = check_with_home(tag + 32'hC0, set, bank, 0);
+    home = int'(home_of(dirty));
+
+    // Fill the set with the dirty and the clean line, the dirty one LRU
+    write_line(owned_line(dirty, 2 * int'(dirty[0]), 0), scoreboard::random_line());
+    wait_quiet("victim choice: dirty line");
+    read_line(owned_line(clean, 2 * int'(clean[0]) + 1, 0));
+    wait_quiet("victim choice: clean line");
+
+    // Evict the dirty line with its writeback held, then hit the clean line from the other slice
+    controller_write_hold[home] = 1'b1;
+    read_line(owned_line(installed, 2 * int'(installed[0]) + 1, 1));
+    wait_quiet("victim choice: miss on the dirty line");
+    read_line(owned_line(clean, 2 * int'(clean[0]), 0));
+    wait_quiet("victim choice: hit on the clean line");
+    read_line(owned_line(missing, 2 * int'(missing[0]), 1));
+    wait_quiet("victim choice: miss with the writeback held");
+    controller_write_hold[home] = 1'b0;
+    wait_idle("victim choice: writeback released", 100);
+
+    // Read both lines through slices whose buffers do not hold them, the clean line first because the other
+    // read evicts it: only the third line may be filled again
+    filled.delete(home_key(installed));
+    filled.delete(home_key(clean));
+    read_line(owned_line(clean, 2 * int'(clean[0]) + 1, 2));
+    wait_idle("victim choice: read of the clean line", 100);
+    read_line(owned_line(installed, 2 * int'(installed[0]), 2));
+    wait_idle("victim choice: read of the third line", 100);
+    if (!filled.exists(home_key(installed))) begin
+      scoreboard::fail($sformatf("bank %0d kept check line %h, the LRU way, and evicted another while a writeback waited",
+                                 bank, installed));
+    end
+    if (filled.exists(home_key(clean))) begin
+      scoreboard::fail($sformatf("bank %0d evicted check line %h, the MRU way, while a writeback waited", bank, clean));
+    end
+    map_write(REGISTER_MAP_CTRL, 64'(hash_before));
   endtask
 
   // Run the test named on the command line
