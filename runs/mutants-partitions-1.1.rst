@@ -191,24 +191,27 @@ mutants 25 and 27 by the review and errors runs.
      - 11.0 and 11.8
      - 10.6 and 12.0
    * - Line and branch coverage, slice (%)
-     - not run
+     - 99.3 and 98.3
      - 99.28 and 98.28
    * - Line and branch coverage, check cache (%)
-     - not run
+     - 99.6 and 99.4
      - 99.61 and 99.45
    * - Line and branch coverage, top (%)
-     - not run
+     - 99.4 and 98.7
      - 99.44 and 98.68
 
-The new checks add about 2,100 of the 193,000 cycles of the twelve runs.
+Coverage before is that of the release sign-off (record of release 1.0),
+which ran the same RTL and bench. The new checks add about 2,100 of the 193,000 cycles of the twelve runs.
 The wall times were taken twice for each bench, alternately, on a machine
 shared with other sign-off runs, and differ by less than their spread; all
 twelve runs stay far below the limit of 40 seconds. The survivors that
 remain are 8, 23, 92 and 109 of the slice and 17, 24 and 93 of the check
 cache, for the reasons above.
 
-The top's mutant check, which runs the same bench, was not run again, and
-the new checks were not simulated on the netlists (gate simulation is not
-part of these checks). The new tasks set MAP_CTRL to 0 where the halves of
+The top's mutant check, which runs the same bench, was run again as well
+(``make mutants-iecc_top SIGNOFF_JOBS=4``) and gives 27 of 30 and 14 of 20,
+as at the release; its survivors are not taken up here. The new checks
+were not simulated on the netlists, because gate simulation is not part of
+these checks. The new tasks set MAP_CTRL to 0 where the halves of
 a check line must stay on their own slices, and restore it afterwards, so
 they do not depend on its reset value.
