@@ -1296,6 +1296,9 @@ module iecc_tb;
       tag_error_uncorrectable(32'h509 + 2 * bank, bank);
     end
 
+    note("tag event in bank 0 beside the last row of a fill that fails twice");
+    fill_failure_after_tag_event();
+
     note("tags with alternating bits in both ways of every bank");
     wide_tags();
 
@@ -2275,6 +2278,9 @@ module iecc_tb;
     note("sixteen writes into the write buffer in front of a held controller");
     review_write_room();
 
+    note("read in tracker entry 14 behind the youngest line of a full write buffer");
+    read_behind_full_buffer();
+
     note("read of a prefetched half-line that is already loaded");
     review_prefetch_loaded();
 
@@ -2283,6 +2289,12 @@ module iecc_tb;
 
     note("touches ahead of short streams");
     review_stream_touches();
+
+    note("rejected requests one granule past a stream on slice 3");
+    rejected_stream_steps();
+
+    note("update and a fetch of its half-line back to back at bank 1");
+    update_then_fetch();
 
     note("F1: oldest read behind two buffered half-lines");
     review_buffer_pin();
@@ -2301,6 +2313,175 @@ module iecc_tb;
     note("case 5: reset with reads outstanding at slow controllers");
     reset_in_traffic(300, 32'h8400, 32'h8500, 32'h8600, 32'h8700);
     flush_and_audit("review after reset");
+  endtask
+
+  // Line of a granule that the current map sends to a channel
+  function automatic line_t channel_line(input int unsigned granule, input int channel, input int position);
+    line_t line;
+    line = stream_line(granule, channel, position);
+    if (map_hash) begin
+      line[3:2] = 2'(channel) ^ fold(line[29:4]);
+    end
+    return line;
+  endfunction
+
+  // Next read tracker entry of every slice, from the identifiers of its data reads on mc<c>_rd
+  logic [3:0] next_tracker_entry [4] = '{4'd0, 4'd0, 4'd0, 4'd0};
+
+  always @(posedge clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      if (!rst_n) begin
+        next_tracker_entry[channel] <= 4'd0;
+      end else if (mc_rd_valid[channel] && mc_rd_ready[channel] && !mc_rd_id[channel][5]) begin
+        next_tracker_entry[channel] <= mc_rd_id[channel][3:0] + 4'd1;
+      end
+    end
+  end
+
+  // Rejected requests on slice 3, each one granule past a stream's first request
+  // A rejected request is no step of a stream, so the cache prefetch must touch no granule ahead of it.
+  task automatic rejected_stream_steps();
+    localparam int SLICE = 3;
+    int unsigned granules [2];
+    check_t check;
+    granules[0] = 32'h52000;
+    granules[1] = 32'h52100;
+    read_line(channel_line(granules[0], SLICE, 0));
+    write_line(channel_line(granules[1], SLICE, 0), scoreboard::random_line());
+    wait_quiet("first requests of two streams");
+    read_line(channel_line(granules[0] + 1, (SLICE + 1) % 4, 0), SLICE);
+    write_line(channel_line(granules[1] + 1, (SLICE + 1) % 4, 0), scoreboard::random_line(), 8'hFF, SLICE);
+    wait_idle("rejected steps of two streams", 100);
+    for (int writes = 0; writes < 2; writes++) begin
+      for (int ahead = 2; ahead <= 7; ahead++) begin
+        check = check_of(channel_line(granules[writes] + ahead, SLICE, 0));
+        if (filled.exists(scoreboard::dram_key(home_of(check), home_local(check, map_check_base)))) begin
+          scoreboard::fail($sformatf("check line %h, %0d granules past a %s stream on slice %0d, was filled after a %s",
+                                     check, ahead, writes ? "write" : "read", SLICE, "rejected step"));
+        end
+      end
+    end
+  endtask
+
+  // Read in tracker entry 14 of slice 2 behind the sixteenth write of a full write buffer
+  // The writes wait at a held controller, and the read must return the sixteenth write's data once the port is
+  // released. The second pass shifts the buffer by four entries, so that one of the two passes puts the read's
+  // write at an entry whose index has bit 2 clear.
+  task automatic read_behind_full_buffer();
+    localparam int SLICE = 2;
+    localparam int ENTRY = 14;
+    int unsigned base;
+    int unsigned accepted;
+    int padding;
+    for (int pass = 0; pass < 2; pass++) begin
+      base = 32'h52200 + 32'h20 * pass;
+      if (pass == 1) begin
+        for (int index = 0; index < 4; index++) begin
+          write_line(channel_line(base + 8, SLICE, index), scoreboard::random_line());
+        end
+      end
+
+      // Bring the read tracker to the entry
+      wait_quiet("full buffer: shift");
+      padding = (ENTRY - int'(next_tracker_entry[SLICE]) + 16) % 16;
+      for (int index = 0; index < padding; index++) begin
+        read_line(channel_line(base + 12, SLICE, index % 4));
+      end
+      wait_quiet("full buffer: tracker");
+      if (next_tracker_entry[SLICE] != 4'(ENTRY)) begin
+        scoreboard::fail($sformatf("bench error: slice %0d's next tracker entry is %0d, not %0d", SLICE,
+                                   next_tracker_entry[SLICE], ENTRY));
+      end
+
+      // Fill the write buffer behind a held port, then read its youngest line
+      controller_write_hold[SLICE] = 1'b1;
+      accepted = writes_accepted[SLICE];
+      for (int index = 0; index < WRITE_BUFFER_LINES; index++) begin
+        write_line(channel_line(base + index / 4, SLICE, index % 4), scoreboard::random_line());
+      end
+      wait_writes_accepted(SLICE, accepted + WRITE_BUFFER_LINES);
+      read_line(channel_line(base + 3, SLICE, 3));
+      wait_cycles(40);
+      controller_write_hold[SLICE] = 1'b0;
+      wait_quiet("full buffer: release");
+      if (next_tracker_entry[SLICE] != 4'(ENTRY + 1)) begin
+        scoreboard::fail($sformatf("bench error: the read behind the full buffer did not take tracker entry %0d",
+                                   ENTRY));
+      end
+    end
+  endtask
+
+  // Write, then a read of another line of the same half-line, on a check line of bank 1
+  // The read fetches the half-line after the write's update left the slice. Swept over the read's delay, the fetch
+  // follows the update at once on some step, and the bank must still take them in that order, or the slice's
+  // buffer misses the update and the read of the written line fails its check.
+  task automatic update_then_fetch();
+    localparam int STEPS = 24;
+    check_t check;
+    line_t written;
+    int channel;
+    int unsigned accepted;
+    for (int step = 0; step < STEPS; step++) begin
+      check = make_check(32'hA80 + step, step, 1);
+      written = line_of_half(check, 1'b0, 2'd0);
+      channel = int'(channel_of(written, map_hash));
+      accepted = writes_accepted[channel];
+      write_line(written, scoreboard::random_line());
+      wait_writes_accepted(channel, accepted + 1);
+      wait_cycles(step);
+      read_line(line_of_half(check, 1'b0, 2'd1));
+      read_line(written);
+      wait_quiet("update then fetch");
+    end
+  endtask
+
+  // Tag event in bank 0 next to the last row of a fill that fails twice
+  // Reads and updates are not looked up while fill rows arrive, so the corrupted tag is found by the flush probe of
+  // set 0. Swept over the flush's delay, the probe's tag event meets the fill's last row on some step, and bank 0
+  // must then log both events.
+  task automatic fill_failure_after_tag_event();
+    localparam int STEPS = 12;
+    localparam int FIRST_DELAY = 118;
+    check_t marked;
+    check_t failing;
+    line_t line;
+    int unsigned applied_before;
+    logic [1:0] status;
+    flush_cache();
+    for (int step = 0; step < STEPS; step++) begin
+      marked = make_check(32'hA00 + step, 0, 0);
+      failing = make_check(32'hA20 + step, 1 + step, 0);
+      line = line_of_half(marked, 1'b0, 2'd0);
+
+      // Corrupt one tag bit of the marked line as an update marks it dirty
+      read_line(line);
+      wait_quiet("tag event: install");
+      clear_events();
+      applied_before = iecc_tb_inject_pkg::applied;
+      iecc_tb_inject_pkg::match_mask = 28'h027_FFFF;
+      iecc_tb_inject_pkg::match_value = {6'h00, 1'b1, 2'b00, tag_of(marked)};
+      iecc_tb_inject_pkg::flip = 28'h000_0010;
+      iecc_tb_inject_pkg::armed = 1'b1;
+      write_line(line, changed_line(line, 1, 64'h0000_0100_0000_0000));
+      wait_quiet("tag event: update");
+      iecc_tb_inject_pkg::armed = 1'b0;
+      if (iecc_tb_inject_pkg::applied == applied_before) begin
+        scoreboard::fail("no tag write of a valid entry took the injected error");
+      end
+
+      // Fail a fill twice, and start a flush after a delay
+      injections.push_back(fill_error(failing, 2));
+      read_given(line_of_half(failing, 1'b0, 2'd0), uncorrectable_outcome());
+      wait_cycles(FIRST_DELAY + step);
+      flush_packet();
+      wait_capture("flush behind a failing fill", capture_ack);
+      status = capture_ack.pop_front();
+      if (status != STATUS_CLEAN) begin
+        scoreboard::fail($sformatf("flush behind a failing fill answers status %0d", status));
+      end
+      wait_quiet("tag event and failed fill");
+      expect_counts(SOURCE_BANK0, 1, 1);
+    end
   endtask
 
   // Run the test named on the command line
