@@ -2438,7 +2438,7 @@ module iecc_tb;
   // Tag event in bank 0 next to the last row of a fill that fails twice
   // Reads and updates are not looked up while fill rows arrive, so the corrupted tag is found by the flush probe of
   // set 0. Swept over the flush's delay, the probe's tag event meets the fill's last row on some step, and bank 0
-  // must then log both events.
+  // must then log both events, each with its own line.
   task automatic fill_failure_after_tag_event();
     localparam int STEPS = 12;
     localparam int FIRST_DELAY = 118;
@@ -2447,6 +2447,8 @@ module iecc_tb;
     line_t line;
     int unsigned applied_before;
     logic [1:0] status;
+    logic [63:0] record;
+    line_t expected;
     flush_cache();
     for (int step = 0; step < STEPS; step++) begin
       marked = make_check(32'hA00 + step, 0, 0);
@@ -2481,6 +2483,14 @@ module iecc_tb;
       end
       wait_quiet("tag event and failed fill");
       expect_counts(SOURCE_BANK0, 1, 1);
+
+      // Check that the later event is logged with its own line
+      config_read(REGISTER_ERR_LAST + 8'(SOURCE_BANK0), record, status);
+      expected = (record[62:60] == EVENT_FILL_FAILED) ? event_line_of_bank(failing) : event_line_of_bank(marked);
+      if (!record[63] || record[29:0] != expected) begin
+        scoreboard::fail($sformatf("error record of bank 0 is %h after a tag event and a failed fill, expected line %h",
+                                   record, expected));
+      end
     end
   endtask
 
