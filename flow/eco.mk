@@ -1,13 +1,19 @@
-# ECOs on the released database
+# ECOs on the released top
+#
+# The RTL at the head is the latest revision. Each ECO of a release keeps its RTL change as a
+# patch from the released RTL to the head's, and the top's layout is built from the head's RTL
+# with those patches taken back out, so that it is the released layout. The top's final stage
+# then makes the ECOs on it in order; build/iecc_top/final holds the top as shipped, and each
+# ECO's start, the layout before it, stays in build/eco/NAME/start for the frozen check.
 
-ECO ?=
-ECO_LEVEL ?= iecc_top
-ECO_WORK = $(BUILD)/eco/$(ECO)
-ECO_PATCH ?= eco/$(ECO).patch
-ECO_SCRIPT ?= flow/scripts/eco_$(ECO).tcl
-ECO_CONFIG ?= signoff/eco_$(ECO).toml
-ECO_FILES := odb def gds v sdc
+TOP_ECOS := hash_reset
+RELEASE_SOURCE := $(BUILD)/release
+SYNTH_SOURCES_iecc_top = $(patsubst rtl/%,$(RELEASE_SOURCE)/rtl/%,$(RTL_iecc_top))
 ECO_THREADS := 4
+ECO ?= $(lastword $(TOP_ECOS))
+ECO_LEVEL := iecc_top
+ECO_WORK = $(BUILD)/eco/$(ECO)
+ECO_FILES := odb def gds v sdc
 
 # The flow's folders of one ECO, which replace the level's own
 ECO_FLOW = $(call ORFS,$(ECO_LEVEL)) WORK_HOME=$(PROJECT_DIR)/$(ECO_WORK) \
@@ -15,49 +21,65 @@ ECO_FLOW = $(call ORFS,$(ECO_LEVEL)) WORK_HOME=$(PROJECT_DIR)/$(ECO_WORK) \
   REPORTS_DIR=$(PROJECT_DIR)/$(ECO_WORK)/reports OBJECTS_DIR=$(PROJECT_DIR)/$(ECO_WORK)/objects \
   NUM_CORES=$(ECO_THREADS)
 
-.PHONY: eco eco-name eco-source eco-synth eco-start eco-run eco-gds eco-signoff
+.PHONY: release-rtl eco eco-synth eco-layout eco-signoff $(addprefix eco-synth-,$(TOP_ECOS))
 
-eco-name:
-	@test -n "$(ECO)" || { echo "eco: name the ECO with ECO=NAME"; exit 1; }
-	@echo "eco: $(ECO) on $(ECO_LEVEL) in $(ECO_WORK)"
+# Take the patches back out of a copy of the head's RTL, the newest first
+release-rtl:
+	rm -rf $(RELEASE_SOURCE) && mkdir -p $(RELEASE_SOURCE) && cp -r rtl $(RELEASE_SOURCE)/rtl
+	$(foreach eco,$(call reverse_words,$(TOP_ECOS)),\
+	  patch -R -p1 --batch --silent -d $(RELEASE_SOURCE) < eco/$(eco).patch &&) true
+	@echo "release-rtl: the released RTL is in $(RELEASE_SOURCE)/rtl"
+reverse_words = $(if $(1),$(call reverse_words,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
-# Export the committed checkout and apply the ECO's patch to that copy alone
-eco-source: eco-name
-	rm -rf $(ECO_WORK)/source
-	mkdir -p $(ECO_WORK)/source
-	git archive HEAD | tar -x -C $(ECO_WORK)/source
-	if [ -f $(ECO_PATCH) ]; then patch -p1 --batch --forward -d $(ECO_WORK)/source < $(ECO_PATCH); \
-	  else echo "eco: no $(ECO_PATCH), so the copy holds the frozen source"; fi
+# Synthesize the RTL after each ECO, the head's for the last; its netlist is the ECO's
+# synthesis netlist in sign-off and the reference for its gate-level change
+$(addprefix eco-synth-,$(TOP_ECOS)): eco-synth-%:
+	$(call SYNTH_RUN,iecc_top,$(BUILD)/eco/$*,$(RTL_iecc_top))
+eco-synth: $(addprefix eco-synth-,$(TOP_ECOS))
 
-# Synthesize the patched level in the copy; its netlist is the ECO's synthesis netlist in sign-off
-eco-synth: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_WORK)/source synth-$(ECO_LEVEL) FLOW_THREADS=$(ECO_THREADS)
-
-# Take the start from the released layout, which the stamps rebuild only if the frozen inputs moved.
-# The start stays untouched for the frozen check, and the flow's ECO stage loads a copy of it.
-eco-start: eco-name gds-$(ECO_LEVEL)
-	rm -rf $(ECO_WORK)/start $(ECO_WORK)/results $(ECO_WORK)/final
-	mkdir -p $(ECO_WORK)/start $(ECO_WORK)/results
+# Make one ECO on the layout in build/iecc_top/final, which becomes its start, and leave the
+# result in its own final folder. The gate-level change comes from comparing the registers'
+# next-state cones of the start's netlist with the ECO's synthesis.
+run-eco-layout:
+	rm -rf $(ECO_WORK)/start $(ECO_WORK)/results $(ECO_WORK)/final $(ECO_WORK)/logs $(ECO_WORK)/reports
+	mkdir -p $(ECO_WORK)/start $(ECO_WORK)/results $(ECO_WORK)/reports
 	$(foreach suffix,$(ECO_FILES),cp $(BUILD)/$(ECO_LEVEL)/final/$(ECO_LEVEL).$(suffix) $(ECO_WORK)/start/ &&) true
 	cp $(ECO_WORK)/start/$(ECO_LEVEL).odb $(ECO_WORK)/results/5_3_fillcell.odb
 	cp $(ECO_WORK)/start/$(ECO_LEVEL).sdc $(ECO_WORK)/results/5_route.sdc
-
-# Run the ECO's script on the start, writing the routed database of the flow's ECO stage. A
-# patched ECO is synthesized first, since its script takes the changed cones from that netlist.
-eco-run: eco-start $(if $(wildcard $(ECO_PATCH)),eco-synth)
-	@test -f $(ECO_SCRIPT) || { echo "eco: no script $(ECO_SCRIPT)"; exit 1; }
-	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SYNTH=$(PROJECT_DIR)/$(ECO_WORK)/source/build/$(ECO_LEVEL)/synth/$(ECO_LEVEL).v
-
-# Finish the ECO's database and GDS as the level's own
-eco-gds: eco-run
+	cp $(BUILD)/$(ECO_LEVEL)/results/1_synth.sdc $(ECO_WORK)/results/1_synth.sdc
+	cp $(BUILD)/$(ECO_LEVEL)/results/6_final.spef $(ECO_WORK)/start/$(ECO_LEVEL).spef
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/eco_cones.py --released $(ECO_WORK)/start/$(ECO_LEVEL).v \
+	  --patched $(ECO_WORK)/synth/$(ECO_LEVEL).v --liberty $(LIBRARY_DIR) \
+	  $(foreach box,$(BOXES_$(ECO_LEVEL)),--box-lef $(BUILD)/$(box)/views/$(box).lef) \
+	  --scope $(ECO_SCOPE_$(ECO)) --batches 32 --out $(ECO_WORK)/reports/changes.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_$(ECO).tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_CHANGES=$(PROJECT_DIR)/$(ECO_WORK)/reports/changes.tcl ECO_START_SPEF=$(PROJECT_DIR)/$(ECO_WORK)/start/$(ECO_LEVEL).spef \
+	  ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) ECO_SLACK_MARGIN=$(ECO_SLACK_MARGIN)
 	$(ECO_FLOW) do-finish do-gds
 	mkdir -p $(ECO_WORK)/final
 	$(foreach suffix,$(ECO_FILES),cp $(ECO_WORK)/results/6_final.$(suffix) $(ECO_WORK)/final/$(ECO_LEVEL).$(suffix) &&) true
+	$(foreach suffix,$(ECO_FILES),cp $(ECO_WORK)/final/$(ECO_LEVEL).$(suffix) $(BUILD)/$(ECO_LEVEL)/final/ &&) true
 
-# Sign off the ECO by its own configuration
-eco-signoff: eco-name
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco_$(ECO)
+# The registers that each ECO may change
+ECO_SCOPE_hash_reset := u_config.
 
-eco: eco-gds
-	$(MAKE) --no-print-directory eco-signoff
+# A spare is judged by the setup slack of the nets it joins, less about 3 ps for each micron of
+# wire that it adds at the slow corner (a fanout-of-one net on M2 to M5), and must keep 100 ps
+ECO_WIRE_DELAY := 3.0
+ECO_SLACK_MARGIN := 100
+
+# Every ECO of the top in order, on the released layout just finished
+run-eco-layouts:
+	$(foreach eco,$(TOP_ECOS),$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-eco-layout ECO=$(eco) &&) true
+
+# Inputs of the top's final stage that the ECOs add
+FINAL_INPUTS_iecc_top += $(foreach eco,$(TOP_ECOS),eco/$(eco).patch flow/scripts/eco_$(eco).tcl \
+  $(BUILD)/eco/$(eco)/stamps/synth) scripts/eco_cones.py
+gds-iecc_top: eco-synth
+
+# The top as shipped, then its sign-off, which holds it to the start of the last ECO
+eco: gds-iecc_top
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk eco-signoff
+
+eco-signoff:
+	$(SIGNOFF) run signoff/iecc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/iecc_top

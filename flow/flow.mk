@@ -90,19 +90,25 @@ endef
 .PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) eco-$(level) gds-$(level) signoff-$(level))
 .PHONY: $(foreach level,$(LEVELS),views-$(level))
 
-# Synthesis
+# Synthesis of one level's sources into a folder: $(call SYNTH_RUN,LEVEL,FOLDER,SOURCES)
+define SYNTH_RUN
+cd $(PROJECT_DIR) && mkdir -p $(2)/synth && \
+SYNTH_LIBS="$(SLOW_LIBS)" \
+SYNTH_MACRO_LIBS="$(foreach macro,$(MACROS_$(1)),$(LIBRARY_DIR)/$(macro).lib)" \
+SYNTH_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)" \
+SYNTH_BLACKBOXES="$(BOXES_$(1))" TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
+DONT_USE_CELLS='$(SYNTH_DONT_USE)' SIGNOFF_MODE=flow \
+$(STAMP) $(2)/stamps/synth --log $(2)/synth/synth.log \
+  $(foreach file,$(3) constraints/$(1).sdc $(SYNTHESIS_INPUTS),--file $(file)) \
+  --value "$(SLOW_LIBS) $(MACROS_$(1)) $(BOXES_$(1)) $(SYNTH_DONT_USE)" -- \
+  $(SYNTHESIZE) $(1) $(2)/synth constraints/$(1).sdc $(3)
+cd $(PROJECT_DIR) && $(PYTHON) scripts/count_cells.py $(2)/synth/$(1).v
+endef
+
+# Synthesis of the layout's RTL: the head's, or for the top the released RTL that its ECOs start from
 $(foreach level,$(LEVELS),synth-$(level)): synth-%:
-	cd $(PROJECT_DIR) && mkdir -p $(BUILD)/$*/synth && \
-	SYNTH_LIBS="$(SLOW_LIBS)" \
-	SYNTH_MACRO_LIBS="$(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)" \
-	SYNTH_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS_$*),$(LEF_DIR)/$(macro).lef)" \
-	SYNTH_BLACKBOXES="$(BOXES_$*)" TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
-	DONT_USE_CELLS='$(SYNTH_DONT_USE)' SIGNOFF_MODE=flow \
-	$(STAMP) $(BUILD)/$*/stamps/synth --log $(BUILD)/$*/synth/synth.log \
-	  $(foreach file,$(RTL_$*) constraints/$*.sdc $(SYNTHESIS_INPUTS),--file $(file)) \
-	  --value "$(SLOW_LIBS) $(MACROS_$*) $(BOXES_$*) $(SYNTH_DONT_USE)" -- \
-	  $(SYNTHESIZE) $* $(BUILD)/$*/synth constraints/$*.sdc $(RTL_$*)
-	cd $(PROJECT_DIR) && $(PYTHON) scripts/count_cells.py $(BUILD)/$*/synth/$*.v
+	$(call SYNTH_RUN,$*,$(BUILD)/$*,$(or $(SYNTH_SOURCES_$*),$(RTL_$*)))
+synth-iecc_top: release-rtl
 
 # Floorplan: outline, pins, macros, taps, grid and the scan swap
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: synth-%
@@ -192,10 +198,11 @@ run-gds-%:
 	cp $(BUILD)/$*/results/6_final.odb $(BUILD)/$*/final/$*.odb
 	cp $(BUILD)/$*/results/6_final.v $(BUILD)/$*/final/$*.v
 	cp $(BUILD)/$*/results/6_final.sdc $(BUILD)/$*/final/$*.sdc
+	$(if $(filter iecc_top,$*),$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-eco-layouts)
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/count_cells.py --config flow/$*/config.mk $(BUILD)/$*/final/$*.v
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk final-picture-$*
 
-# Abstracts of a routed level: one session a corner. A partition's serve the top, and the top's,
+# Abstracts of a final level: one session a corner. A partition's serve the top, and the top's,
 # which time the partitions by their own views of the same corner, serve the hand-off.
 $(foreach level,$(LEVELS),views-$(level)): views-%: gds-%
 	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/views --log $(BUILD)/$*/views.log \
@@ -211,11 +218,11 @@ VIEW_LIBS = $(VIEW_CELL_LIBS_$(2)) $(foreach macro,$(MACROS_$(1)),$(LIBRARY_DIR)
   $(foreach box,$(BOXES_$(1)),$(BUILD)/$(box)/views/$(box)_$(2).lib)
 
 run-views-%:
-	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/6_final.odb,\
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/final/$*.odb,\
 	  CORNER=slow FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(call VIEW_LIBS,$*,slow)")
-	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/6_final.odb,\
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/final/$*.odb,\
 	  CORNER=fast FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(call VIEW_LIBS,$*,fast)")
-	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/results/6_final.odb,\
+	$(call ROUTER_SCRIPT,$*,flow/scripts/write_views.tcl,$(BUILD)/$*/final/$*.odb,\
 	  CORNER=typical FLOW_HOME=$(FLOW_HOME) VIEW_LIBS="$(call VIEW_LIBS,$*,typical)")
 
 floorplan-iecc_top: $(foreach partition,$(PARTITIONS),views-$(partition))
@@ -253,3 +260,4 @@ final-picture-%:
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
 
 include $(PROJECT_DIR)/flow/flat.mk
+include $(PROJECT_DIR)/flow/eco.mk

@@ -156,6 +156,3 @@ handoff-read:
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/flat_report.py --pending /dev/null timing --key handoff_flat \
 	  $(foreach report,$(HANDOFF_READ_FLAT_REPORTS),--report $(report))
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/handoff.py read $(foreach report,$(HANDOFF_READ_REPORTS),--report $(report))
-
-# ECOs on the released database
-include $(PROJECT_DIR)/flow/eco.mk
