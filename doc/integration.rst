@@ -201,6 +201,12 @@ wire from the pin to the synchronizers is bounded to 1,000 ps, and the pin
 has no hold check, so you may drive it from any register or reset
 controller.
 
+The block comes out of reset with the map's reset values and the channel
+hash on (``MAP_CTRL`` bit 0 resets to 1 from release 1.1), so your NoC must
+send every request to its hashed channel from the first cycle. If you want
+the hash off, write ``MAP_CTRL`` to 0 as a map write, with your NoC
+traffic held, before you first use protected DRAM.
+
 While the block is in reset, every ``valid`` and ``ready`` output is low,
 so no port accepts a transfer. Transfers outstanding with the block are
 dropped without a response. The NoC port logic and the controller port
@@ -370,84 +376,54 @@ carry two changes to the slice's intake, revisions 2a5b86b and 7165aab
 ECOs
 ----
 
-A change to the frozen design is made as an ECO on the released
-database, so that the RTL and the scripts of the release stay as they are
-and ``make`` still rebuilds the released layout. An ECO named ``NAME`` on
-one level has up to three files of its own: ``eco/NAME.patch``, any RTL or
-test change as a patch for ``patch -p1``; ``flow/scripts/eco_NAME.tcl``,
-the script that changes the database; and ``signoff/eco_NAME.toml``, its
-sign-off configuration. The folder ``eco/`` holds no patch yet.
+A change after tape-out is made as an ECO on the released top. The RTL,
+the model, the bench and the documents at the head describe the latest
+revision, and each ECO keeps its RTL change as a patch from the released
+RTL to the head's, ``eco/NAME.patch``. The top's layout is built from the
+head's RTL with those patches taken back out (``make release-rtl`` writes
+that RTL to ``build/release/rtl``), so that ``make`` rebuilds the released
+layout exactly. The partitions take no ECO and keep their released
+layouts. An ECO named ``NAME`` has, besides its patch, a script
+``flow/scripts/eco_NAME.tcl`` that changes the routed database, and the
+registers it may change (``ECO_SCOPE_NAME`` in ``flow/eco.mk``). The
+top's sign-off configuration carries the ``[frozen]`` table of the last
+ECO.
 
-``make eco ECO=NAME ECO_LEVEL=LEVEL`` runs its steps in order, and each
-step is a target of its own:
+The top's final stage (``make gds-iecc_top``) finishes the released layout
+and then makes the ECOs of ``TOP_ECOS`` on it in order. For each ECO it:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+#. copies the layout so far to ``build/eco/NAME/start``, the start of the
+   frozen check,
+#. compares the next-state cone of every register in the ECO's scope in
+   the start's netlist with the synthesis of the RTL after the ECO
+   (``make eco-synth``, written to ``build/eco/NAME/synth``), on random
+   samples, and lists the registers that differ with every form of one
+   spare gate that gives their new input from nets of the start
+   (``scripts/eco_cones.py``, written to ``build/eco/NAME/reports``),
+#. runs the ECO's script in the router, which takes the nearest free spare
+   of a fitting kind for each register, reconnects it, and routes only the
+   nets whose pins changed,
+#. finishes the database and its GDS in ``build/eco/NAME/final``, and
+   copies them to ``build/iecc_top/final``.
 
-   * - Target
-     - What it does
-   * - ``eco-source``
-     - Exports the committed checkout to ``build/eco/NAME/source`` and
-       applies the patch there alone
-   * - ``eco-synth``
-     - Synthesizes the level in that copy, when the ECO has a patch. Its
-       netlist is the ECO's synthesis netlist for equivalence in sign-off
-   * - ``eco-start``
-     - Brings the released layout up to date by its stamps, copies its
-       final database, DEF, GDS, netlist and SDC to
-       ``build/eco/NAME/start`` as the start of the frozen check, and gives
-       the flow a copy under the name that its ECO stage loads
-   * - ``eco-run``
-     - Runs the ECO's script on that copy in the flow's ECO stage, with the
-       copy's netlist in ``ECO_SYNTH``
-   * - ``eco-gds``
-     - Fills and finishes the ECO's database and writes its GDS, copied to
-       ``build/eco/NAME/final``
-   * - ``eco-signoff``
-     - Runs sign-off on the ECO's own configuration
+``make eco`` then runs the top's whole sign-off. Its ``[frozen]`` table
+holds the outline, the pins and their order, the placement of every cell
+with the fill (base layers) and the clock tree to the start, and allows
+new wiring only on the layers that it names. Equivalence compares the
+layout with the ECO's synthesis netlist, and the RTL check compares it with
+the RTL at the head.
 
-The configuration repeats the level's modes, macros and exceptions,
-includes the same locked limits file, points its files at
-``build/eco/NAME/final`` and adds the ECO's own goals and a ``[frozen]``
-table. A metal-only ECO keeps the released synthesis netlist
-(``build/iecc_slice/synth/iecc_slice.v`` in this example), and a
-functional one takes the copy's:
+Spare cells
+~~~~~~~~~~~
 
-.. code-block:: toml
-
-   include = "signoff/iecc_slice.limits.toml"
-   design = "designs/iecc_slice.json"
-
-   [files]
-   synth = "build/eco/NAME/source/build/iecc_slice/synth/iecc_slice.v"
-   def = "build/eco/NAME/final/iecc_slice.def"
-   gds = "build/eco/NAME/final/iecc_slice.gds"
-
-   [frozen]
-   start = "build/eco/NAME/start/iecc_slice.odb"
-   keep = ["pins", "pin_order", "outline", "base_layers", "clock_tree"]
-   layers = ["M2", "M3", "M4"]
-   except = ["spare_*"]
-   reason = "a metal-only change reconnects spare cells on M2 to M4"
-
-A metal-only ECO uses the spare cells, which every level carries from
-routing run R9 on. They stand in groups, each with one cell of every spare
-kind beside a tie-low cell, spread on a grid over the level's free rows
-(specification, section Spare cells). They are named ``spare_*``, are
-placed after global placement with their inputs tied and their outputs
-open, and keep their places in the released layout. The ECO's script
-disconnects a spare's inputs from their ties, connects them and its output
-to the changed nets, removes the wires of every net whose pins changed,
-and routes those nets again incrementally, leaving every cell, fill and
-base layer in place.
-The ``[frozen]`` table then holds the base layers, pins, outline and clock
-tree to the start and allows wiring only on the layers that it names.
-
-A functional patch is carried into the database by hand, because no tool
-computes it. The patched copy is synthesized, and the ECO's script copies
-the fan-in cone of every changed register from that netlist into the
-database (register names match, gate and net names do not), removes the
-gates left without a load, then places and routes the new cells
-incrementally. Equivalence in sign-off then compares the ECO's layout with
-the copy's netlist, and the bench runs on the patched RTL.
+Every level carries spare cells from routing run R9 on. They stand in
+groups, each with one cell of every spare kind beside a tie-low cell,
+spread on a grid over the level's free rows (specification, section Spare
+cells). The top has four groups of a NAND2, a NOR2, an AO21 and a scan
+flip-flop. The spares are named ``spare_*``, are placed after global
+placement with their inputs tied and their outputs open, and keep their
+places in the released layout. An AO21 serves as a two-input OR with its
+first input on both A pins, or as an AND with B on its group's tie. A
+change that needs more gates than one spare a register, or gates far from
+the registers, is no metal-only change: it needs new cells placed in the
+rows, and the frozen check then holds the rest.
