@@ -1382,12 +1382,11 @@ property that traffic drains).
        one credit.
 
 Both models are run by ``make model`` with the sizes in their files. In
-the run of 2026-12-22 (rumur 2025.02.02, four threads) the pipeline model
-at the size above explored 8,287,354 states in 87 s, and the message
-model, with slice 0 writing one line, slice 1 using only the other line
-and a write buffer of one line, 5,354,659 states in 54 s, both without an
-error. An earlier text here gave 4,252,063 and 9,010,756 states for them;
-no record names the run or the sizes behind those figures. A larger
+the run of 2026-12-22 recorded with release 1.1 (rumur 2025.02.02, four
+threads) the pipeline model at the size above explored 8,287,354 states in
+137 s, and the message model, with slice 0 writing one line, slice 1 using
+only the other line and a write buffer of one line, 5,354,659 states in
+89 s, both without an error. A larger
 message model (two lines written by slice 0, both also used by slice 1,
 and a write buffer of two lines) has not been run to completion within
 five minutes, so that size is not checked.
