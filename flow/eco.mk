@@ -51,10 +51,11 @@ run-eco-layout:
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/eco_cones.py --released $(ECO_WORK)/start/$(ECO_LEVEL).v \
 	  --patched $(ECO_WORK)/synth/$(ECO_LEVEL).v --liberty $(LIBRARY_DIR) \
 	  $(foreach box,$(BOXES_$(ECO_LEVEL)),--box-lef $(BUILD)/$(box)/views/$(box).lef) \
-	  --scope $(ECO_SCOPE_$(ECO)) --batches 32 --out $(ECO_WORK)/reports/changes.tcl
+	  --scope $(ECO_SCOPE_$(ECO)) --batches 32 --def $(ECO_WORK)/start/$(ECO_LEVEL).def \
+	  --top-layer $(ECO_TOP_LAYER) --out $(ECO_WORK)/reports/changes.tcl
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_$(ECO).tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_CHANGES=$(PROJECT_DIR)/$(ECO_WORK)/reports/changes.tcl ECO_START_SPEF=$(PROJECT_DIR)/$(ECO_WORK)/start/$(ECO_LEVEL).spef \
-	  ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) ECO_SLACK_MARGIN=$(ECO_SLACK_MARGIN)
+	  ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) ECO_SLACK_MARGIN=$(ECO_SLACK_MARGIN) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 	$(ECO_FLOW) do-finish do-gds
 	mkdir -p $(ECO_WORK)/final
 	$(foreach suffix,$(ECO_FILES),cp $(ECO_WORK)/results/6_final.$(suffix) $(ECO_WORK)/final/$(ECO_LEVEL).$(suffix) &&) true
@@ -66,6 +67,9 @@ ECO_SCOPE_hash_reset := u_config.
 # A spare is judged by the setup slack of the nets it joins, less about 3 ps for each micron of
 # wire that it adds at the slow corner (a fanout-of-one net on M2 to M5), and must keep 100 ps
 ECO_WIRE_DELAY := 3.0
+
+# Nets routed again keep to M1 to M5, so that the masks of M6 and above stay as released
+ECO_TOP_LAYER := 5
 ECO_SLACK_MARGIN := 100
 
 # Every ECO of the top in order, on the released layout just finished

@@ -184,6 +184,34 @@ def read_box_outputs(paths):
     return outputs
 
 
+def top_layers(path):
+    """Highest metal of each net's routed wires in a DEF, counting the vias"""
+    highest = {}
+    net = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            words = line.split()
+            if words[:1] == ["-"]:
+                net = words[1].replace("\\", "")
+                highest[net] = 0
+            for word in words:
+                metal = re.fullmatch(r"M(\d)", word)
+                via = re.fullmatch(r"VIA(\d)(\d)\w*", word)
+                if metal:
+                    highest[net] = max(highest[net], int(metal.group(1)))
+                elif via:
+                    highest[net] = max(highest[net], int(via.group(2)))
+    return highest
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True, help="final netlist of the released layout")
@@ -194,6 +222,9 @@ def main():
     parser.add_argument("--batches", type=int, default=96)
     parser.add_argument("--depth", type=int, default=2, help="levels of private fan-in to insert at")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--def", dest="layout", help="routed start, to keep forms off nets routed high")
+    parser.add_argument("--top-layer", type=int, default=9,
+                        help="highest metal that a net routed again may use in the start")
     parser.add_argument("--out", required=True, help="Tcl list of changes for the ECO script")
     options = parser.parse_args()
 
@@ -274,9 +305,20 @@ def main():
 
     if not changed:
         sys.exit("eco cones: no register of the scope changed")
+    # A net routed again loses its old wires: keep the forms whose nets lie below the top layer
+    highest = top_layers(options.layout) if options.layout else {}
     lines = []
     for name in sorted(changed):
-        forms = survivors[name]
+        forms = []
+        for form in survivors[name]:
+            kind, first, second, a, b, sink, pin = form
+            nets = (first, second, released.cells[sink][1][pin])
+            high = [net for net in nets if highest.get(net, 0) > options.top_layer]
+            if high:
+                print(f"eco cones: {name}: {kind}({first}, {second}) into {sink}/{pin} set aside, "
+                      f"{' '.join(high)} routed above M{options.top_layer}")
+            else:
+                forms.append(form)
         if not forms:
             sys.exit(f"eco cones: {name} changed in {changed[name]} samples, and no single spare gate gives its new D")
         register = old_registers[name][0]

@@ -171,8 +171,8 @@ foreach net [lsort -unique $touched] {
 }
 puts "ECO: routing again [llength $rerouted] nets: [join [lsort $rerouted] {, }]"
 
-# Keep the new wiring on M2 to M5, so that M6 and above keep their masks
-set_routing_layers -signal M2-M5
+# Keep the new wiring on M2 to ECO_TOP_LAYER, so that the masks above stay as released
+set_routing_layers -signal M2-M$::env(ECO_TOP_LAYER)
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
