@@ -87,3 +87,12 @@ eco: gds-iecc_top
 
 eco-signoff:
 	$(SIGNOFF) run signoff/iecc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/iecc_top
+
+# Picture of the configuration unit's corner of the band with the nets that the ECO routed again
+ECO_PICTURE_AREA_hash_reset := 40 125 175 170
+eco-picture:
+	cd $(PROJECT_DIR) && DEF=$(BUILD)/iecc_top/final/iecc_top.def IMAGE=doc/images/iecc_top_$(ECO).png \
+	  IMAGE_SIZE=1200 IMAGE_AREA="$(ECO_PICTURE_AREA_$(ECO))" \
+	  HIGHLIGHT_NETS="$$(sed -n 's/^ECO: routing again [0-9]* nets: //p' $(ECO_WORK)/logs/5_4_eco.log | tr -d ',')" \
+	  LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach box,$(BOXES_iecc_top),$(BUILD)/$(box)/views/$(box).lef)" \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/scripts/picture.tcl

@@ -17,12 +17,20 @@ if {[info exists ::env(SHOW_ROUTING)]} {
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Fit the longer side to IMAGE_SIZE pixels, 2,000 unless given
+# Highlight the nets named, if any
+foreach net [expr {[info exists ::env(HIGHLIGHT_NETS)] ? $::env(HIGHLIGHT_NETS) : ""}] {
+  select -type Net -name $net -highlight 0
+}
+
+# Fit the longer side of the die, or of IMAGE_AREA in microns, to IMAGE_SIZE pixels, 2,000 unless given
 set size [expr {[info exists ::env(IMAGE_SIZE)] ? $::env(IMAGE_SIZE) : 2000}]
 set block [ord::get_db_block]
 set box [$block getDieArea]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $units}}]
-set longest [expr {max([$box dx], [$box dy]) / $units}]
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+}
+set longest [expr {max([lindex $area 2] - [lindex $area 0], [lindex $area 3] - [lindex $area 1])}]
 save_image -area $area -resolution [expr {$longest / double($size)}] $::env(IMAGE)
 puts "Wrote $::env(IMAGE)"
