@@ -10,6 +10,12 @@ you time it by its Liberty models or flat with its netlists and
 parasitics. What its ports carry is specified in the interface
 description.
 
+Release 1.1 differs from release 1.0 in two registers: ``MAP_CTRL``
+resets to 1, with the channel hash on, and ``ID`` reads
+``64'h0000_0001_1ECC_0002`` (section Changes in release 1.1). Its top is
+release 1.0's layout with a metal-only ECO, and its partitions are release
+1.0's.
+
 Figures below name the run that made them. Release 1.0 is revision
 c2ce364: routing run R10 lays out every level on the 3:2 outline (the
 layouts of routing run R9, with the clock ECO on the routed top), flat run

@@ -1,11 +1,11 @@
 name,figure,value
-iecc_check_cache,bench_cold_read_beats_per_cycle,0.858
-iecc_check_cache,bench_cold_write_beats_per_cycle,0.873
+iecc_check_cache,bench_cold_read_beats_per_cycle,0.878
+iecc_check_cache,bench_cold_write_beats_per_cycle,0.86
 iecc_check_cache,bench_cycles,1385
 iecc_check_cache,bench_hit_latency_cycles,10
 iecc_check_cache,bench_read_beats_per_cycle,0.995
-iecc_check_cache,bench_workload_end_ns,5266
-iecc_check_cache,bench_workload_start_ns,3881
+iecc_check_cache,bench_workload_end_ns,5245
+iecc_check_cache,bench_workload_start_ns,3860
 iecc_check_cache,bench_write_beats_per_cycle,1
 iecc_check_cache,cell_area_um2,12263.6
 iecc_check_cache,core_area_um2,32515.2
@@ -14,18 +14,18 @@ iecc_check_cache,excepted_endpoints,0
 iecc_check_cache,exceptions,2
 iecc_check_cache,hold_slack_ns,0.010629
 iecc_check_cache,period_ns,1
-iecc_check_cache,power_mw,134.838
+iecc_check_cache,power_mw,134.851
 iecc_check_cache,setup_slack_ns,0.034297
 iecc_check_cache,synth_cells,55595
 iecc_check_cache,timed_endpoints,79528
 iecc_check_cache,wire_length_um,555555
-iecc_slice,bench_cold_read_beats_per_cycle,0.858
-iecc_slice,bench_cold_write_beats_per_cycle,0.873
+iecc_slice,bench_cold_read_beats_per_cycle,0.878
+iecc_slice,bench_cold_write_beats_per_cycle,0.86
 iecc_slice,bench_cycles,1385
 iecc_slice,bench_hit_latency_cycles,10
 iecc_slice,bench_read_beats_per_cycle,0.995
-iecc_slice,bench_workload_end_ns,5266
-iecc_slice,bench_workload_start_ns,3881
+iecc_slice,bench_workload_end_ns,5245
+iecc_slice,bench_workload_start_ns,3860
 iecc_slice,bench_write_beats_per_cycle,1
 iecc_slice,cell_area_um2,8997.99
 iecc_slice,core_area_um2,12313.7
@@ -34,18 +34,18 @@ iecc_slice,excepted_endpoints,0
 iecc_slice,exceptions,2
 iecc_slice,hold_slack_ns,0.017826
 iecc_slice,period_ns,1
-iecc_slice,power_mw,29.8952
+iecc_slice,power_mw,29.9108
 iecc_slice,setup_slack_ns,0.019008
 iecc_slice,synth_cells,37064
 iecc_slice,timed_endpoints,55112
 iecc_slice,wire_length_um,341781
-iecc_top,bench_cold_read_beats_per_cycle,0.858
-iecc_top,bench_cold_write_beats_per_cycle,0.873
+iecc_top,bench_cold_read_beats_per_cycle,0.878
+iecc_top,bench_cold_write_beats_per_cycle,0.86
 iecc_top,bench_cycles,1385
 iecc_top,bench_hit_latency_cycles,10
 iecc_top,bench_read_beats_per_cycle,0.995
-iecc_top,bench_workload_end_ns,5266
-iecc_top,bench_workload_start_ns,3881
+iecc_top,bench_workload_end_ns,5245
+iecc_top,bench_workload_start_ns,3860
 iecc_top,bench_write_beats_per_cycle,1
 iecc_top,cell_area_um2,6419.09
 iecc_top,core_area_um2,114960
@@ -56,8 +56,8 @@ iecc_top,hold_slack_ns,0.01698
 iecc_top,max_delays_ns,1
 iecc_top,outline_aspect,1.50195
 iecc_top,period_ns,1
-iecc_top,power_mw,262.924
-iecc_top,setup_slack_ns,0.021002
-iecc_top,synth_cells,14957
+iecc_top,power_mw,263.026
+iecc_top,setup_slack_ns,0.020995
+iecc_top,synth_cells,14919
 iecc_top,timed_endpoints,30834
-iecc_top,wire_length_um,810283
+iecc_top,wire_length_um,810730
