@@ -433,3 +433,64 @@ first input on both A pins, or as an AND with B on its group's tie. A
 change that needs more gates than one spare a register, or gates far from
 the registers, is no metal-only change: it needs new cells placed in the
 rows, and the frozen check then holds the rest.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes what the block does out of reset, and nothing else at
+its ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Seen by the SoC
+     - Release 1.0
+     - Release 1.1
+   * - ``ID`` (index 0x00)
+     - ``64'h0000_0001_1ECC_0001``
+     - ``64'h0000_0001_1ECC_0002``
+   * - ``MAP_CTRL`` bit 0 after reset
+     - 0, channel hash off
+     - 1, channel hash on
+   * - Home channel of the first requests after reset
+     - the address bits alone
+     - hashed, as after a map write of ``MAP_CTRL`` = 1
+
+Read ``ID`` to tell the releases apart. Software written for release 1.0
+that wants the hash writes ``MAP_CTRL`` as before, and the write is
+harmless. Software that relied on the hash being off must now write
+``MAP_CTRL`` to 0, as a map write with your NoC traffic held, before it
+first uses protected DRAM.
+
+The outline, the pins and their order, the power pins, the placement and
+the clock tree are those of release 1.0, and so are both partitions. The
+hand-off of release 1.1 was compared with that of release 1.0 (run H3)
+file by file, by SHA-256 in the manifests. These files changed, all of the
+top level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Change
+   * - ``gds/iecc_top.gds``
+     - The ECO's wires and vias on M1 to M5. M6 to M9 and the base layers
+       are unchanged (frozen check of the top's sign-off)
+   * - ``netlist/iecc_top.v``, ``netlist/iecc_top_flat.v``
+     - Three spare gates connected, the pins of three cells moved to their
+       outputs
+   * - ``spef/iecc_top_slow.spef``, ``spef/iecc_top_fast.spef``
+     - The nets routed again
+   * - ``lib/iecc_top_slow.lib``, ``_fast``, ``_typical``
+     - Table values differ by 0.01 ps at most, in rounding
+   * - ``sdc/iecc_top_func.sdc``, ``sdc/iecc_top_shift.sdc``
+     - The register named as the reference pin of the port delays, which
+       is chosen again at the mean clock arrival of the new layout. The
+       delays themselves are unchanged
+
+The LEF, the pin files and the port budgets of every level are unchanged,
+and so is every file of the two partitions. You can keep your floorplan
+and your own timing budgets, and take the new GDS, netlists, SPEF and
+models.
