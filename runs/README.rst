@@ -530,3 +530,43 @@ design or the flow stands beside this table.
      - not run
      - not recorded
      - Release 1.0
+   * - E1
+     - iecc_top
+     - metal-only ECO of release 1.1 on the top of R10: three spare gates, 12 nets routed again on M1 to M5; frozen, equivalence and slack PASS
+     - +247.1 (worst through the new gates, ECO's own timing); +21.0 (sign-off)
+     - 0
+     - +109.0 (worst through the new gates, fast corner); +17.0 (sign-off)
+     - not judged
+     - 0
+     - 6,419
+     - Release 1.1
+   * - C2
+     - every level
+     - ``make signoff`` on release 1.1 in the working checkout, PASS at every level, every own check passed
+     - +19.0 (slice), +34.3 (check cache), +21.0 (top), +16.6 (flat)
+     - 0
+     - +17.8 (slice), +10.6 (check cache), +17.0 (top), +10.9 (flat)
+     - not judged
+     - 0
+     - 8,998, 12,264, 6,419
+     - Release 1.1
+   * - C3
+     - every level
+     - ``make release`` from an empty build folder in a clean clone of release 1.1, PASS at every level at the release bars, every own check passed
+     - +19.0 (slice), +34.3 (check cache), +21.0 (top), +16.6 (flat)
+     - 0
+     - +17.8 (slice), +10.6 (check cache), +17.0 (top), +10.9 (flat)
+     - not judged
+     - 0
+     - 8,998, 12,264, 6,419
+     - Release 1.1
+   * - H4
+     - every level
+     - hand-off views of C3, read back: 38 files of commit ff58705, 16 reports with 0 failures
+     - not recorded
+     - 0
+     - not recorded
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.1
