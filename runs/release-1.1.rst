@@ -264,7 +264,7 @@ release 1.0's, and the top's final DEF equal to that of run C2.
    handoff: read back 16 reports, 0 failures
    release: sign-off, hand-off and read-back passed
 
-Every figure equals run C2's, and the record check passed at every level.
+The record check passed at every level, so the main figures are those of run C2.
 The hand-off manifest lists 38 files, each built from commit ff58705 with
 no local change. The integration notes, section Changes in release 1.1,
 list the hand-off files that differ from release 1.0's.
