@@ -1005,6 +1005,63 @@ partition's tree needs these cells chosen again from a new flat clock
 report. Hold on paths between partitions falls to the top, which repairs it
 in the band and the channels.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+From release 1.2 every SRAM is clocked only on the cycles that access it.
+Each SRAM wrapper holds a clock gate (``ICGx1`` through the clock-gate
+wrapper, test enable on ``scan_en``) between the tree and the SRAM's clock
+pin. A tag or data-way SRAM's gate is enabled by the same signal as its
+``ce_in``. A write-buffer register file has one gate on its write clock,
+enabled by its write enable, and one on its read clock, enabled by its read
+enable. The check cache thus holds 16 such gates and each slice 4. The
+enable pins of the SRAMs stay connected, so an SRAM sees the same enable
+whether its clock is gated or not.
+
+The gate latches its enable while its clock is low and passes the next
+rising edge only when the enable was high. The first access after a reset
+therefore needs no extra cycle, and the tag initialization after a reset
+clocks the tags on each of its 64 cycles. In scan shift ``scan_en`` opens
+every gate, so the SRAMs are clocked as before. A gated SRAM keeps its
+contents, so a tag whose stored bits were corrupted while its bank was
+idle is read and checked at the next lookup as before.
+
+The gate's enable is a new timing path. It is captured at the gate's clock
+pin, one gate delay ahead of the SRAM's clock pin, where ``ce_in`` was
+captured before, so each enable has about 40 ps less than its ``ce_in``
+had at the slow corner. The longest is the hit way's enable in each bank:
+tag SRAM, tag check, compare and way select. It is timed at the slow
+corner like every other path.
+
+The gate is placed on the tree where the SRAM's own clock buffer was: the
+tree step gives each gate a buffer of its own beside the nearest leaf
+driver, and the gate drives only its SRAM's clock pin. An ``ICGx1`` into
+one SRAM clock pin (25 fF) takes about 40 ps at the slow corner, so the
+buffer is fed one level higher in the tree than in release 1.1. The SRAM
+clock pins then arrive within the spread of the partition's registers, and
+the insertion budgets of the table above stand.
+
+A macro's address and write-data inputs hold their value on cycles without
+an access. A bank keeps the address and write data of its last data-way
+and tag accesses in registers and drives them to the SRAMs on the other
+cycles. The data ways take a new address only on a cycle on which either
+way can be accessed (a lookup, or a row access of an update, fill,
+writeback or answer), because the hit way's enable comes too late to
+select the address. The write buffer keeps its last read and write
+addresses and its last write data in the same way.
+
+Clock balance at the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the delay cells on the partitions' clock pins are chosen
+by script in every build of the top, and no cell is named in the settings.
+The script reads each partition's clock insertion from its timing views,
+and the arrival of the top's tree at each partition clock pin after the
+tree step. It computes the delay that each pin needs so that the partition's
+registers meet the top's own registers' mean arrival within the insertion
+limit of 595 ps and the skew limit of 100 ps, and chooses the buffer cell
+whose delay at that pin's load, queried from the library, comes nearest.
+
 Port budgets
 ------------
 
@@ -1180,6 +1237,20 @@ The crossbar's longest path lies inside the top, from slice 0's source
 stage to bank 3's destination stage: about 350 um (about 175 ps), the 4:1
 arbiter and the register, well within the cycle.
 
+
+Minimum budgets
+~~~~~~~~~~~~~~~
+
+Up to release 1.1 every partition port had a minimum delay of 0, so each
+partition repaired hold at its inputs as if the data could change right at
+its clock reference. From release 1.2 the minimum input and output delays
+of each partition port group are derived from the top: the earliest arrival
+at that pin at the fast corner through the top's wiring and registers,
+counted from the same clock reference as the maximum budgets, less a
+margin. The top's own port budgets keep their minimum of 0. The derived
+figures, the margin and the run they come from stand in the document Flat
+timing, beside the flat hold slack of each port group.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -1272,6 +1343,28 @@ a cell in the check cache (record of the second whole sign-off).
 The macros are taken at 8 mW for each 256x128, 5 mW for each 64x64 and 2 mW
 for each 64x28: 80 mW in the check cache, 10 mW in each slice, 120 mW in
 all.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off computes power on the workload run of the top-level
+testbench, at the typical corner, over the whole run (5.79 us). At release
+1.1 the block took 263.0 mW: the check cache 134.9 mW, each slice 29.9 mW
+and the top's own logic 8.5 mW. Of the check cache's figure 125.2 mW are
+its 16 SRAMs, and of a slice's 21.0 mW its two register files. The figures
+per macro above (120 mW in all) are added by the sign-off to every
+instance and do not depend on activity. The rest of an SRAM's power comes
+from its timing view, which charges the energy of its clock pin on every
+edge, with or without ``ce_in`` (2.7 mW for each tag or data-way SRAM and
+5.4 mW for each register file at 1 GHz). The tags are enabled on about 20%
+of the run's cycles, the data ways on 9 to 15% and the register files on
+23%.
+
+Release 1.2 recovers that clock-pin power by the SRAM clock gates (section
+SRAM clock gates). The power goal is 197 mW for the block on the same run,
+25% below release 1.1. The figure recovered is what these SRAM views give.
+A memory whose own internal power falls when it is disabled would recover
+less.
 
 Test
 ----
@@ -1559,9 +1652,11 @@ and ``PREFETCH_DISTANCE`` of 7 and 8 gave 0.837 and 0.857 for reads.
 Change history
 --------------
 
-You can tell the releases apart by the ID register. A document cannot hold
-the hash of its own commit, so the revision of release 1.1 is given in the
-README's status and in the record of release 1.1.
+The ID register tells release 1.0 from the later ones. Release 1.2 keeps
+the ID of release 1.1, because nothing in its registers changes. A document
+cannot hold the hash of its own commit, so the revisions of releases 1.1
+and 1.2 are given in the README's status and in the records of the
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -1582,3 +1677,13 @@ README's status and in the record of release 1.1.
        DRAM. ID reads ``64'h0000_0001_1ECC_0002``. The partitions keep the
        layouts of release 1.0, and the change to the top is made as a
        metal-only ECO.
+   * - 1.2
+     - given in the README's status and in the record of release 1.2
+     - Power revision at the same footprint. Every SRAM is clocked only on
+       the cycles that access it, and its address and write-data inputs
+       hold their value between accesses. The partitions' minimum port
+       budgets are derived from the top, and the top's clock cells at the
+       partition pins are chosen by script. Nothing changes at the ports
+       or in the registers, and ID still reads
+       ``64'h0000_0001_1ECC_0002``. Every level has a new layout within
+       the same outline and pins of the top.
