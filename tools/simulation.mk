@@ -83,3 +83,29 @@ reset-x-fault:
 	  $(addprefix $(SIMULATION_DIR)/reset_fault/,$(RTL_iecc_top)) $(MODEL_PACKAGES) \
 	  $(addprefix $(SIMULATION_DIR)/reset_fault/,$(OWN_MODELS))
 	cd $(PROJECT_DIR) && $(call SIMULATION_RUN,$(SIMULATION_DIR)/reset_fault,reset_x_tb,,reset_x,fail)
+
+# Workload run of the testbench with the SRAM access probe beside it. A first run gives the
+# workload window from the testbench's own figures, and the second counts within it.
+SRAM_ACCESS_DIR = $(SIMULATION_DIR)/sram_access
+SRAM_ACCESS_SOURCES = $(call sources,$(RTL_iecc_top)) model/iecc_model.sv \
+  $(call sources,$(sort $(wildcard tb/*.sv))) $(OWN_MODELS) tests/power/sram_access_probe.sv
+SRAM_ACCESS_RUN = $(SIMULATE) --threads 4 --timescale 1ns/1ps -f $(SRAM_ACCESS_DIR)/files.f \
+  --top iecc_tb --top sram_access_probe +test=workload +period_ns=1
+
+.PHONY: sram-access
+
+sram-access:
+	@echo "sram_access: finding the workload window"
+	cd $(PROJECT_DIR) && rm -rf $(SRAM_ACCESS_DIR) && mkdir -p $(SRAM_ACCESS_DIR) && \
+	  printf '%s\n' $(SRAM_ACCESS_SOURCES) > $(SRAM_ACCESS_DIR)/files.f && \
+	  $(SRAM_ACCESS_RUN) > $(SRAM_ACCESS_DIR)/window.log 2>&1 && \
+	  grep -q '^BENCH PASS' $(SRAM_ACCESS_DIR)/window.log
+	@echo "sram_access: counting the SRAMs' accesses in the whole run and in the window"
+	cd $(PROJECT_DIR) && \
+	  start=$$(sed -n 's/^FIGURE workload_start_ns //p' $(SRAM_ACCESS_DIR)/window.log) && \
+	  end=$$(sed -n 's/^FIGURE workload_end_ns //p' $(SRAM_ACCESS_DIR)/window.log) && \
+	  test -n "$$start" && test -n "$$end" && \
+	  $(SRAM_ACCESS_RUN) +sram_window_start_ns=$$start +sram_window_end_ns=$$end \
+	    > $(SRAM_ACCESS_DIR)/simulation.log 2>&1 && \
+	  grep -q '^BENCH PASS' $(SRAM_ACCESS_DIR)/simulation.log && \
+	  echo "sram_access: window $$start to $$end ns, $$(grep -c '^SRAM_ACCESS' $(SRAM_ACCESS_DIR)/simulation.log) probe lines in $(SRAM_ACCESS_DIR)/simulation.log"
