@@ -3,7 +3,6 @@
 
 import argparse
 import collections
-import math
 import re
 import sys
 from pathlib import Path
@@ -48,9 +47,9 @@ def instances(path):
 def expected_spares(config):
     """Spare cells by master, and tie cells, that the layout settings ask for."""
     settings = read_settings(config)
-    if "SPARE_GRID" not in settings:
+    if "SPARE_GROUPS" not in settings:
         return None, 0
-    groups = math.prod(int(value) for value in settings["SPARE_GRID"].split())
+    groups = int(settings["SPARE_GROUPS"])
     wanted = collections.Counter()
     for master in settings.get("SPARE_CELLS", "").split():
         wanted[master] += groups

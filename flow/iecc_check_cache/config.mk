@@ -45,11 +45,12 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl
 
-# Spare cells for metal-only changes: one group of these kinds, with a tie cell, at each point of a
-# grid of columns by stripes over the free rows, created after global placement
-export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+# Spare cells for metal-only changes: a group of these kinds with a tie cell in every cell of a
+# lattice of at most 20 by 20 um that holds rows, created after global placement
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
-export SPARE_GRID = 4 2
+export SPARE_PITCH = 20 20
+export SPARE_GROUPS = 90
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/spare_cells.tcl
 
 # Clock tree: the SRAM clock pins join the register tree once it is built, and the constraints

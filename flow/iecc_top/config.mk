@@ -55,11 +55,14 @@ export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/place_repair.tcl
 
-# Spare cells for metal-only changes: one group of these kinds, with a tie cell, at each point of a
-# grid of columns by stripes over the free rows, created after global placement
-export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO21x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+# Spare cells for metal-only changes: a group of these kinds with a tie cell in every cell of a
+# lattice of at most 20 by 20 um that holds rows, created after global placement. The port strips
+# hold no register and take none, so the lattice covers the channels and the band alone.
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
-export SPARE_GRID = 4 1
+export SPARE_PITCH = 20 20
+export SPARE_AREA = 0 3.24 416.88 272.70
+export SPARE_GROUPS = 81
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/spare_cells.tcl
 
 # Clock: a spine of repeaters from the pin at the southwest corner along the south port strip
