@@ -806,47 +806,112 @@ Spare cells
 
 Every level carries spare cells for a later metal-only change. They stand
 in groups, each a tie-low cell with one cell of every spare kind beside it.
-The groups are spread on a grid over the level's free rows. The rows are
-cut into stripes of equal free length from south to north and each stripe
-into columns of equal free area, and a group is placed where a column's
-middle meets the row nearest its stripe's middle. Most of the top's free
-rows lie in the band, so its one stripe falls there.
+A spare that takes over a register's input adds wire from the driver in the
+register's cone to the group and from the group to the pin it drives, about
+twice the register's distance to the group. The ECO's script counts 3 ps of
+setup slack at the slow corner for every micron of such wire and keeps
+100 ps (integration notes, section ECOs). The groups are therefore spread so
+that every register has a group within 20 um, measured Manhattan from the
+register's middle to the group's. A spare then adds at most about 40 um of
+wire, or 120 ps, and a change through it fits any path with 220 ps of setup
+slack. The ECO of release 1.1 had to reach gates 40 to 73 um away at the
+top, which only the slack of the configuration registers allowed.
+
+The groups are placed after global placement on a lattice of cells no
+larger than ``SPARE_PITCH`` (20 by 20 um at every level) laid over the
+rows. Every lattice cell that holds rows gets one group, on the row span
+nearest the cell's middle, so no point of a cell lies more than 20 um from
+its group. Where a span is shorter than a group, as in the 2.2 um rows of
+the top's channels between slices, the group's cells continue on the lines
+above. The top's port strips hold only port buffers and repeaters, so its
+lattice covers the channels and the band alone (``SPARE_AREA``). The
+settings state the number of groups that the lattice gives
+(``SPARE_GROUPS``), and placement stops when the rows give another, so a
+floorplan change cannot change the spares unseen.
+
+Every level carries the same eight kinds, all regular-threshold cells. The
+cone comparison of an ECO gives each change as one gate (a NAND2, NOR2,
+AND2 or OR2, the last two on an AO21). The inverter, OA21 and buffer
+complete a small gate, a select or a split net, ``XOR2x1`` serves a changed
+compare, and ``SDFHx1`` is the design's own scan flip-flop for a new
+register bit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 40 14 14
+   :widths: 16 26 10 12 12 24
 
    * - Level
-     - Grid, columns by stripes
-     - Kinds, one of each a group
+     - Lattice, columns by stripes of um
+     - Groups
      - Spare cells
      - Tie cells
+     - Area with ties (um2), share of cell area
    * - Slice
-     - 2 by 3
-     - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO21x1``,
-       ``OA21x2``, ``SDFHx1``
-     - 42
-     - 6
+     - 5 by 7 of 19.87 by 17.70
+     - 34
+     - 272
+     - 34
+     - 36.2, 0.40%
    * - Check cache
-     - 4 by 2
-     - as the slice
-     - 56
-     - 8
+     - 18 by 5 of 19.79 by 18.25
+     - 90
+     - 720
+     - 90
+     - 95.8, 0.78%
    * - Top
-     - 4 by 1
-     - ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``SDFHx1``
-     - 16
-     - 4
+     - 21 by 9 of 19.80 by 19.68, channels and band
+     - 81
+     - 648
+     - 81
+     - 86.2, 1.34%
 
-Every spare is a regular-threshold cell. NAND2, NOR2 and the inverter make
-any small gate, AO21 and OA21 make a select or an enable, the buffer splits
-a net, and ``SDFHx1`` is the design's own scan flip-flop. The partitions get
-about one spare cell for every 900 to 1,000 synthesized cells, and one
-group for every 2,000 to 2,600 um2 of free core, so that a change anywhere
-in a partition finds a group within about 40 um. The top's four groups stand
-above the four slices in the band, where its crossbar and configuration
-unit lie. A partition's group with its tie cell takes 0.89 um2, so the
-spares add less than 0.1% to any level's cell area.
+The kinds are ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO21x1``,
+``OA21x2``, ``XOR2x1`` and ``SDFHx1``, and a group with its tie cell takes
+1.06 um2. The shares are of the cell areas of release 1.1 in the record of
+main figures (8,998, 12,264 and 6,419 um2). The spares are counted apart
+from the cell area that the release holds to its predecessor.
+
+You can measure the reach of a placed or final layout with
+``scripts/spare_reach.py``, which gives the largest and the 95th-percentile
+distance from a register to the nearest group, and with ``--config`` the
+same for the groups that a level's settings would place on the layout's
+rows. The figures below were taken on release 1.1. The settings' figures
+come from the spare cell script of this release, run on release 1.1's
+global placement of each level with its old spares taken out, before
+detailed placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 14 16 20
+
+   * - Level
+     - Groups in 1.1
+     - 1.1, largest and 95% (um)
+     - Groups now
+     - Now, largest and 95% (um)
+     - Registers
+   * - Slice
+     - 6
+     - 45.4 and 37.3
+     - 34
+     - 18.8 and 15.7
+     - 13,297
+   * - Check cache
+     - 8
+     - 52.0 and 43.3
+     - 90
+     - 18.9 and 15.3
+     - 18,695
+   * - Top
+     - 4
+     - 93.8 and 64.7
+     - 81
+     - 19.4 and 16.6
+     - 5,337
+
+The final layouts of release 1.1 give the figures of its placed ones within
+0.6 um. No layout of this release has been placed yet, and the table must
+be measured again on its placed levels.
 
 Every input of a spare, the flip-flop's clock and scan pins included, is
 tied to its group's tie cell, and every output is left open. The spare
@@ -863,7 +928,7 @@ counted apart from the design. The utilization, cell count and SLVT share
 figures leave them out and report them separately, and the scan checks
 leave them off the chains. The placement and final steps fail when a
 layout holds other spares than its settings ask for (``SPARE_CELLS``,
-``SPARE_GRID`` and ``SPARE_TIE``).
+``SPARE_GROUPS`` and ``SPARE_TIE``).
 
 Placed and routed results
 ~~~~~~~~~~~~~~~~~~~~~~~~~
