@@ -1,12 +1,12 @@
 # Target checks
 
 PYTHON ?= python3
-TARGET_CHECKS := utilization channels slvt ir_split
+TARGET_CHECKS := utilization channels slvt ir_split footprint
 
 .PHONY: targets-check targets-fault $(addprefix targets-fault-,$(TARGET_CHECKS))
 
 # Run every check on the routed levels and their whole sign-off reports, and fail
-# after the last one if any failed, so that all four figures are printed
+# after the last one if any failed, so that every figure is printed
 targets-check:
 	@status=0; \
 	for check in $(TARGET_CHECKS); do \
@@ -41,3 +41,12 @@ targets-fault-slvt:
 targets-fault-ir_split:
 	$(call expect_miss,ir_split,--report iecc_top=tests/cases/ir_split/iecc_top/report.json \
 	  --report iecc_slice=tests/cases/ir_split/iecc_slice/report.json)
+
+# The top's layout with one pin moved by four M7 tracks, and with two pins' order swapped
+FOOTPRINT_DEF ?= $(BUILD)/iecc_top/final/iecc_top.def
+
+targets-fault-footprint:
+	$(PYTHON) tests/cases/footprint_change.py $(FOOTPRINT_DEF) $(BUILD)/targets/footprint_moved.def
+	$(call expect_miss,footprint,--def $(BUILD)/targets/footprint_moved.def)
+	$(PYTHON) tests/cases/footprint_change.py --swap $(FOOTPRINT_DEF) $(BUILD)/targets/footprint_swapped.def
+	$(call expect_miss,footprint,--def $(BUILD)/targets/footprint_swapped.def)
