@@ -15,8 +15,19 @@ the band to slices 0 and 3, the check cache's scan ports against the NoC
 pins, the M7 tracks of each NoC bus, the rows and supply pairs of both port
 strips, the slice's utilization, the channels, the clock spine and tree,
 the crossbar's longest links, the drop at the strips and the top's limits
-on die area and aspect. The last column names the testbench run
-(``+test=...``), model or flow step that covers the case.
+on die area and aspect. Rows G1 to G6 come from the review of the plan of
+release 1.2, which gates the SRAM clocks, chooses the clock cells at the
+partition pins by script and derives the partitions' minimum budgets from
+the top. That review found no fault in scan shift with every gate opened by
+``scan_en``, in the synchronous reset with the tags' initialization of 64
+cycles, in an access in the first cycle after each reset, in a tag error
+injected at a tag write and read back after the bank's SRAMs had been
+gated, or in the power and drop figures. At the duties of the workload run
+of release 1.1 the gates recover 69.6 mW of SRAM clock-pin power, which
+leaves 193.4 mW before the gates' and any new registers' own power, and the
+drop analysis still adds the fixed power of every macro. The last column
+names the testbench run (``+test=...``), model or flow step that covers the
+case.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +285,126 @@ on die area and aspect. The last column names the testbench run
        out but lets repair place its buffers there.
      - the density of the north strip under channel 0's pins and the slack
        of the ``noc0`` ports, routing run R9
+   * - G1
+     - The plan puts an ``ICGx1`` between the tree and each SRAM clock pin
+       and takes it at about 40 ps. Into the 25 fF pin at the slow corner
+       the kit's ``ICGx1_ASAP7_75t_R`` takes 179 ps with a transition of
+       357 ps (141 and 291 ps as LVT), beyond the sign-off's slew limit of
+       320 ps and the 227 ps to which the SRAM views are characterized. One
+       level of the tree gives back 30 to 60 ps, so bank 3's tag SRAM,
+       reached at 566.9 ps in flat run F8, would be reached at about
+       700 ps, beyond the insertion limit of 595 ps and the skew limit.
+     - serious
+     - The SRAM gates are ``ICGx4`` or ``ICGx5`` LVT cells (54.5 and
+       50.9 ps into 25 fF at the slow corner, with transitions of 78 and
+       65 ps), placed beside the SRAM's clock pin. The tree step chooses
+       the feed of each gate's buffer from the timed arrival at the SRAM
+       pin rather than by a fixed count of levels, so that every SRAM pin
+       arrives within its partition's register arrivals (late, in F8:
+       check cache 545.1 to 572.4 ps, slices 548.6 to 586.1 ps).
+     - ``make flat-clock``, and the sign-off of the check cache and the
+       slice (slew and clock arrival)
+   * - G2
+     - A gate's enable is captured at the gate's clock pin, the gate's
+       delay ahead of the SRAM pin, and the gate's setup at the slow
+       corner (71 to 79 ps as RVT, 52 to 61 ps as LVT) is longer than the
+       SRAM's 50 ps. An enable therefore loses about 190 ps with an
+       ``ICGx1`` and 55 to 65 ps with an ``ICGx4`` LVT, not 40 ps. The
+       longest enable is not the hit way's (tag SRAM to way ``ce_in``,
+       +236.7 ps in the check cache's sign-off of release 1.1) but a data
+       way's select of a fill, stream or update row through the lock table
+       (bank 2, from ``g_entry[4].line[0]`` to way 0, +64.2 ps), and the
+       tags' worst ``ce_in`` has +92.1 ps. With the plan's gate these
+       paths fail by about 125 and 100 ps, and with an ``ICGx4`` the data
+       way keeps about 0 to 10 ps.
+     - serious
+     - Each data way's gate is enabled from bank registers with little
+       logic behind them (the compare stage's valid, ``q_valid``,
+       ``s_valid``, a fill row waiting, an answer or writeback being
+       streamed), a superset of the way's accesses, and ``ce_in`` keeps
+       the exact select of release 1.1. The tags' gates take the tag
+       enable. The specification gives the loss with the gate cell of G1
+       and names the longest enable, and the power goal is computed again
+       with the wider data-way enable (about 2 to 3 mW more).
+     - sign-off timing of the check cache at the slow corner, power on
+       ``+test=workload``
+   * - G3
+     - The clock tree step holds back every pin named ``clk``, ``wclk`` or
+       ``rclk`` of a macro other than a partition, whatever drives it, and
+       then connects each SRAM to a new buffer fed from the register tree.
+       With the gates in the wrappers this takes every SRAM clock pin (16
+       in the check cache, 4 in a slice) off its gate and clocks it from
+       the tree again, and the gates drive nothing. The flat clock then
+       looks like release 1.1's and the power on the workload has no limit,
+       so only the sign-off's equivalence of the macro inputs with the
+       synthesized netlist shows it, after a whole build.
+     - moderate
+     - The tree step holds back the clock pins of the gates that drive SRAM
+       clock pins, gives each gate its buffer beside the nearest leaf
+       driver, and stops when an SRAM clock pin is driven by anything other
+       than its own gate. The section Clocking speaks of the gates' buffers
+       where it speaks of the SRAM pins' own buffers. The power goal of
+       197 mW becomes a goal of the block's sign-off.
+     - sign-off of the check cache and the slice (equivalence of the macro
+       inputs, power on ``+test=workload``)
+   * - G4
+     - The delay cells on the partitions' clock pins are to be chosen in the
+       top's tree step of every build. Trials T5 and T6 put such cells on
+       the check cache's pin in the tree step, and the repair and routing
+       that followed broke the NoC inputs into the slices (-35.8 and
+       -87.4 ps routed), which is why routing run R10 makes these moves as
+       an ECO on the routed top. The script's inputs also lack the figure it
+       needs. The partitions' timing views carry no insertion figure and are
+       written at nominal delays, while the skew limit is met on the
+       derated late arrival at one register against the early arrival at
+       another, not on means. In F8 each level's late arrivals spread over
+       25 to 29 ps, and at slice 3 neighbouring candidate cells move the
+       latest register by 1.7 to 10.2 ps (595.3 ps with BUFx4, 587.9 with
+       BUFx5, 585.7 with BUFx4f, 584.0 with BUFx8, 573.8 with BUFx12f),
+       against a skew margin of 7.2 ps.
+     - serious
+     - The cells stay a change in the ECO stage of the routed top
+       (``ECO_CLOCK_DELAYS`` and ``ECO_CLOCK_SIZES``). A script may choose
+       them there from the early and late arrivals of a flat clock run on
+       the same layouts, by the earliest and latest sinks, and the build
+       fails when no choice keeps the insertion within 595 ps and the skew
+       within 100 ps.
+     - ``make flat-clock``, ``make flat-timing``, the top's sign-off timing
+   * - G5
+     - Minimum budgets derived from one build of the top hold only for that
+       build's clock cells at the partition pins, which the plan chooses
+       again in every build. The BUFx4 of R10 on the check cache's pin
+       moved its registers 32.6 ps later (late arrivals 512.5 to 539.8 ps in
+       F6, 545.1 to 572.4 ps in F8), so every crossbar input reaches the
+       check cache 32.6 ps earlier against its clock. In F6 the paths
+       between the check cache and the rest kept 92 ps of hold, because the
+       check cache repairs its inputs to a minimum of 0. With a derived
+       minimum and a margin below 32.6 ps the same cell leaves them short of
+       hold, where flat hold has +10.9 ps inside the check cache. The partitions are also built before the top whose
+       arrivals the figures would come from.
+     - moderate
+     - Each group's minimum input delay is derived with the partition's
+       clock pin at the largest delay that its clock cell may give, and the
+       minimum output delay at the smallest, from the top of the previous
+       release, so that the partitions can be built first. The margin is at
+       least the step between neighbouring clock cells. A changed clock-pin
+       cell needs flat hold to pass again before the release.
+     - ``make flat-timing`` (hold, fast corner), the partitions' sign-off
+       hold
+   * - G6
+     - The plan holds the SRAMs' address and write-data inputs between
+       accesses and gives the data ways a new address only when either way
+       can be accessed, because the hit way's enable is late. That select is
+       the late term of G2 (+64.2 ps to ``ce_in``), and the data ways'
+       ``addr_in`` has +52.3 ps in the check cache's sign-off of release
+       1.1, so the hold multiplexer leaves about 10 to 30 ps there. The
+       hold needs about 200 registers a bank and 140 a slice, against a
+       saving of at most about 0.6 mW in the check cache, where the SRAM
+       input nets switched 0.553 mW on the workload run and the macros'
+       input pins took at most 0.004 mW each.
+     - minor
+     - The gates reach the power goal without the hold (G1 to G3), so the
+       hold is dropped from the plan. If it is kept, its select comes from
+       the registered terms of G2 and its registers are counted in the
+       power goal.
+     - sign-off timing and power of the check cache
