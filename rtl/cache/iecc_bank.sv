@@ -222,6 +222,11 @@ module iecc_bank
   logic [1:0]       way_enable;
   logic [1:0]       way_write;
   logic [7:0]       way_addr;
+  logic [7:0]       way_addr_held;
+  logic             way_addr_clk;
+  logic             way_access;
+  logic             merge_write;
+  logic             merge_last;
   logic [127:0]     way_write_data;
   logic [127:0]     way_read_data [2];
   logic             read_way;
@@ -231,6 +236,8 @@ module iecc_bank
   logic [1:0]       tag_enable;
   logic [1:0]       tag_write;
   logic [5:0]       tag_addr;
+  logic [5:0]       tag_addr_held;
+  logic             tag_addr_clk;
   logic [27:0]      tag_write_data [2];
   logic [27:0]      tag_read_data [2];
 
@@ -746,6 +753,8 @@ module iecc_bank
   // Drive the data ways. The last two row accesses of an update come first, then fill rows, which
   // take the port from a hit's first row access or resolve-stage access. Only the hit way's enable
   // waits for the tag compare, which keeps that path to the tag access, a compare and the way select.
+  // Between writes the write data stay on the source of the last write, and the address changes
+  // only on a cycle that can access a way, so that idle macros see few input edges.
   always_comb begin
     logic       other_enable;
     logic       other_way;
@@ -755,11 +764,13 @@ module iecc_bank
     other_way = 1'b0;
     other_addr = 8'd0;
     way_write = 2'b00;
-    way_write_data = fill_head[127:0];
+    merge_write = 1'b0;
+    way_write_data = merge_last ? merge_row(read_data, update_row, update_mask) : fill_head[127:0];
     if (s_valid) begin
       other_way = s_way;
       other_addr = s_addr;
       way_write[s_way] = 1'b1;
+      merge_write = 1'b1;
       way_write_data = merge_row(read_data, update_row, update_mask);
     end else if (q_valid && !q_read) begin
       other_way = q_way;
@@ -769,10 +780,12 @@ module iecc_bank
       other_way = entry_way[fill_target];
       other_addr = {entry_line[fill_target][5:0], fill_beat};
       way_write[other_way] = fill_found;
+      way_write_data = fill_head[127:0];
     end else if (p_serve && ((p_op == OP_READ[1:0]) || (p_op == OP_UPDATE[1:0]))) begin
       other_way = p_hit_way;
       other_addr = {p_line[5:0], p_half, (p_op == OP_READ[1:0])};
       way_write[p_hit_way] = (p_op == OP_UPDATE[1:0]);
+      merge_write = (p_op == OP_UPDATE[1:0]);
       way_write_data = merge_row(read_data, update_row, update_mask);
     end else begin
       other_enable = stream_go;
@@ -783,12 +796,41 @@ module iecc_bank
 
     way_enable[0] = (c_read_go && raw_hit[0]) || (other_enable && !other_way);
     way_enable[1] = (c_read_go && raw_hit[1]) || (other_enable && other_way);
-    way_addr = c_read_go ? {c_line[5:0], c_half, 1'b0} : other_addr;
+    way_access = c_read_go || other_enable;
+    if (!way_access) begin
+      way_addr = way_addr_held;
+    end else if (c_read_go) begin
+      way_addr = {c_line[5:0], c_half, 1'b0};
+    end else begin
+      way_addr = other_addr;
+    end
+  end
+
+  // Hold the last address sent to the ways
+  iecc_clock_gate u_way_addr_gate (
+    .clk      (clk),
+    .enable   (way_access),
+    .scan_en  (scan_en),
+    .gated_clk(way_addr_clk)
+  );
+
+  always_ff @(posedge way_addr_clk) begin
+    way_addr_held <= way_addr;
+  end
+
+  // Note whether the last write merged an update row
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_last <= 1'b0;
+    end else if (|way_write) begin
+      merge_last <= merge_write;
+    end
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_way
     iecc_ram_256x128 u_way (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (way_enable[k]),
       .write     (way_write[k]),
       .addr      (way_addr),
@@ -1180,15 +1222,28 @@ module iecc_bank
     end else begin
       tag_enable = {2{candidate_valid}};
       tag_write = 2'b00;
-      tag_addr = candidate_line[5:0];
+      tag_addr = candidate_valid ? candidate_line[5:0] : tag_addr_held;
       tag_write_data[0] = 28'd0;
       tag_write_data[1] = 28'd0;
     end
   end
 
+  // Hold the last address sent to the tags
+  iecc_clock_gate u_tag_addr_gate (
+    .clk      (clk),
+    .enable   (|tag_enable),
+    .scan_en  (scan_en),
+    .gated_clk(tag_addr_clk)
+  );
+
+  always_ff @(posedge tag_addr_clk) begin
+    tag_addr_held <= tag_addr;
+  end
+
   for (genvar k = 0; k < 2; k++) begin : g_tag
     iecc_ram_64x28 u_tag (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (tag_enable[k]),
       .write     (tag_write[k]),
       .addr      (tag_addr),

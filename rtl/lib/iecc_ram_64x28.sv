@@ -2,6 +2,7 @@
 
 module iecc_ram_64x28 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  addr,
@@ -9,8 +10,18 @@ module iecc_ram_64x28 (
   output logic [27:0] read_data
 );
 
+  logic gated_clk;
+
+  // Clock the macro only on the cycles that access it
+  iecc_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (enable),
+    .scan_en  (scan_en),
+    .gated_clk(gated_clk)
+  );
+
   fakeram7_64x28 u_macro (
-    .clk    (clk),
+    .clk    (gated_clk),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(addr),

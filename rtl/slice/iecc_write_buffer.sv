@@ -36,25 +36,51 @@ module iecc_write_buffer (
 );
 
   logic [15:0] live;
+  logic [5:0]  write_addr;
+  logic [5:0]  write_addr_held;
+  logic [5:0]  read_addr;
+  logic [5:0]  read_addr_held;
+
+  // Hold the register files' addresses between accesses
+  assign write_addr = write ? {write_entry, write_beat} : write_addr_held;
+  assign read_addr = read ? {read_entry, read_beat} : read_addr_held;
+
+  iecc_gated_register #(.WIDTH(6)) u_write_addr_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (write),
+    .data_in (write_addr),
+    .data_out(write_addr_held)
+  );
+
+  iecc_gated_register #(.WIDTH(6)) u_read_addr_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (read),
+    .data_in (read_addr),
+    .data_out(read_addr_held)
+  );
 
   // Two register files side by side, one beat per row
   iecc_rf_64x64 u_rf_low (
     .clk       (clk),
+    .scan_en   (scan_en),
     .write     (write),
-    .write_addr({write_entry, write_beat}),
+    .write_addr(write_addr),
     .write_data(write_data[63:0]),
     .read      (read),
-    .read_addr ({read_entry, read_beat}),
+    .read_addr (read_addr),
     .read_data (read_data[63:0])
   );
 
   iecc_rf_64x64 u_rf_high (
     .clk       (clk),
+    .scan_en   (scan_en),
     .write     (write),
-    .write_addr({write_entry, write_beat}),
+    .write_addr(write_addr),
     .write_data(write_data[127:64]),
     .read      (read),
-    .read_addr ({read_entry, read_beat}),
+    .read_addr (read_addr),
     .read_data (read_data[127:64])
   );
 
