@@ -64,8 +64,8 @@ foreach net [$block getNets] {
   lappend leaves [list $net $x $y]
 }
 
-# Give each SRAM a clock buffer of its own beside the nearest leaf driver of the register tree,
-# fed from that driver's input. Hung on the leaf itself, its pins' load and wire made the leaf's
+# Give each SRAM, or each SRAM clock gate, a clock buffer of its own beside the nearest leaf
+# driver of the register tree, fed from that driver's input. Hung on the leaf itself, its pins' load and wire made the leaf's
 # registers up to 80 ps late.
 # A partition whose SRAM clock pins come out late against its registers feeds them from higher
 # up the tree (SRAM_CLOCK_FEED_LEVELS, 1 for the leaf driver's own input)
@@ -122,20 +122,52 @@ dict for {inst_name pin_names} $by_macro {
     error "the SRAM clock feed of $inst_name ends inverted"
   }
   set buffer [odb::dbInst_create $block [$driver getMaster] clock_sram_buffer_$index]
-  lassign [$driver getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block clock_sram_$index]
   $output setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
+  lassign [$driver getLocation] x y
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    # A clock gate stands beside the leaf driver on the feed, and the buffer beside the SRAM's
+    # clock pin drives it, because an ICG cell is too weak for that pin (ICGx1 into 25 fF took
+    # 170 ps and a 400 ps slew at the slow corner)
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach iterm $iterms {
       $iterm connect $feed
-    } elseif {[$iterm isOutputSignal]} {
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    set sram_pins {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sram_pins $iterm
+      }
+    }
+    lassign [[lindex $sram_pins 0] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $gated
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    foreach iterm $sram_pins {
       $iterm connect $output
     }
-  }
-  foreach iterm $iterms {
-    $iterm connect $output
+  } else {
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $feed
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    foreach iterm $iterms {
+      $iterm connect $output
+    }
   }
   puts [format "Clock tree: %s on clock_sram_%d from clock_sram_buffer_%d beside %s, %.1f um away" $inst_name $index $index [$driver getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]

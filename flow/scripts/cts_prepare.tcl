@@ -2,7 +2,8 @@
 
 # Take the SRAM clock pins off the clock net, so that the tree builder puts them on no macro
 # tree of their own. They go back onto the register tree once it is built, which keeps their
-# arrival within the flip-flops' spread.
+# arrival within the flip-flops' spread. An SRAM behind its own clock gate stays on the gate,
+# and the gate's clock pin is held back in its place.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in {iecc_slice iecc_check_cache}} {
@@ -13,8 +14,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
       continue
     }
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate ne ""} {
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend ::sram_clock_pins [list [$gate getName] CLK [$net getName]]
+    } else {
+      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    }
     $iterm disconnect
   }
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins and SRAM clock gates held back from the tree"
