@@ -6,7 +6,9 @@
 # then makes the ECOs on it in order; build/iecc_top/final holds the top as shipped, and each
 # ECO's start, the layout before it, stays in build/eco/NAME/start for the frozen check.
 
-TOP_ECOS := hash_reset
+# Release 1.2 is a new layout of the top and carries no ECO yet. The files of release 1.1's ECO
+# (hash_reset) stay as the pattern for the next one.
+TOP_ECOS :=
 RELEASE_SOURCE := $(BUILD)/release
 SYNTH_SOURCES_iecc_top = $(patsubst rtl/%,$(RELEASE_SOURCE)/rtl/%,$(RTL_iecc_top))
 ECO_THREADS := 4

@@ -3,19 +3,15 @@ include = "signoff/iecc_top.limits.toml"
 design = "designs/iecc_top.json"
 patience = 3
 
-# The top as shipped: release 1.0's layout with the metal-only ECO of release 1.1, compared with
-# the synthesis of the RTL at the head
 [files]
-synth = "build/eco/hash_reset/synth/iecc_top.v"
+synth = "build/iecc_top/synth/iecc_top.v"
 def = "build/iecc_top/final/iecc_top.def"
 gds = "build/iecc_top/final/iecc_top.gds"
 
-# Only wiring on M1 to M5 may differ from release 1.0's layout
-[frozen]
-start = "build/eco/hash_reset/start/iecc_top.def"
-keep = ["pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9"]
-reason = "a metal-only change: spare gates of release 1.0 are reconnected and the nets whose pins change are routed again on M1 to M5"
+# Block power on the workload run, 25% below release 1.1's 263.0 mW
+[[goal]]
+figure = "power_mw"
+max = 197
 
 # Functional and scan-shift modes share one constraint file
 [[mode]]
