@@ -62,9 +62,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # budget with about 20 ps to spare for routing
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CLOCK_BUDGET = 330
-# Feed each SRAM clock gate's buffer one level above its nearest leaf, because the gate adds
-# about 40 ps ahead of the SRAM's clock pin
-export SRAM_CLOCK_FEED_LEVELS = 2
+# The tree step feeds each SRAM clock gate from its nearest leaf's input, or from higher up
+# where the SRAM's clock pin would arrive over 5 ps after the registers' mean
 
 # Repair: hold at both corners with 10 ps kept for flat timing, which reads hold inside a
 # block some 5 ps worse than the block alone

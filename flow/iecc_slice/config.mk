@@ -62,10 +62,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # budget with about 20 ps to spare for routing
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CLOCK_BUDGET = 250
-# Feed the write-buffer SRAMs' clock gates two levels above their nearest leaf. In routing run R2
-# the SRAM clock pins came out 40 ps after the slice's mean and set the flat skew, and each gate
-# adds about 40 ps more.
-export SRAM_CLOCK_FEED_LEVELS = 3
+# Feed the write-buffer SRAMs' clock gates one level above their nearest leaf at least, because
+# in routing run R2 the SRAM clock pins came out 40 ps after the slice's mean and set the flat
+# skew. The tree step climbs further where a pin would still arrive over 5 ps after the mean.
+export SRAM_CLOCK_FEED_LEVELS = 2
 
 # Repair: hold at both corners with 20 ps kept for flat timing, which read hold inside the
 # routed slice 12 ps worse than the flow's own figure at global route (flat run F2)

@@ -86,6 +86,7 @@ foreach entry $::sram_clock_pins {
   dict lappend by_macro $inst_name $pin_name
 }
 set index 0
+set sram_gates {}
 dict for {inst_name pin_names} $by_macro {
   set inst [$block findInst $inst_name]
   set iterms [lmap pin_name $pin_names {$inst findITerm $pin_name}]
@@ -155,6 +156,8 @@ dict for {inst_name pin_names} $by_macro {
     foreach iterm $sram_pins {
       $iterm connect $output
     }
+    lappend sram_gates [list $inst $feed [lmap iterm $sram_pins {
+      format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
   } else {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -174,6 +177,50 @@ dict for {inst_name pin_names} $by_macro {
   incr index
 }
 global_connect
+
+# Feed each SRAM clock gate from higher up the tree while its SRAM's clock pin arrives more than
+# SRAM_CLOCK_LATE ps after the registers' mean at the slow corner. A gate far from its leaf came
+# out 17 ps after the rest of its SRAMs, and the latest pin of the flat clock.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+set late_limit [expr {[info exists ::env(SRAM_CLOCK_LATE)] ? $::env(SRAM_CLOCK_LATE) : 5.0}]
+
+proc sram_pin_arrival {pin_name} {
+  with_output_to_variable text {
+    report_arrival -scene slow -digits 3 [get_pins $pin_name]
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text found early late]} {
+    error "no clock arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc upper_feed {net} {
+  set upper [net_driver $net]
+  if {$upper eq "" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
+    return ""
+  }
+  return [input_net $upper]
+}
+
+set register_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+foreach gate_entry $sram_gates {
+  lassign $gate_entry gate feed pin_names
+  set arrival [tcl::mathfunc::max {*}[lmap pin_name $pin_names {sram_pin_arrival $pin_name}]]
+  while {$arrival > $register_mean + $late_limit} {
+    set upper [upper_feed $feed]
+    if {$upper eq ""} {
+      break
+    }
+    [$gate findITerm CLK] connect $upper
+    set feed $upper
+    estimate_parasitics -placement
+    set arrival [tcl::mathfunc::max {*}[lmap pin_name $pin_names {sram_pin_arrival $pin_name}]]
+  }
+  puts [format "Clock tree: %s fed from %s, its SRAM at %.1f ps against the registers' mean of %.1f ps" \
+    [$gate getName] [$feed getName] $arrival $register_mean]
+}
 
 # Clock each partition that the level names later than the tree balanced it, by a buffer on its
 # clock pin (PARTITION_CLOCK_DELAYS, instance and buffer cell)

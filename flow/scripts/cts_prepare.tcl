@@ -2,8 +2,8 @@
 
 # Take the SRAM clock pins off the clock net, so that the tree builder puts them on no macro
 # tree of their own. They go back onto the register tree once it is built, which keeps their
-# arrival within the flip-flops' spread. An SRAM behind its own clock gate stays on the gate,
-# and the gate's clock pin is held back in its place.
+# arrival within the flip-flops' spread. Every SRAM stays on its own clock gate, whose clock pin
+# is held back in its place.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in {iecc_slice iecc_check_cache}} {
@@ -28,7 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       }
       lappend ::sram_clock_pins [list [$gate getName] CLK [$net getName]]
     } else {
-      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      error "the SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
     }
     $iterm disconnect
   }
