@@ -179,8 +179,9 @@ dict for {inst_name pin_names} $by_macro {
 global_connect
 
 # Feed each SRAM clock gate from higher up the tree while its SRAM's clock pin arrives more than
-# SRAM_CLOCK_LATE ps after the registers' mean at the slow corner. A gate far from its leaf came
-# out 17 ps after the rest of its SRAMs, and the latest pin of the flat clock.
+# SRAM_CLOCK_LATE ps after the registers' mean at the slow corner, and a level higher brings it
+# nearer the mean. A gate far from its leaf came out 17 ps after the rest of its SRAMs and was the
+# latest pin of the flat clock, and one that climbed past the mean was its earliest.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
@@ -214,9 +215,17 @@ foreach gate_entry $sram_gates {
       break
     }
     [$gate findITerm CLK] connect $upper
-    set feed $upper
     estimate_parasitics -placement
-    set arrival [tcl::mathfunc::max {*}[lmap pin_name $pin_names {sram_pin_arrival $pin_name}]]
+    set higher [tcl::mathfunc::max {*}[lmap pin_name $pin_names {sram_pin_arrival $pin_name}]]
+
+    # Keep the lower feed where one level more would land further from the mean
+    if {abs($higher - $register_mean) >= abs($arrival - $register_mean)} {
+      [$gate findITerm CLK] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set feed $upper
+    set arrival $higher
   }
   puts [format "Clock tree: %s fed from %s, its SRAM at %.1f ps against the registers' mean of %.1f ps" \
     [$gate getName] [$feed getName] $arrival $register_mean]
