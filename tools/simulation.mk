@@ -109,3 +109,19 @@ sram-access:
 	    > $(SRAM_ACCESS_DIR)/simulation.log 2>&1 && \
 	  grep -q '^BENCH PASS' $(SRAM_ACCESS_DIR)/simulation.log && \
 	  echo "sram_access: window $$start to $$end ns, $$(grep -c '^SRAM_ACCESS' $(SRAM_ACCESS_DIR)/simulation.log) probe lines in $(SRAM_ACCESS_DIR)/simulation.log"
+
+# Workload run of the testbench with the register load probe beside it, over the whole run
+REGISTER_LOAD_DIR = $(SIMULATION_DIR)/register_load
+REGISTER_LOAD_SOURCES = $(call sources,$(RTL_iecc_top)) model/iecc_model.sv \
+  $(call sources,$(sort $(wildcard tb/*.sv))) $(OWN_MODELS) tests/power/register_load_probe.sv
+
+.PHONY: register-load
+
+register-load:
+	@echo "register_load: counting the load enables of the ungated register groups"
+	cd $(PROJECT_DIR) && rm -rf $(REGISTER_LOAD_DIR) && mkdir -p $(REGISTER_LOAD_DIR) && \
+	  printf '%s\n' $(REGISTER_LOAD_SOURCES) > $(REGISTER_LOAD_DIR)/files.f && \
+	  $(SIMULATE) --threads 4 --timescale 1ns/1ps -f $(REGISTER_LOAD_DIR)/files.f \
+	    --top iecc_tb --top register_load_probe +test=workload +period_ns=1 > $(REGISTER_LOAD_DIR)/simulation.log 2>&1 && \
+	  grep -q '^BENCH PASS' $(REGISTER_LOAD_DIR)/simulation.log && \
+	  echo "register_load: $$(grep -c '^REGISTER_LOAD' $(REGISTER_LOAD_DIR)/simulation.log) probe lines in $(REGISTER_LOAD_DIR)/simulation.log"
