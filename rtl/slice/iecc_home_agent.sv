@@ -316,8 +316,11 @@ module iecc_home_agent
   // Slot states and headers
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic header_here;
+    logic header_load;
+    logic header_clk;
 
     assign header_here = header_found && header_slot == SLOT_BITS'(s);
+    assign header_load = (header_fill || header_writeback) && header_here;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -339,12 +342,18 @@ module iecc_home_agent
       end
     end
 
-    always_ff @(posedge clk) begin
-      if ((header_fill || header_writeback) && header_here) begin
-        slot_line[s] <= arriving.field[24:0];
-        slot_addr[s] <= header_addr;
-        slot_dirty[s] <= arriving.payload[1:0];
-      end
+    // Load the header fields on a gated clock
+    iecc_clock_gate u_header_gate (
+      .clk      (clk),
+      .enable   (header_load),
+      .scan_en  (scan_en),
+      .gated_clk(header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      slot_line[s] <= arriving.field[24:0];
+      slot_addr[s] <= header_addr;
+      slot_dirty[s] <= arriving.payload[1:0];
     end
 
     always_ff @(posedge clk) begin
