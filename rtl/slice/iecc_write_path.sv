@@ -563,12 +563,27 @@ module iecc_write_path
     for (int s = 0; s < UPDATE_SLOTS; s++) begin
       if (start_gather && slot_free == 2'(s)) begin
         slot_remaining[s] <= 3'd1;
-        slot_key[s] <= candidate_key;
       end else begin
         if (join_gather && gather_slot == 2'(s)) slot_remaining[s] <= slot_remaining[s] + 3'd1;
         if (data_finish && data_slot == 2'(s)) slot_remaining[s] <= slot_remaining[s] - 3'd1;
       end
       if (ack_valid && ack_tag[1:0] == 2'(s)) slot_status[s] <= ack_status;
+    end
+  end
+
+  // Load each slot's key on a gated clock
+  for (genvar s = 0; s < UPDATE_SLOTS; s++) begin : g_slot_key
+    logic key_clk;
+
+    iecc_clock_gate u_key_gate (
+      .clk      (clk),
+      .enable   (start_gather && slot_free == 2'(s)),
+      .scan_en  (scan_en),
+      .gated_clk(key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      slot_key[s] <= candidate_key;
     end
   end
 
