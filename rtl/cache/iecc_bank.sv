@@ -705,8 +705,18 @@ module iecc_bank
 
   assign p_tag_write_any = |p_tag_write;
 
-  // Keep one LRU bit per set
-  always_ff @(posedge clk) begin
+  // Keep one LRU bit per set, on a clock gated by its updates. The gate opens in reset too,
+  // because the clear is synchronous.
+  logic lru_clock;
+
+  iecc_clock_gate u_lru_gate (
+    .clk      (clk),
+    .enable   (!rst_n || p_serve || p_miss_go),
+    .scan_en  (scan_en),
+    .gated_clk(lru_clock)
+  );
+
+  always_ff @(posedge lru_clock) begin
     if (!rst_n) begin
       lru <= 64'd0;
     end else if (p_serve) begin
