@@ -936,13 +936,20 @@ module iecc_bank
   end
 
   // Keep what the answer of a read that missed needs, so that its request slot is free at once
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 8; e++) begin
-      if (p_miss_go && (p_op == OP_READ[1:0]) && (p_entry == 3'(e))) begin
-        entry_answer_half[e] <= p_half;
-        entry_answer_slice[e] <= answer_slice;
-        entry_answer_tag[e] <= answer_tag;
-      end
+  for (genvar e = 0; e < 8; e++) begin : g_answer
+    logic answer_clock;
+
+    iecc_clock_gate u_answer_gate (
+      .clk      (clk),
+      .enable   (p_miss_go && (p_op == OP_READ[1:0]) && (p_entry == 3'(e))),
+      .scan_en  (scan_en),
+      .gated_clk(answer_clock)
+    );
+
+    always_ff @(posedge answer_clock) begin
+      entry_answer_half[e] <= p_half;
+      entry_answer_slice[e] <= answer_slice;
+      entry_answer_tag[e] <= answer_tag;
     end
   end
 
