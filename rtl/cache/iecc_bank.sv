@@ -1290,7 +1290,17 @@ module iecc_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Record the event on a gated clock
+  logic err_clock;
+
+  iecc_clock_gate u_err_gate (
+    .clk      (clk),
+    .enable   (tag_event || fill_fail),
+    .scan_en  (scan_en),
+    .gated_clk(err_clock)
+  );
+
+  always_ff @(posedge err_clock) begin
     if (tag_event) begin
       err_type <= tag_event_type;
       err_line <= tag_event_line;
