@@ -563,6 +563,16 @@ module iecc_lock_table
     end
   end
 
+  // Reorder the slots only on an arrival
+  logic older_clock;
+
+  iecc_clock_gate u_older_gate (
+    .clk      (clk),
+    .enable   (new_valid),
+    .scan_en  (scan_en),
+    .gated_clk(older_clock)
+  );
+
   // Update the request slots
   for (genvar i = 0; i < 8; i++) begin : g_slot_state
     if (i < REQUEST_SLOTS) begin : g_used
@@ -651,9 +661,10 @@ module iecc_lock_table
         if (resolve_select[i] && (resolve_action == RESOLVE_MISS)) begin
           has_spare <= 1'b0;
         end
-        if (new_valid) begin
-          older[new_slot] <= 1'b0;
-        end
+      end
+
+      always_ff @(posedge older_clock) begin
+        older[new_slot] <= 1'b0;
         if (new_select[i]) begin
           older <= slot_busy;
         end
