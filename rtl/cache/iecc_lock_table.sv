@@ -584,6 +584,8 @@ module iecc_lock_table
       logic [2:0] spare;
       logic [2:0] parked_on;
       logic [7:0] older;
+      logic       request_load;
+      logic       request_clock;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -652,15 +654,28 @@ module iecc_lock_table
         if (resolve_select[i] && (resolve_action == RESOLVE_RETRY)) begin
           tag_retry <= resolve_corrected;
         end
-        if (candidate_select[i] && (candidate_kind == KIND_REQUEST)) begin
-          entry <= first_free;
+        if (request_load) begin
           has_spare <= 1'b1;
-          spare <= second_free;
-          parked_on <= park_entry;
         end
         if (resolve_select[i] && (resolve_action == RESOLVE_MISS)) begin
           has_spare <= 1'b0;
         end
+      end
+
+      // Take the entries of a request on a gated clock
+      assign request_load = candidate_select[i] && (candidate_kind == KIND_REQUEST);
+
+      iecc_clock_gate u_request_gate (
+        .clk      (clk),
+        .enable   (request_load),
+        .scan_en  (scan_en),
+        .gated_clk(request_clock)
+      );
+
+      always_ff @(posedge request_clock) begin
+        entry <= first_free;
+        spare <= second_free;
+        parked_on <= park_entry;
       end
 
       always_ff @(posedge older_clock) begin
