@@ -712,8 +712,18 @@ module iecc_bank
 
   assign p_tag_write_any = |p_tag_write;
 
-  // Keep one LRU bit per set
-  always_ff @(posedge clk) begin
+  // Keep one LRU bit per set, on a clock gated by its updates. The gate opens in reset too,
+  // because the clear is synchronous.
+  logic lru_clock;
+
+  iecc_clock_gate u_lru_gate (
+    .clk      (clk),
+    .enable   (!rst_n || p_serve || p_miss_go),
+    .scan_en  (scan_en),
+    .gated_clk(lru_clock)
+  );
+
+  always_ff @(posedge lru_clock) begin
     if (!rst_n) begin
       lru <= 64'd0;
     end else if (p_serve) begin
@@ -968,13 +978,20 @@ module iecc_bank
   end
 
   // Keep what the answer of a read that missed needs, so that its request slot is free at once
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 8; e++) begin
-      if (p_miss_go && (p_op == OP_READ[1:0]) && (p_entry == 3'(e))) begin
-        entry_answer_half[e] <= p_half;
-        entry_answer_slice[e] <= answer_slice;
-        entry_answer_tag[e] <= answer_tag;
-      end
+  for (genvar e = 0; e < 8; e++) begin : g_answer
+    logic answer_clock;
+
+    iecc_clock_gate u_answer_gate (
+      .clk      (clk),
+      .enable   (p_miss_go && (p_op == OP_READ[1:0]) && (p_entry == 3'(e))),
+      .scan_en  (scan_en),
+      .gated_clk(answer_clock)
+    );
+
+    always_ff @(posedge answer_clock) begin
+      entry_answer_half[e] <= p_half;
+      entry_answer_slice[e] <= answer_slice;
+      entry_answer_tag[e] <= answer_tag;
     end
   end
 
@@ -1328,7 +1345,17 @@ module iecc_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Record the event on a gated clock
+  logic err_clock;
+
+  iecc_clock_gate u_err_gate (
+    .clk      (clk),
+    .enable   (tag_event || fill_fail),
+    .scan_en  (scan_en),
+    .gated_clk(err_clock)
+  );
+
+  always_ff @(posedge err_clock) begin
     if (tag_event) begin
       err_type <= tag_event_type;
       err_line <= tag_event_line;
