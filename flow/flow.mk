@@ -63,7 +63,7 @@ FLOOR_SCRIPTS = flow/scripts/macros_common.tcl flow/scripts/floorplan_finish.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/scripts/place_repair.tcl \
   flow/scripts/report_place.tcl flow/scripts/place_checks.tcl
 CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl flow/scripts/report_clock.tcl
-CTS_SCRIPTS_iecc_top := flow/scripts/clock_spine.tcl tools/spine_layers.tcl
+CTS_SCRIPTS_iecc_top := flow/scripts/clock_spine.tcl flow/scripts/clock_balance.tcl tools/spine_layers.tcl
 ROUTE_SCRIPTS := flow/scripts/report_route.tcl
 ROUTE_SCRIPTS_iecc_top := flow/scripts/fastroute_top.tcl
 FINAL_SCRIPTS := flow/scripts/final_setup.tcl

@@ -76,13 +76,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # budget with about 20 ps to spare for routing
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CLOCK_BUDGET = 595
-# Clock the slices one buffer (about 38 ps) later than the tree balanced them. Without it their
-# registers came out about 30 ps ahead of the top's own (mean 518 ps), and the NoC inputs into
-# slice 1 missed by 6.6 ps at sign-off while the slices' outputs kept 49 ps (routing run R9).
-# Delaying the check cache as well, whose registers lie about 50 ps ahead in flat timing, broke
-# the top's routed timing in both trials (record of the fourth routing).
-export PARTITION_CLOCK_DELAYS = u_slice0 BUFx4_ASAP7_75t_L u_slice1 BUFx4_ASAP7_75t_L \
-  u_slice2 BUFx4_ASAP7_75t_L u_slice3 BUFx4_ASAP7_75t_L
+
+# Clock balance: a buffer cell on each partition's clock pin, chosen by script once the tree is
+# built, keeps the flat clock within its insertion limit (CLOCK_BUDGET) and skew limit with the
+# margin to spare
+export CLOCK_SKEW_LIMIT = 100
+export CLOCK_BALANCE_MARGIN = 10
 
 # Flat clock, as an ECO on the routed layout so that nothing else moves: in flat run F6 the check
 # cache's registers arrived at 512.5 to 539.8 ps (late, slow corner), about 45 ps ahead of the

@@ -143,22 +143,10 @@ dict for {inst_name pin_names} $by_macro {
 }
 global_connect
 
-# Clock each partition that the level names later than the tree balanced it, by a buffer on its
-# clock pin (PARTITION_CLOCK_DELAYS, instance and buffer cell)
-if {[info exists ::env(PARTITION_CLOCK_DELAYS)]} {
-  set units [$block getDbUnitsPerMicron]
-  foreach {instance cell} $::env(PARTITION_CLOCK_DELAYS) {
-    set inst [$block findInst $instance]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-      error "no partition $instance to clock later"
-    }
-    lassign [[$inst findITerm clk] getAvgXY] found x y
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $instance/clk] \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name partition_clock_delay -net_name partition_clock_delay
-    [[$inst findITerm clk] getNet] setSigType CLOCK
-    puts "Clock tree: $instance/clk behind $cell"
-  }
+# Balance the partitions' clock pins against the top's own registers
+if {[info exists ::env(CLOCK_BALANCE_MARGIN)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  ::clock_balance::tree
 }
 
 # Read the constraints again with the tree built, so that port budgets count from the mean arrival
@@ -170,5 +158,10 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement
+
+# Judge the partitions' clock pins again after the repair
+if {[info exists ::env(CLOCK_BALANCE_MARGIN)]} {
+  ::clock_balance::check
+}
 
 source [file dirname [info script]]/report_clock.tcl
