@@ -170,13 +170,13 @@ run-route-%:
 	$(call ORFS,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database: a buffer back on each data port that timing repair left bare, and
-# the clock changes that a level names, with only the new cells legalized and the touched nets
-# routed again
+# the changes that the partitions' clock pins need on the routed wires, with only the new cells
+# legalized and the touched nets routed again
 ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
 	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/eco --log $(BUILD)/$*/eco.log \
 	  --file $(BUILD)/$*/stamps/route --file flow/scripts/eco_ports.tcl --file flow/scripts/eco_clock.tcl \
-	  --file tools/eco_timing.tcl \
+	  --file flow/scripts/clock_balance.tcl --file tools/eco_timing.tcl \
 	  --file flow/$*/config.mk --value "$(ECO_PORT_BUFFER)" -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-eco-$*
 

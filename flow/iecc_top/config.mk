@@ -77,21 +77,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CLOCK_BUDGET = 595
 
-# Clock balance: a buffer cell on each partition's clock pin, chosen by script once the tree is
-# built, keeps the flat clock within its insertion limit (CLOCK_BUDGET) and skew limit with the
-# margin to spare
+# Clock balance: a buffer cell on each partition's clock pin, chosen once the tree is built and
+# again on the routed wires in the ECO stage, keeps the flat clock within its insertion limit
+# (CLOCK_BUDGET) and skew limit with the margin to spare. The ECO changes only a pin whose routed
+# figures come inside the margin, because each change moves the routed setup into the partition.
+# The routed wires moved the slices' pins 4 to 17 ps from the tree step's estimate, and with a
+# margin of 5 ps the ECO then left the skew at 94 ps.
 export CLOCK_SKEW_LIMIT = 100
 export CLOCK_BALANCE_MARGIN = 10
-
-# Flat clock, as an ECO on the routed layout so that nothing else moves: in flat run F6 the check
-# cache's registers arrived at 512.5 to 539.8 ps (late, slow corner), about 45 ps ahead of the
-# slices' (548.5 to 595.3) and the top's (561.4 to 586.1), and slice 3 was 0.3 ps over the
-# insertion limit. A BUFx4 on the check cache's clock pin moves its registers about 38 ps later.
-# Slice 3's delay buffer as a BUFx4f was about 10 ps faster in a trial timing (slow corner, the
-# routed wires of F6). The paths between the check cache and the rest kept 128 ps of setup and
-# 92 ps of hold in F6.
-export ECO_CLOCK_DELAYS = u_check_cache BUFx4_ASAP7_75t_L
-export ECO_CLOCK_SIZES = u_slice3 BUFx4f_ASAP7_75t_L
 
 # Repair: hold at both corners, with the partitions' hold at their pins taken from their views.
 # Keep 20 ps of hold and 10 ps of setup, because in run R2 flat timing read the crossings up to

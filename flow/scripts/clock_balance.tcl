@@ -385,3 +385,128 @@ proc ::clock_balance::check {} {
   }
   judge $top $predictions
 }
+
+# Cells of the balance that drive a partition's clock pin, nearest the pin first
+proc ::clock_balance::chain {block instance} {
+  set cells {}
+  set net [[[$block findInst $instance] findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_balance* [$driver getName]]} {
+      break
+    }
+    lappend cells $driver
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# ECO step, first part: measure on the extracted routed wires and choose a change for each
+# partition whose figures leave its room. A change resizes the balance cell nearest the pin, or
+# adds a cell there. Returns the changes as instance, kind and cell.
+proc ::clock_balance::eco_plan {} {
+  set block [ord::get_db_block]
+  set top [top]
+  set views [partitions $block]
+  set candidates [cells]
+  report_top $top
+
+  set changes {}
+  set predictions {}
+  dict for {instance arcs} $views {
+    set pin [get_pins $instance/clk]
+    set figures [partition $pin $arcs]
+    lassign [room $figures $top] low high
+    set needed [needed $instance $figures $top]
+    set present [lmap cell [chain $block $instance] {[$cell getMaster] getName}]
+    if {$low <= 0 && 0 <= $high} {
+      dict set predictions $instance $figures
+      set label [expr {[llength $present] ? "kept [join $present { + }]" : "kept none"}]
+      report_row $instance $figures [list $low $high] $needed [list $label] 0.0 $figures
+      continue
+    }
+
+    # Resizing the present cell nearest the pin, or a cell added in front of the pin
+    set options {}
+    set nearest [lindex [chain $block $instance] 0]
+    if {$nearest ne ""} {
+      set base [partition $pin $arcs]
+      set original [[$nearest getMaster] getName]
+      begin_trial
+      unset_dont_touch [get_cells [$nearest getName]]
+      foreach cell $candidates {
+        replace_cell [$nearest getName] $cell
+        set option [option [list $cell] $pin $arcs $base]
+        dict set option kind resize
+        lappend options $option
+      }
+      end_trial -undo
+      set_dont_touch [get_cells [$nearest getName]]
+    }
+    foreach option [options $pin $arcs [pin_location $block $instance] $candidates 0] {
+      if {[llength [dict get $option cells]]} {
+        dict set option kind add
+        lappend options $option
+      }
+    }
+    set best [choose $options $needed]
+    if {$best eq ""} {
+      error "Clock balance: no cell keeps $instance within the insertion limit"
+    }
+    set cell [lindex [dict get $best cells] 0]
+    lappend changes [list $instance [dict get $best kind] $cell]
+    dict set predictions $instance [dict get $best figures]
+    set label [expr {[dict get $best kind] eq "resize" ? "$original resized to $cell" : "$cell added"}]
+    report_row $instance $figures [list $low $high] $needed [list $label] [dict get $best delay] \
+      [dict get $best figures]
+  }
+  judge $top $predictions
+  return $changes
+}
+
+# ECO step, second part: make the changes on the held database. New and resized cells are left
+# free for the legalizer. Returns the nets whose wires must be routed again.
+proc ::clock_balance::eco_apply {changes} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach change $changes {
+    lassign $change instance kind cell
+    set iterm [[$block findInst $instance] findITerm clk]
+    if {$kind eq "resize"} {
+      set buffer [lindex [chain $block $instance] 0]
+      set original [[$buffer getMaster] getName]
+      unset_dont_touch [get_cells [$buffer getName]]
+      replace_cell [$buffer getName] $cell
+      set_dont_touch [get_cells [$buffer getName]]
+      $buffer setPlacementStatus PLACED
+      foreach pin [$buffer getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend touched $net
+        }
+      }
+      puts "Clock balance: [$buffer getName], which clocks $instance, is now $cell (was $original)"
+    } else {
+      set net [$iterm getNet]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $instance/clk] \
+        -location [pin_location $block $instance] -buffer_name clock_balance_eco -net_name clock_balance_eco]
+      set new_net [$iterm getNet]
+      $new_net setSigType CLOCK
+      [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED
+      set_dont_touch $buffer
+      lappend touched $net $new_net
+      puts "Clock balance: $instance/clk now behind [get_full_name $buffer] ($cell)"
+    }
+  }
+  return [lsort -unique $touched]
+}

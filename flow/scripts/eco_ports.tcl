@@ -1,5 +1,5 @@
 # ECO on the routed database: a buffer on every data port that meets logic directly, and the
-# clock changes that a level names (eco_clock.tcl).
+# changes that the partitions' clock pins need on the routed wires (eco_clock.tcl).
 #
 # The floorplan stage buffers every data port, but timing repair after it may take such a buffer
 # out again (routing run R4 of the slice lost the one on mc_wr_ready). This stage puts one back
@@ -71,11 +71,10 @@ proc eco_port_place {bterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-set clock_changes [expr {([info exists ::env(ECO_CLOCK_SIZES)] && $::env(ECO_CLOCK_SIZES) ne "")
-  || ([info exists ::env(ECO_CLOCK_DELAYS)] && $::env(ECO_CLOCK_DELAYS) ne "")}]
+set clock_changes [eco_clock_plan]
 
 remove_fillers
-if {[llength $inputs] + [llength $outputs] > 0 || $clock_changes} {
+if {[llength $inputs] + [llength $outputs] + [llength $clock_changes] > 0} {
   # Hold every placed cell where it stands; only the new buffers move into rows
   set held {}
   foreach inst [$block getInsts] {
@@ -105,9 +104,7 @@ if {[llength $inputs] + [llength $outputs] > 0 || $clock_changes} {
     puts "ECO: output [$bterm getName] is now driven by [get_full_name $buffer] ($buffer_master)"
     lappend touched $net
   }
-  if {$clock_changes} {
-    lappend touched {*}[eco_clock_changes $block]
-  }
+  lappend touched {*}[eco_clock_changes $clock_changes]
 
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -127,6 +124,7 @@ if {[llength $inputs] + [llength $outputs] > 0 || $clock_changes} {
 if {[info exists ::env(ECO_TIMING_TCL)] && $::env(ECO_TIMING_TCL) ne ""} {
   source $::env(ECO_TIMING_TCL)
 }
+eco_clock_check
 
 filler_placement $::env(FILL_CELLS)
 global_connect
