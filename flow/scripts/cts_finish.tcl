@@ -182,9 +182,11 @@ global_connect
 # SRAM_CLOCK_LATE ps after the registers' mean at the slow corner, and a level higher brings it
 # nearer the mean. A gate far from its leaf came out 17 ps after the rest of its SRAMs and was the
 # latest pin of the flat clock, and one that climbed past the mean was its earliest.
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
-estimate_parasitics -placement
+if {[llength $sram_gates]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_SDC)
+  estimate_parasitics -placement
+}
 set late_limit [expr {[info exists ::env(SRAM_CLOCK_LATE)] ? $::env(SRAM_CLOCK_LATE) : 5.0}]
 
 proc sram_pin_arrival {pin_name} {
@@ -205,8 +207,10 @@ proc upper_feed {net} {
   return [input_net $upper]
 }
 
-set register_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
 foreach gate_entry $sram_gates {
+  if {![info exists register_mean]} {
+    set register_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+  }
   lassign $gate_entry gate feed pin_names
   set arrival [tcl::mathfunc::max {*}[lmap pin_name $pin_names {sram_pin_arrival $pin_name}]]
   while {$arrival > $register_mean + $late_limit} {
@@ -231,22 +235,10 @@ foreach gate_entry $sram_gates {
     [$gate getName] [$feed getName] $arrival $register_mean]
 }
 
-# Clock each partition that the level names later than the tree balanced it, by a buffer on its
-# clock pin (PARTITION_CLOCK_DELAYS, instance and buffer cell)
-if {[info exists ::env(PARTITION_CLOCK_DELAYS)]} {
-  set units [$block getDbUnitsPerMicron]
-  foreach {instance cell} $::env(PARTITION_CLOCK_DELAYS) {
-    set inst [$block findInst $instance]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-      error "no partition $instance to clock later"
-    }
-    lassign [[$inst findITerm clk] getAvgXY] found x y
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $instance/clk] \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name partition_clock_delay -net_name partition_clock_delay
-    [[$inst findITerm clk] getNet] setSigType CLOCK
-    puts "Clock tree: $instance/clk behind $cell"
-  }
+# Balance the partitions' clock pins against the top's own registers
+if {[info exists ::env(CLOCK_BALANCE_MARGIN)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  ::clock_balance::tree
 }
 
 # Read the constraints again with the tree built, so that port budgets count from the mean arrival
@@ -258,5 +250,10 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement
+
+# Judge the partitions' clock pins again after the repair
+if {[info exists ::env(CLOCK_BALANCE_MARGIN)]} {
+  ::clock_balance::check
+}
 
 source [file dirname [info script]]/report_clock.tcl
