@@ -295,13 +295,13 @@ case.
        reached at 566.9 ps in flat run F8, would be reached at about
        700 ps, beyond the insertion limit of 595 ps and the skew limit.
      - serious
-     - The SRAM gates are ``ICGx4`` or ``ICGx5`` LVT cells (54.5 and
-       50.9 ps into 25 fF at the slow corner, with transitions of 78 and
-       65 ps), placed beside the SRAM's clock pin. The tree step chooses
-       the feed of each gate's buffer from the timed arrival at the SRAM
-       pin rather than by a fixed count of levels, so that every SRAM pin
-       arrives within its partition's register arrivals (late, in F8:
-       check cache 545.1 to 572.4 ps, slices 548.6 to 586.1 ps).
+     - The gate stays an ``ICGx1`` and drives only a clock buffer of the
+       tree's kind, placed beside the SRAM's clock pin, which drives the
+       pin. The tree step places the gate beside the nearest leaf driver
+       and feeds it from higher up the tree, one level at a time, while the
+       SRAM's pin arrives more than 5 ps after the registers' mean at the
+       slow corner and the next level brings it nearer the mean
+       (specification, section SRAM clock gates).
      - ``make flat-clock``, and the sign-off of the check cache and the
        slice (slew and clock arrival)
    * - G2
@@ -318,14 +318,11 @@ case.
        paths fail by about 125 and 100 ps, and with an ``ICGx4`` the data
        way keeps about 0 to 10 ps.
      - serious
-     - Each data way's gate is enabled from bank registers with little
-       logic behind them (the compare stage's valid, ``q_valid``,
-       ``s_valid``, a fill row waiting, an answer or writeback being
-       streamed), a superset of the way's accesses, and ``ce_in`` keeps
-       the exact select of release 1.1. The tags' gates take the tag
-       enable. The specification gives the loss with the gate cell of G1
-       and names the longest enable, and the power goal is computed again
-       with the wider data-way enable (about 2 to 3 mW more).
+     - With the buffer of G1 behind the gate, an enable loses the gate's
+       and the buffer's delay and the gate's longer setup. The enables stay
+       exactly those of the SRAMs, and the partitions' flow repairs their
+       paths at the slow corner. The specification names the longest
+       enables of release 1.1.
      - sign-off timing of the check cache at the slow corner, power on
        ``+test=workload``
    * - G3
@@ -344,7 +341,7 @@ case.
        driver, and stops when an SRAM clock pin is driven by anything other
        than its own gate. The section Clocking speaks of the gates' buffers
        where it speaks of the SRAM pins' own buffers. The power goal of
-       197 mW becomes a goal of the block's sign-off.
+       197 mW is a goal of the top's sign-off configuration.
      - sign-off of the check cache and the slice (equivalence of the macro
        inputs, power on ``+test=workload``)
    * - G4
@@ -403,8 +400,9 @@ case.
        input nets switched 0.553 mW on the workload run and the macros'
        input pins took at most 0.004 mW each.
      - minor
-     - The gates reach the power goal without the hold (G1 to G3), so the
-       hold is dropped from the plan. If it is kept, its select comes from
-       the registered terms of G2 and its registers are counted in the
-       power goal.
+     - The write data are not held by registers. Between writes the data
+       ways' write data stay on the source of the last write, the tags'
+       are zero and the register files' come from the beat register. The
+       addresses are held, by 14 flip-flops a bank and 12 a slice, with
+       the select taken from terms that do not wait for the tag compare.
      - sign-off timing and power of the check cache

@@ -379,6 +379,10 @@ ignored.
   beats of zeros with status ERROR, and a write is dropped and acknowledged
   with ERROR.
 
+Release 1.2 changes nothing at the ports or in the registers, so its ID
+reads the same as release 1.1's. Its changes are inside, in how the SRAMs
+are clocked (specification, section Change history).
+
 .. list-table:: Registers
    :header-rows: 1
    :widths: 10 18 8 64

@@ -1012,7 +1012,8 @@ A slice's tree to about 150 clock gates takes two buffer levels and the gate
 itself, about 230 ps. The check cache's own spine from bank 1 to banks 0 and
 3 adds about 75 ps. These set the split between the top and the partitions.
 The partitions' trees are built of BUFx12f and BUFx16f LVT buffers, and
-every SRAM clock pin has its own buffer beside its leaf driver. In the first
+every SRAM clock pin has its own buffer (from release 1.2, behind its own
+clock gate; section SRAM clock gates). In the first
 routed run the slice's insertion was 219 to 243 ps (mean 225) and the check
 cache's 262 to 300 ps (mean 270), and in routing run R7 205.0 to 230.5 ps
 (mean 216.5) and 266.0 to 321.8 ps (mean 277.5), inside their budgets
@@ -1065,9 +1066,9 @@ else moves: a BUFx4 on the check cache's clock pin, and slice 3's delay
 buffer resized to BUFx4f (settings ``ECO_CLOCK_DELAYS`` and
 ``ECO_CLOCK_SIZES`` of the top). Flat run F8 measures 545.1 to 586.1 ps of
 insertion (late arrival) and 92.8 ps of skew with derates, within both
-limits (record of the fifth routing). A change to the top's tree or to a
-partition's tree needs these cells chosen again from a new flat clock
-report. Hold on paths between partitions falls to the top, which repairs it
+limits (record of the fifth routing). Those cells were named by hand in
+the settings of release 1.1. From release 1.2 a script chooses them in
+every build (section Clock balance at the partition pins). Hold on paths between partitions falls to the top, which repairs it
 in the band and the channels.
 
 SRAM clock gates
@@ -1091,41 +1092,75 @@ every gate, so the SRAMs are clocked as before. A gated SRAM keeps its
 contents, so a tag whose stored bits were corrupted while its bank was
 idle is read and checked at the next lookup as before.
 
-The gate's enable is a new timing path. It is captured at the gate's clock
-pin, one gate delay ahead of the SRAM's clock pin, where ``ce_in`` was
-captured before, so each enable has about 40 ps less than its ``ce_in``
-had at the slow corner. The longest is the hit way's enable in each bank:
-tag SRAM, tag check, compare and way select. It is timed at the slow
-corner like every other path.
+An ``ICGx1`` cannot drive an SRAM's clock pin: into its 25 fF it takes
+about 170 ps with a transition of 400 ps at the slow corner (design review,
+G1). The clock tree step therefore holds back the clock pins of the gates
+while the tree is built, places each gate beside the nearest leaf driver
+of the register tree and feeds it from that driver's input (in the slice
+one level higher, as before), and puts a clock buffer of the leaf driver's
+kind beside the SRAM's clock pin, driven by the gate. Where the SRAM's pin
+would then arrive more than 5 ps after the registers' mean at the slow
+corner, the gate is fed one level higher, as long as that brings the pin
+nearer the mean. The step stops with an error when an SRAM clock pin is
+driven by anything other than its own gate (G3).
 
-The gate is placed on the tree where the SRAM's own clock buffer was: the
-tree step gives each gate a buffer of its own beside the nearest leaf
-driver, and the gate drives only its SRAM's clock pin. An ``ICGx1`` into
-one SRAM clock pin (25 fF) takes about 40 ps at the slow corner, so the
-buffer is fed one level higher in the tree than in release 1.1. The SRAM
-clock pins then arrive within the spread of the partition's registers, and
-the insertion budgets of the table above stand.
+Each enable is captured at its gate's clock pin, which is the gate's and
+the buffer's delay ahead of the SRAM's clock pin, so an enable has less
+time than its ``ce_in`` had. In the check cache's sign-off of release 1.1
+the longest data-way ``ce_in`` path was a fill, stream or update row
+selected through the lock table (+64.2 ps), the hit way's enable from the
+tag compare had +236.7 ps, and the longest tag ``ce_in`` +92.1 ps (G2).
+The enables stay exactly those of the SRAMs, and the flow repairs their
+paths at the slow corner like any other.
 
-A macro's address and write-data inputs hold their value on cycles without
-an access. A bank keeps the address and write data of its last data-way
-and tag accesses in registers and drives them to the SRAMs on the other
-cycles. The data ways take a new address only on a cycle on which either
-way can be accessed (a lookup, or a row access of an update, fill,
+The addresses of the data ways, the tags and the register files hold their
+value on cycles without an access. Each bank keeps the last address sent to
+its data ways and to its tags in a register and drives it on the other
+cycles, and the write buffer does the same for its read and write
+addresses. The data ways take a new address only on a cycle on which
+either way can be accessed (a lookup, or a row access of an update, fill,
 writeback or answer), because the hit way's enable comes too late to
-select the address. The write buffer keeps its last read and write
-addresses and its last write data in the same way.
+select the address. The write data are not held by registers, because a
+register per bit would cost about 200 flip-flops a bank for at most
+0.6 mW (G6). Between writes the data ways' write data stay on the source
+of the last write, the tags' write data are zero, and the register files'
+come from the write path's beat register, which changes only when a beat
+is taken. The sign-off's power analysis charges no energy to an SRAM's
+address and data pins (record of the power of release 1.1).
 
 Clock balance at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.2 the delay cells on the partitions' clock pins are chosen
-by script in every build of the top, and no cell is named in the settings.
-The script reads each partition's clock insertion from its timing views,
-and the arrival of the top's tree at each partition clock pin after the
-tree step. It computes the delay that each pin needs so that the partition's
-registers meet the top's own registers' mean arrival within the insertion
-limit of 595 ps and the skew limit of 100 ps, and chooses the buffer cell
-whose delay at that pin's load, queried from the library, comes nearest.
+by script in every build of the top, and the settings name no cell, only
+the limits, a margin of 10 ps and the aim. The script runs once the top's
+tree is built and again in the ECO stage on the routed wires, at the slow
+corner with the constraints' derates. It reads the early and late arrival
+at each partition's clock pin and at the top's own registers, and from the
+partition's slow view the two clock tree arcs of its clock pin, at the
+pin's slew. The view's minimum arc is the earliest early arrival at a
+flip-flop or SRAM, and its maximum arc the latest late one, both at
+nominal delay. The script derates them by 5% and adds them to the pin's
+arrival.
+
+Three bounds, each kept with the margin, give the range of delay that a
+pin may take. The partition's latest late arrival must stay within the
+insertion limit of 595 ps and within the skew limit of the top's earliest
+early arrival, and its earliest early arrival within the skew limit of the
+top's latest late arrival. Skew is counted as in section Clocking, less the
+derate pessimism on the spine that every sink shares. The script aims at
+four fifths of the range from its early end, because a slice clocked late
+gives its NoC inputs, the block's worst setup paths, the time that they
+need. It times every buffer that the dont-use list allows on the pin at
+the pin's load and slew, and inserts the one nearest the aim whose
+registers stay within the insertion limit, or none, or two in series where
+one is not enough. It stops with an error when the range is empty or the
+predicted clock misses a limit. The clock cells from the spine to each
+partition pin are then held, because the timing repair that follows
+resizes clock buffers. In the ECO stage the script measures again on the
+extracted wires, and where a partition's figures come within the margin
+of a limit it resizes the cell at the pin or adds one. Only that cell
+moves, and only its nets are routed again.
 
 Port budgets
 ------------
