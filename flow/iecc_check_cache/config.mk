@@ -63,7 +63,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CLOCK_BUDGET = 330
 # The tree step feeds each SRAM clock gate from its nearest leaf's input, or from higher up
-# where the SRAM's clock pin would arrive over 5 ps after the registers' mean
+# where the SRAM's clock pin would arrive over 5 ps after its aim. The aim is 25 ps after the
+# registers' mean, because in a trial the routed SRAM pins came out 20 to 30 ps earlier against
+# the registers than the tree step's estimate, and were the check cache's earliest sinks.
+export SRAM_CLOCK_OFFSET = 25
 
 # Repair: hold at both corners with 10 ps kept for flat timing, which reads hold inside a
 # block some 5 ps worse than the block alone

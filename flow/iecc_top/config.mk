@@ -88,10 +88,11 @@ export CLOCK_BUDGET = 595
 # margin of 5 ps the ECO then left the skew at 94 ps.
 export CLOCK_SKEW_LIMIT = 100
 export CLOCK_BALANCE_MARGIN = 10
-# Aim at four fifths of each pin's room from the early end. A slice clocked late gives its NoC
+# Aim at three fifths of each pin's room from the early end. A slice clocked late gives its NoC
 # inputs, the top's worst setup paths, the time they lacked: aimed at the middle, the routed top
-# kept +18.5 ps against +37.5 ps in release 1.1.
-export CLOCK_BALANCE_AIM = 0.8
+# kept +18.5 ps against +37.5 ps in release 1.1. At four fifths the tree step predicted the slices'
+# latest registers 101.8 ps after the check cache's earliest, over the skew limit.
+export CLOCK_BALANCE_AIM = 0.6
 
 # Repair: hold at both corners, with the partitions' hold at their pins taken from their views.
 # Keep 20 ps of hold and 10 ps of setup, because in run R2 flat timing read the crossings up to

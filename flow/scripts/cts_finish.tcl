@@ -179,15 +179,18 @@ dict for {inst_name pin_names} $by_macro {
 global_connect
 
 # Feed each SRAM clock gate from higher up the tree while its SRAM's clock pin arrives more than
-# SRAM_CLOCK_LATE ps after the registers' mean at the slow corner, and a level higher brings it
-# nearer the mean. A gate far from its leaf came out 17 ps after the rest of its SRAMs and was the
-# latest pin of the flat clock, and one that climbed past the mean was its earliest.
+# SRAM_CLOCK_LATE ps after its aim at the slow corner, and a level higher brings it nearer the aim.
+# The aim is the registers' mean, plus SRAM_CLOCK_OFFSET where the routed wires are known to bring
+# the SRAM pins in earlier than the estimate. A gate far from its leaf came out 17 ps after the
+# rest of its SRAMs and was the latest pin of the flat clock, and one that climbed past the mean
+# was its earliest.
 if {[llength $sram_gates]} {
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_SDC)
   estimate_parasitics -placement
 }
 set late_limit [expr {[info exists ::env(SRAM_CLOCK_LATE)] ? $::env(SRAM_CLOCK_LATE) : 5.0}]
+set offset [expr {[info exists ::env(SRAM_CLOCK_OFFSET)] ? $::env(SRAM_CLOCK_OFFSET) : 0.0}]
 
 proc sram_pin_arrival {pin_name} {
   with_output_to_variable text {
@@ -210,10 +213,11 @@ proc upper_feed {net} {
 foreach gate_entry $sram_gates {
   if {![info exists register_mean]} {
     set register_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+    set aim [expr {$register_mean + $offset}]
   }
   lassign $gate_entry gate feed pin_names
   set arrival [tcl::mathfunc::max {*}[lmap pin_name $pin_names {sram_pin_arrival $pin_name}]]
-  while {$arrival > $register_mean + $late_limit} {
+  while {$arrival > $aim + $late_limit} {
     set upper [upper_feed $feed]
     if {$upper eq ""} {
       break
@@ -222,8 +226,8 @@ foreach gate_entry $sram_gates {
     estimate_parasitics -placement
     set higher [tcl::mathfunc::max {*}[lmap pin_name $pin_names {sram_pin_arrival $pin_name}]]
 
-    # Keep the lower feed where one level more would land further from the mean
-    if {abs($higher - $register_mean) >= abs($arrival - $register_mean)} {
+    # Keep the lower feed where one level more would land further from the aim
+    if {abs($higher - $aim) >= abs($arrival - $aim)} {
       [$gate findITerm CLK] connect $feed
       estimate_parasitics -placement
       break
@@ -231,8 +235,8 @@ foreach gate_entry $sram_gates {
     set feed $upper
     set arrival $higher
   }
-  puts [format "Clock tree: %s fed from %s, its SRAM at %.1f ps against the registers' mean of %.1f ps" \
-    [$gate getName] [$feed getName] $arrival $register_mean]
+  puts [format "Clock tree: %s fed from %s, its SRAM at %.1f ps against an aim of %.1f ps" \
+    [$gate getName] [$feed getName] $arrival $aim]
 }
 
 # Balance the partitions' clock pins against the top's own registers
