@@ -29,6 +29,7 @@ set all_total 0.0
 set all_count 0
 set arrivals [dict create]
 set partition_instances [dict keys $instances]
+set instance_totals [dict create]
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -38,10 +39,13 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set arrival [expr {($early + $late) / 2}]
   set all_total [expr {$all_total + $arrival}]
   incr all_count
-  if {[lindex [split [get_full_name $pin] /] 0] ni $partition_instances} {
+  set instance [lindex [split [get_full_name $pin] /] 0]
+  if {$instance ni $partition_instances} {
     dict set arrivals $pin $arrival
     set own_total [expr {$own_total + $arrival}]
     incr own_count
+  } elseif {![regexp {^(fake|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict lappend instance_totals $instance $arrival
   }
 }
 set own_mean [expr {$own_total / $own_count}]
@@ -224,3 +228,47 @@ foreach {instance partition} $instances {
 }
 puts $report "== end"
 close $report
+
+# Write the earliest arrival at every partition input and the latest hold requirement at every
+# output, with the mean clock arrival at each instance's registers, for the minimum budgets.
+# The partitions' own budgets take that mean without SRAMs and clock gates, so it is taken so here.
+if {[info exists ::env(FLAT_PINS)]} {
+  set pins_file [open $::env(FLAT_PINS) w]
+  puts $pins_file "flat pins $::env(FLAT_TOP) corner $corner mode $mode"
+  foreach {instance partition} $instances {
+    set times [dict get $instance_totals $instance]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $pins_file "mean $instance $partition [format %.2f $mean] [llength $times]"
+    foreach pin [get_pins $instance/*] {
+      set port [lindex [split [get_full_name $pin] /] end]
+      set direction [get_property $pin direction]
+      set arrival none
+      set required none
+      foreach edge {rise fall} {
+        set time [get_property $pin arrival_min_$edge]
+        if {![has_time $time]} {
+          continue
+        }
+        if {$arrival eq "none" || $time < $arrival} {
+          set arrival $time
+        }
+        set slack [get_property $pin slack_min_$edge]
+        if {$direction eq "output" && [has_time $slack]} {
+          set need [expr {$time - $slack}]
+          if {$required eq "none" || $need > $required} {
+            set required $need
+          }
+        }
+      }
+      if {$arrival ne "none"} {
+        set arrival [format %.2f $arrival]
+      }
+      if {$required ne "none"} {
+        set required [format %.2f $required]
+      }
+      puts $pins_file "pin $instance $partition $port $direction $arrival $required"
+    }
+  }
+  close $pins_file
+  puts "flat: wrote the arrival and hold requirement of every partition pin to $::env(FLAT_PINS)"
+}
