@@ -47,34 +47,38 @@ set_load 15 [get_ports -filter "direction == output" {flush_* idle err_*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc set_port_budget {outside pattern input output} {
+proc set_port_budget {outside pattern input output {minimums {0 0}}} {
   set inputs [get_ports -quiet -filter "direction == input" $pattern]
   set outputs [get_ports -quiet -filter "direction == output" $pattern]
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $input $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min [lindex $minimums 0] $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $output $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_output_delay {*}$outside -min [lindex $minimums 1] $outputs
   }
 }
+
+# Minimum delays of the functional groups, derived from flat timing of the top at the fast corner
+source [file join [file dirname [info script]] port_minimums.tcl]
+set minimums [dict get $port_minimums iecc_check_cache]
 
 if {$mode eq "shift"} {
   # Every port in scan shift
   set_port_budget $outside {bank* flush_* idle err_* rst_n scan_*} 5200 5200
 } else {
   # Crossbar, to and from the stages below each bank
-  set_port_budget $outside bank* 350 650
+  set_port_budget $outside bank* 350 650 [dict get $minimums bank*]
 
   # Flush, idle and error reports, to the configuration unit
-  set_port_budget $outside {flush_* idle err_*} 500 600
+  set_port_budget $outside {flush_* idle err_*} 500 600 [dict get $minimums {flush_* idle err_*}]
 
   # Reset, from the last stage of the top's distribution
-  set_port_budget $outside rst_n 350 0
+  set_port_budget $outside rst_n 350 0 [dict get $minimums rst_n]
 
   # Scan ports
-  set_port_budget $outside {scan_in* scan_out*} 500 500
+  set_port_budget $outside {scan_in* scan_out*} 500 500 [dict get $minimums {scan_in* scan_out*}]
 
   # Scan enable, free only in the flow's mode, where it has the whole period because it switches only in shift
   set_port_budget $outside scan_en [expr {$mode eq "flow" ? 0 : 500}] 0

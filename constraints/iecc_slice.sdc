@@ -49,40 +49,44 @@ set_load 15 [get_ports -filter "direction == output" {cfg_* idle err_*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc set_port_budget {outside pattern input output} {
+proc set_port_budget {outside pattern input output {minimums {0 0}}} {
   set inputs [get_ports -quiet -filter "direction == input" $pattern]
   set outputs [get_ports -quiet -filter "direction == output" $pattern]
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $input $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min [lindex $minimums 0] $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $output $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_output_delay {*}$outside -min [lindex $minimums 1] $outputs
   }
 }
+
+# Minimum delays of the functional groups, derived from flat timing of the top at the fast corner
+source [file join [file dirname [info script]] port_minimums.tcl]
+set minimums [dict get $port_minimums iecc_slice]
 
 if {$mode eq "shift"} {
   # Every port in scan shift
   set_port_budget $outside {noc_* mc_* xbar_* cfg_* map_* idle err_* slice_id* rst_n scan_*} 5200 5200
 } else {
   # NoC, north edge, 150 um of wire over the check cache to the top's north pins
-  set_port_budget $outside noc_* 680 680
+  set_port_budget $outside noc_* 680 680 [dict get $minimums noc_*]
 
   # Controller, south edge, beside the top's south pins
-  set_port_budget $outside mc_* 460 460
+  set_port_budget $outside mc_* 460 460 [dict get $minimums mc_*]
 
   # Crossbar, to and from the stages beside the slice
-  set_port_budget $outside xbar_* 350 650
+  set_port_budget $outside xbar_* 350 650 [dict get $minimums xbar_*]
 
   # Configuration, map and error reports, to the configuration unit
-  set_port_budget $outside {cfg_* map_* idle err_* slice_id*} 500 600
+  set_port_budget $outside {cfg_* map_* idle err_* slice_id*} 500 600 [dict get $minimums {cfg_* map_* idle err_* slice_id*}]
 
   # Reset, from the last stage of the top's distribution
-  set_port_budget $outside rst_n 350 0
+  set_port_budget $outside rst_n 350 0 [dict get $minimums rst_n]
 
   # Scan ports
-  set_port_budget $outside {scan_in* scan_out*} 500 500
+  set_port_budget $outside {scan_in* scan_out*} 500 500 [dict get $minimums {scan_in* scan_out*}]
 
   # Scan enable, free only in the flow's mode, where it has the whole period because it switches only in shift
   set_port_budget $outside scan_en [expr {$mode eq "flow" ? 0 : 500}] 0

@@ -7,6 +7,8 @@ FLAT_RUN ?= unnamed
 FLAT_PENDING ?= signoff/pending
 FLAT_MAX_INSERTION ?= 595
 FLAT_MAX_SKEW ?= 100
+FLAT_MIN_MARGIN ?= 20
+FLAT_MINIMUMS := constraints/port_minimums.tcl
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 FLAT_INSTANCES_iecc_slice := u_slice0 u_slice1 u_slice2 u_slice3
@@ -31,7 +33,7 @@ FLAT_REPORT_FILES := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODE
 FLAT_BUDGET_FILES := $(foreach partition,$(PARTITIONS),$(FLAT_SPEF_DIR)/$(partition).budgets)
 FLAT_TABLE := $(FLAT_REPORTS)/port_budgets.rst
 
-.PHONY: flat-timing flat-timing-fault flat-clock flat-clock-fault flat-table
+.PHONY: flat-timing flat-timing-fault flat-clock flat-clock-fault flat-table flat-minimums
 
 # Final layouts, built only where a level has no final stamp yet
 $(FLAT_STAMPS): $(BUILD)/%/stamps/gds:
@@ -57,10 +59,13 @@ $(FLAT_REPORTS)/flat_$(1)_$(2).rpt: $(FLAT_STAMPS) $(foreach level,$(LEVELS),$(F
 	cd $(PROJECT_DIR) && mkdir -p $(FLAT_REPORTS)
 	$$(call ROUTER_SCRIPT,iecc_top,flow/scripts/flat_timing.tcl,$(BUILD)/iecc_top/final/iecc_top.odb,\
 	  CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_TOP=iecc_top FLAT_LIBS="$$(FLAT_LIBS_$(1))" \
-	  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEFS="$$(call FLAT_SPEFS,$(1))" FLAT_REPORT=$$@.part)
-	cd $(PROJECT_DIR) && mv $$@.part $$@
+	  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEFS="$$(call FLAT_SPEFS,$(1))" FLAT_REPORT=$$@.part \
+	  FLAT_PINS=$(FLAT_REPORTS)/pins_$(1)_$(2).txt.part)
+	cd $(PROJECT_DIR) && mv $(FLAT_REPORTS)/pins_$(1)_$(2).txt.part $(FLAT_REPORTS)/pins_$(1)_$(2).txt && mv $$@.part $$@
 endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call FLAT_SESSION,$(corner),$(mode)))))
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_REPORTS)/pins_$(corner)_$(mode).txt)): \
+  $(FLAT_REPORTS)/pins_%.txt: $(FLAT_REPORTS)/flat_%.rpt
 
 # Clock arrival at every flip-flop and SRAM at the slow corner. It is taken in shift mode, where
 # scan enable opens every clock gate: in functional mode the top ties off the configuration
@@ -78,11 +83,18 @@ $(FLAT_REPORTS)/arrivals.txt: $(FLAT_STAMPS) $(foreach level,$(LEVELS),$(FLAT_SP
 flat-timing: $(FLAT_REPORT_FILES) $(FLAT_BUDGET_FILES)
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/flat_report.py --pending $(FLAT_PENDING) timing \
 	  $(foreach report,$(FLAT_REPORT_FILES),--report $(report)) \
-	  $(foreach budgets,$(FLAT_BUDGET_FILES),--budgets $(budgets)) --table $(FLAT_TABLE) --run $(FLAT_RUN)
+	  $(foreach budgets,$(FLAT_BUDGET_FILES),--budgets $(budgets)) --minimums $(FLAT_MINIMUMS) \
+	  --table $(FLAT_TABLE) --run $(FLAT_RUN)
 
 # Copy the table of the last flat run into the documents
 flat-table: flat-timing
 	cd $(PROJECT_DIR) && cp $(FLAT_TABLE) doc/flat_port_budgets.rst
+
+# Derive the partitions' minimum port budgets from the fast corner in functional mode, and write
+# them to the constraints and the partitions' sign-off configurations
+flat-minimums: $(FLAT_REPORTS)/pins_fast_func.txt
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/port_minimums.py $< --margin $(FLAT_MIN_MARGIN) \
+	  --run $(FLAT_RUN) --output $(FLAT_MINIMUMS) --signoff signoff
 
 # Judge insertion and skew at every clock pin
 flat-clock: $(FLAT_REPORTS)/arrivals.txt

@@ -51,6 +51,12 @@ RTL_COMMON := rtl/iecc_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 RTL_iecc_slice := $(call sources,$(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv)))
 RTL_iecc_check_cache := $(call sources,$(RTL_COMMON) $(sort $(wildcard rtl/cache/*.sv)))
 RTL_iecc_top := $(call sources,$(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv rtl/cache/*.sv rtl/top/*.sv)))
+
+# Files that a level's constraints read
+SDC_FILES_iecc_slice := constraints/iecc_slice.sdc constraints/port_minimums.tcl
+SDC_FILES_iecc_check_cache := constraints/iecc_check_cache.sdc constraints/port_minimums.tcl
+SDC_FILES_iecc_top := constraints/iecc_top.sdc
+
 MACROS_iecc_slice := fakeregfile_64x64
 MACROS_iecc_check_cache := fakeram_256x128 fakeram7_64x28
 BOXES_iecc_top := $(PARTITIONS)
@@ -99,7 +105,7 @@ SYNTH_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)
 SYNTH_BLACKBOXES="$(BOXES_$(1))" TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
 DONT_USE_CELLS='$(SYNTH_DONT_USE)' SIGNOFF_MODE=flow \
 $(STAMP) $(2)/stamps/synth --log $(2)/synth/synth.log \
-  $(foreach file,$(3) constraints/$(1).sdc $(SYNTHESIS_INPUTS),--file $(file)) \
+  $(foreach file,$(3) $(SDC_FILES_$(1)) $(SYNTHESIS_INPUTS),--file $(file)) \
   --value "$(SLOW_LIBS) $(MACROS_$(1)) $(BOXES_$(1)) $(SYNTH_DONT_USE)" -- \
   $(SYNTHESIZE) $(1) $(2)/synth constraints/$(1).sdc $(3)
 cd $(PROJECT_DIR) && $(PYTHON) scripts/count_cells.py $(2)/synth/$(1).v
@@ -114,7 +120,7 @@ synth-iecc_top: release-rtl
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: synth-%
 	cd $(PROJECT_DIR) && $(STAMP) $(BUILD)/$*/stamps/floorplan --log $(BUILD)/$*/floorplan.log \
 	  --file $(BUILD)/$*/stamps/synth --file flow/$*/config.mk --file flow/pins/$*.tcl \
-	  $(foreach file,$(call FLOOR_SCRIPTS,$*) $(FLOOR_INPUTS_$*) constraints/$*.sdc,--file $(file)) \
+	  $(foreach file,$(call FLOOR_SCRIPTS,$*) $(FLOOR_INPUTS_$*) $(SDC_FILES_$*),--file $(file)) \
 	  --value "$(DONT_USE) $(FLOW_HOME)" -- \
 	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk run-floorplan-$*
 

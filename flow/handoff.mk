@@ -63,7 +63,7 @@ HANDOFF_ENTRIES += netlist/iecc_top_flat.v=$(HANDOFF)/netlist/iecc_top_flat.v
 # Constraints of one mode as sign-off reads them on the routed level, with the pins in the
 # functional session: $(call HANDOFF_MODE,LEVEL,MODE)
 define HANDOFF_MODE
-$(HANDOFF)/sdc/$(1)_$(2).sdc: $(BUILD)/$(1)/stamps/views $(FLAT_SPEF_DIR)/$(1)_slow.spef constraints/$(1).sdc \
+$(HANDOFF)/sdc/$(1)_$(2).sdc: $(BUILD)/$(1)/stamps/views $(FLAT_SPEF_DIR)/$(1)_slow.spef $(SDC_FILES_$(1)) \
   flow/scripts/write_constraints.tcl
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/pins
 	$$(call ROUTER_SCRIPT,$(1),flow/scripts/write_constraints.tcl,$(BUILD)/$(1)/final/$(1).odb,\

@@ -20,45 +20,45 @@ sdc = ["constraints/iecc_check_cache.sdc"]
 [[timing.port]]
 name = "bank*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.65]
+input_ns = [0.020, 0.35]
+output_ns = [0.051, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "flush_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.6]
+input_ns = [0.092, 0.5]
+output_ns = [0.069, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "idle"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.069, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "err_*"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.069, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.043, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.003, 0.5]
+output_ns = [0.022, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

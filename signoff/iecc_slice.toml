@@ -20,75 +20,75 @@ sdc = ["constraints/iecc_slice.sdc"]
 [[timing.port]]
 name = "noc_*"
 modes = ["func"]
-input_ns = [0.0, 0.68]
-output_ns = [0.0, 0.68]
+input_ns = [0.000, 0.68]
+output_ns = [0.013, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 25
 
 [[timing.port]]
 name = "mc_*"
 modes = ["func"]
-input_ns = [0.0, 0.46]
-output_ns = [0.0, 0.46]
+input_ns = [-0.022, 0.46]
+output_ns = [-0.023, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "xbar_*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.65]
+input_ns = [0.022, 0.35]
+output_ns = [0.017, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.6]
+input_ns = [0.012, 0.5]
+output_ns = [-0.003, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "map_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.012, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "err_*"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.003, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "idle"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.003, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "slice_id*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.012, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.021, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.000, 0.5]
+output_ns = [0.004, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
