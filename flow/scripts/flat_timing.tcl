@@ -231,7 +231,7 @@ close $report
 
 # Write the earliest arrival at every partition input and the latest hold requirement at every
 # output, with the mean clock arrival at each instance's registers, for the minimum budgets.
-# The partitions' own budgets take that mean without SRAMs and clock gates, so it is taken so here.
+# SRAMs and clock gates are left out of the mean, as in the partitions' own budgets.
 if {[info exists ::env(FLAT_PINS)]} {
   set pins_file [open $::env(FLAT_PINS) w]
   puts $pins_file "flat pins $::env(FLAT_TOP) corner $corner mode $mode"
