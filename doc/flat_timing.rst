@@ -248,9 +248,10 @@ A group's budget is set by its earliest pin. On the NoC inputs of the
 slice that is ``noc_ack_ready`` of slice 0 (20.6 ps), while the request
 fields arrive 24 to 46 ps after the mean. The controller inputs and the
 scan inputs arrive about 2 ps before the mean, so their minimum budget is
-below the earlier 0. Timed alone against these budgets at the fast corner,
-release 1.1's slice reads -0.9 ps of hold on the controller inputs and
--0.7 ps on the scan inputs, so its next layout must repair hold there.
+below the earlier 0. Against these budgets release 1.1's slice misses
+hold at the fast corner by up to 1.3 ps on its scan and controller inputs
+(the sign-off's reports of its constraint check, run on that layout), so
+its next layout must repair hold there. The check cache keeps +10.6 ps.
 The figures of release 1.1 stand in the table below, beside the flat hold
 slack of each group.
 
