@@ -360,12 +360,17 @@ case.
        BUFx5, 585.7 with BUFx4f, 584.0 with BUFx8, 573.8 with BUFx12f),
        against a skew margin of 7.2 ps.
      - serious
-     - The cells stay a change in the ECO stage of the routed top
-       (``ECO_CLOCK_DELAYS`` and ``ECO_CLOCK_SIZES``). A script may choose
-       them there from the early and late arrivals of a flat clock run on
-       the same layouts, by the earliest and latest sinks, and the build
-       fails when no choice keeps the insertion within 595 ps and the skew
-       within 100 ps.
+     - The script takes each partition's earliest early and latest late
+       arrival from the clock tree arcs of its view, derated by 5%, and
+       the top's earliest and latest registers, and bounds each pin's
+       delay by the insertion and skew limits with 10 ps to spare. The
+       clock cells from the spine to the partition pins are held against
+       the repair that follows, and the ECO stage measures again on the
+       routed wires and changes only a pin that comes within the margin.
+       The build stops when no choice meets the limits. The pins aim at
+       three fifths of their room from the early end, for the slices' NoC
+       inputs (specification, section Clock balance at the partition
+       pins).
      - ``make flat-clock``, ``make flat-timing``, the top's sign-off timing
    * - G5
      - Minimum budgets derived from one build of the top hold only for that
@@ -380,12 +385,12 @@ case.
        hold, where flat hold has +10.9 ps inside the check cache. The partitions are also built before the top whose
        arrivals the figures would come from.
      - moderate
-     - Each group's minimum input delay is derived with the partition's
-       clock pin at the largest delay that its clock cell may give, and the
-       minimum output delay at the smallest, from the top of the previous
-       release, so that the partitions can be built first. The margin is at
-       least the step between neighbouring clock cells. A changed clock-pin
-       cell needs flat hold to pass again before the release.
+     - The minimum budgets are derived from the flat timing of the
+       previous release, so that the partitions can be built first, and
+       each group keeps a margin of 20 ps, more than the step between
+       neighbouring clock cells (document Flat timing, section Minimum
+       budgets). Flat hold is checked again on the layouts of every
+       release.
      - ``make flat-timing`` (hold, fast corner), the partitions' sign-off
        hold
    * - G6
