@@ -115,6 +115,18 @@ release:
 	test $$status -eq 0 && echo "release: sign-off, hand-off and read-back passed" \
 	  || { echo "release: failed, see the steps above"; exit 1; }
 
+# Power of the last whole sign-off of every level by group, with the SRAMs' access shares on
+# the workload run, as in the records of the power of each release
+POWER_RELEASE ?= 1.2
+.PHONY: power-breakdown
+power-breakdown: sram-access
+	mkdir -p $(BUILD)/power
+	$(PYTHON) scripts/power_breakdown.py --signoff $(addprefix $(BUILD)/signoff/,$(LEVELS)) \
+	  --limits $(foreach level,$(LEVELS),signoff/$(level).limits.toml) \
+	  --netlists $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v) \
+	  --probe $(BUILD)/simulation/sram_access/simulation.log --release $(POWER_RELEASE) \
+	  --out $(BUILD)/power/power-$(POWER_RELEASE)-tables.rst
+
 -include tools/tools.mk
 -include tools/simulation.mk
 -include flow/flow.mk

@@ -61,12 +61,21 @@ proc set_port_budget {outside pattern input output {minimums {0 0}}} {
 }
 
 # Minimum delays of the functional groups, derived from flat timing of the top at the fast corner
-source [file join [file dirname [info script]] port_minimums.tcl]
+# The flow reads a copy of this file from its results folder, so fall back on the project's
+set minimums_file [file join [file dirname [info script]] port_minimums.tcl]
+if {![file exists $minimums_file] && [info exists ::env(PROJECT_DIR)]} {
+  set minimums_file [file join $::env(PROJECT_DIR) constraints port_minimums.tcl]
+}
+source $minimums_file
 set minimums [dict get $port_minimums iecc_check_cache]
 
 if {$mode eq "shift"} {
-  # Every port in scan shift
-  set_port_budget $outside {bank* flush_* idle err_* rst_n scan_*} 5200 5200
+  # Every port in scan shift, with the functional groups' minimum delays, because the top's wires
+  # and clock to the pins are the same in both modes
+  dict for {pattern minimum} $minimums {
+    set_port_budget $outside $pattern 5200 5200 $minimum
+  }
+  set_port_budget $outside scan_en 5200 5200
 } else {
   # Crossbar, to and from the stages below each bank
   set_port_budget $outside bank* 350 650 [dict get $minimums bank*]

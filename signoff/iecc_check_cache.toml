@@ -16,10 +16,11 @@ sdc = ["constraints/iecc_check_cache.sdc"]
 name = "shift"
 sdc = ["constraints/iecc_check_cache.sdc"]
 
-# Port budgets derived from the top's budgets and the floorplan
+# Port budgets derived from the top's budgets and the floorplan, whose minimums hold in scan
+# shift too
 [[timing.port]]
 name = "bank*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.35]
 output_ns = [0.051, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
@@ -27,7 +28,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "flush_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.092, 0.5]
 output_ns = [0.069, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
@@ -35,28 +36,28 @@ load_ff = 15
 
 [[timing.port]]
 name = "idle"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.069, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "err_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.069, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.043, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.003, 0.5]
 output_ns = [0.022, 0.5]
 driver = "BUFx4_ASAP7_75t_R"

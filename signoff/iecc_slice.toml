@@ -16,10 +16,11 @@ sdc = ["constraints/iecc_slice.sdc"]
 name = "shift"
 sdc = ["constraints/iecc_slice.sdc"]
 
-# Port budgets derived from the top's budgets and the floorplan
+# Port budgets derived from the top's budgets and the floorplan, whose minimums hold in scan
+# shift too
 [[timing.port]]
 name = "noc_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.000, 0.68]
 output_ns = [0.013, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
@@ -27,7 +28,7 @@ load_ff = 25
 
 [[timing.port]]
 name = "mc_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [-0.022, 0.46]
 output_ns = [-0.023, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
@@ -35,7 +36,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "xbar_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.022, 0.35]
 output_ns = [0.017, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
@@ -43,7 +44,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.012, 0.5]
 output_ns = [-0.003, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
@@ -51,42 +52,42 @@ load_ff = 15
 
 [[timing.port]]
 name = "map_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.012, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "err_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [-0.003, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "idle"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [-0.003, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "slice_id*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.012, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.021, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.000, 0.5]
 output_ns = [0.004, 0.5]
 driver = "BUFx4_ASAP7_75t_R"

@@ -282,8 +282,8 @@ proc ::clock_balance::judge {top predictions} {
   }
 }
 
-# Needed shift of one partition, at the share CLOCK_BALANCE_AIM of its room from the early end, or
-# an error where there is none
+# Needed shift of one partition, at the share CLOCK_BALANCE_AIM of its room from the early end
+# (CLOCK_BALANCE_AIM_INSTANCE for one instance), or an error where there is none
 proc ::clock_balance::needed {instance figures top} {
   lassign [room $figures $top] low high
   if {$high < $low} {
@@ -291,6 +291,9 @@ proc ::clock_balance::needed {instance figures top} {
       against the top's latest registers, and may take at most %.1f ps" $instance $low $high]
   }
   set aim [expr {[info exists ::env(CLOCK_BALANCE_AIM)] ? $::env(CLOCK_BALANCE_AIM) : 0.5}]
+  if {[info exists ::env(CLOCK_BALANCE_AIM_$instance)]} {
+    set aim $::env(CLOCK_BALANCE_AIM_$instance)
+  }
   return [expr {$low + $aim * ($high - $low)}]
 }
 
