@@ -395,6 +395,13 @@ registers it may change (``ECO_SCOPE_NAME`` in ``flow/eco.mk``). The
 top's sign-off configuration carries the ``[frozen]`` table of the last
 ECO.
 
+Release 1.2 is a new layout of every level, so ``TOP_ECOS`` is empty and
+the top is built from the head's RTL as it stands. The files of release
+1.1's ECO (``eco/hash_reset.patch``, ``flow/scripts/eco_hash_reset.tcl``
+and its settings) stay as the pattern for the next one: name it in
+``TOP_ECOS``, add its patch, script and scope, and give the top's sign-off
+configuration a ``[frozen]`` table whose start is the released layout.
+
 The top's final stage (``make gds-iecc_top``) finishes the released layout
 and then makes the ECOs of ``TOP_ECOS`` on it in order. For each ECO it:
 
@@ -425,8 +432,13 @@ Spare cells
 Every level carries spare cells from routing run R9 on. They stand in
 groups, each with one cell of every spare kind beside a tie-low cell,
 spread on a grid over the level's free rows (specification, section Spare
-cells). The top has four groups of a NAND2, a NOR2, an AO21 and a scan
-flip-flop. The spares are named ``spare_*``, are placed after global
+cells). From release 1.2 a group stands in every cell of a lattice of
+at most 20 by 20 um that holds rows, so that a register is never more than
+about 20 um from a group: 34 groups in a slice, 90 in the check cache and
+81 at the top, each of a NAND2, a NOR2, an inverter, a buffer, an AO21, an
+OA21, an XOR2 and a scan flip-flop. Release 1.1's top had four groups of a
+NAND2, a NOR2, an AO21 and a scan flip-flop, 40 to 73 um from the
+registers that its ECO changed. The spares are named ``spare_*``, are placed after global
 placement with their inputs tied and their outputs open, and keep their
 places in the released layout. An AO21 serves as a two-input OR with its
 first input on both A pins, or as an AND with B on its group's tie. A
