@@ -317,7 +317,6 @@ module iecc_home_agent
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic header_here;
     logic header_load;
-    logic header_clk;
 
     assign header_here = header_found && header_slot == SLOT_BITS'(s);
     assign header_load = (header_fill || header_writeback) && header_here;
@@ -342,19 +341,15 @@ module iecc_home_agent
       end
     end
 
-    // Load the header fields on a gated clock
-    iecc_clock_gate u_header_gate (
-      .clk      (clk),
-      .enable   (header_load),
-      .scan_en  (scan_en),
-      .gated_clk(header_clk)
+    // Load the header fields on a gated clock. A register module keeps the slot arrays plain
+    // registers, where a gated write into them would read as a memory.
+    iecc_gated_register #(.WIDTH(55)) u_header (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (header_load),
+      .data_in ({arriving.field[24:0], header_addr, arriving.payload[1:0]}),
+      .data_out({slot_line[s], slot_addr[s], slot_dirty[s]})
     );
-
-    always_ff @(posedge header_clk) begin
-      slot_line[s] <= arriving.field[24:0];
-      slot_addr[s] <= header_addr;
-      slot_dirty[s] <= arriving.payload[1:0];
-    end
 
     always_ff @(posedge clk) begin
       if (response_take && response_slot == SLOT_BITS'(s)) begin
