@@ -88,13 +88,14 @@ export CLOCK_BUDGET = 595
 # margin of 5 ps the ECO then left the skew at 94 ps.
 export CLOCK_SKEW_LIMIT = 100
 export CLOCK_BALANCE_MARGIN = 10
-# Aim every partition pin at nine tenths of its room from the early end. A slice clocked late
-# gives its NoC inputs, the top's worst setup paths, the time they lack: with every pin at three
-# fifths, a top whose tree came out 28 ps faster than in the trial before kept 0.9 ps of setup
-# after its ECO, and flat timing missed by 16.9 ps into slice 2. The check cache goes late with
-# the slices, because its early registers against their late ones set the skew (103.4 ps with
-# the slices at nine tenths and the check cache at three fifths).
-export CLOCK_BALANCE_AIM = 0.9
+# Aim every partition pin at three quarters of its room from the early end. A slice clocked late
+# gives its NoC inputs the time they lack, and one clocked early its NoC outputs, and both cross
+# the check cache unrepeated. With every pin at three fifths, flat timing missed by 16.9 ps on a
+# NoC input into slice 2; at nine tenths the routed top missed by 9.2 ps on a NoC output of
+# slice 0. The check cache goes late with the slices, because its early registers against their
+# late ones set the skew (103.4 ps with the slices at nine tenths and the check cache at three
+# fifths).
+export CLOCK_BALANCE_AIM = 0.75
 
 # Repair: hold at both corners, with the partitions' hold at their pins taken from their views.
 # Keep 20 ps of hold and 10 ps of setup, because in run R2 flat timing read the crossings up to
