@@ -7,18 +7,18 @@ iecc_check_cache,bench_read_beats_per_cycle,0.995
 iecc_check_cache,bench_workload_end_ns,5245
 iecc_check_cache,bench_workload_start_ns,3860
 iecc_check_cache,bench_write_beats_per_cycle,1
-iecc_check_cache,cell_area_um2,12263.6
+iecc_check_cache,cell_area_um2,12359.1
 iecc_check_cache,core_area_um2,32515.2
 iecc_check_cache,die_area_um2,36460.3
 iecc_check_cache,excepted_endpoints,0
 iecc_check_cache,exceptions,2
-iecc_check_cache,hold_slack_ns,0.010629
+iecc_check_cache,hold_slack_ns,0.011808
 iecc_check_cache,period_ns,1
-iecc_check_cache,power_mw,134.851
-iecc_check_cache,setup_slack_ns,0.034297
-iecc_check_cache,synth_cells,55595
-iecc_check_cache,timed_endpoints,79528
-iecc_check_cache,wire_length_um,555555
+iecc_check_cache,power_mw,96.7249
+iecc_check_cache,setup_slack_ns,0.046546
+iecc_check_cache,synth_cells,55645
+iecc_check_cache,timed_endpoints,79968
+iecc_check_cache,wire_length_um,555108
 iecc_slice,bench_cold_read_beats_per_cycle,0.878
 iecc_slice,bench_cold_write_beats_per_cycle,0.86
 iecc_slice,bench_cycles,1385
@@ -27,18 +27,18 @@ iecc_slice,bench_read_beats_per_cycle,0.995
 iecc_slice,bench_workload_end_ns,5245
 iecc_slice,bench_workload_start_ns,3860
 iecc_slice,bench_write_beats_per_cycle,1
-iecc_slice,cell_area_um2,8997.99
+iecc_slice,cell_area_um2,8937.39
 iecc_slice,core_area_um2,12313.7
 iecc_slice,die_area_um2,12556
 iecc_slice,excepted_endpoints,0
 iecc_slice,exceptions,2
-iecc_slice,hold_slack_ns,0.017826
+iecc_slice,hold_slack_ns,0.015519
 iecc_slice,period_ns,1
-iecc_slice,power_mw,29.9108
-iecc_slice,setup_slack_ns,0.019008
-iecc_slice,synth_cells,37064
-iecc_slice,timed_endpoints,55112
-iecc_slice,wire_length_um,341781
+iecc_slice,power_mw,20.5884
+iecc_slice,setup_slack_ns,0.017835
+iecc_slice,synth_cells,36552
+iecc_slice,timed_endpoints,55196
+iecc_slice,wire_length_um,342370
 iecc_top,bench_cold_read_beats_per_cycle,0.878
 iecc_top,bench_cold_write_beats_per_cycle,0.86
 iecc_top,bench_cycles,1385
