@@ -47,17 +47,17 @@ iecc_top,bench_read_beats_per_cycle,0.995
 iecc_top,bench_workload_end_ns,5245
 iecc_top,bench_workload_start_ns,3860
 iecc_top,bench_write_beats_per_cycle,1
-iecc_top,cell_area_um2,6419.09
+iecc_top,cell_area_um2,5890.61
 iecc_top,core_area_um2,114960
 iecc_top,die_area_um2,115709
 iecc_top,excepted_endpoints,96
 iecc_top,exceptions,4
-iecc_top,hold_slack_ns,0.01698
+iecc_top,hold_slack_ns,0.017641
 iecc_top,max_delays_ns,1
 iecc_top,outline_aspect,1.50195
 iecc_top,period_ns,1
-iecc_top,power_mw,263.026
-iecc_top,setup_slack_ns,0.020995
+iecc_top,power_mw,187.149
+iecc_top,setup_slack_ns,0.028866
 iecc_top,synth_cells,14919
 iecc_top,timed_endpoints,30834
-iecc_top,wire_length_um,810730
+iecc_top,wire_length_um,784083
