@@ -73,13 +73,14 @@ module sram_port_counter #(
 
 endmodule
 
-// Hierarchical paths of the macros
+// Hierarchical paths of the macros. Each count runs on its wrapper's free clock, ahead of the
+// clock gate of release 1.2, so that the shares are of all cycles and an idle cycle is seen.
 `define SRAM_DATA_WAY(bank, way) \
   sram_port_counter #( \
     .MACRO(`"u_check_cache.u_bank``bank.g_way[way].u_way.u_macro`"), .PORT("ce_in"), \
     .ADDRESS_BITS(8), .DATA_BITS(128) \
   ) u_bank``bank``_way``way ( \
-    .clk    (iecc_tb.dut.u_check_cache.u_bank``bank.g_way[way].u_way.u_macro.clk), \
+    .clk    (iecc_tb.dut.u_check_cache.u_bank``bank.g_way[way].u_way.clk), \
     .enable (iecc_tb.dut.u_check_cache.u_bank``bank.g_way[way].u_way.u_macro.ce_in), \
     .address(iecc_tb.dut.u_check_cache.u_bank``bank.g_way[way].u_way.u_macro.addr_in), \
     .data   (iecc_tb.dut.u_check_cache.u_bank``bank.g_way[way].u_way.u_macro.wd_in) \
@@ -90,7 +91,7 @@ endmodule
     .MACRO(`"u_check_cache.u_bank``bank.g_tag[way].u_tag.u_macro`"), .PORT("ce_in"), \
     .ADDRESS_BITS(6), .DATA_BITS(28) \
   ) u_bank``bank``_tag``way ( \
-    .clk    (iecc_tb.dut.u_check_cache.u_bank``bank.g_tag[way].u_tag.u_macro.clk), \
+    .clk    (iecc_tb.dut.u_check_cache.u_bank``bank.g_tag[way].u_tag.clk), \
     .enable (iecc_tb.dut.u_check_cache.u_bank``bank.g_tag[way].u_tag.u_macro.ce_in), \
     .address(iecc_tb.dut.u_check_cache.u_bank``bank.g_tag[way].u_tag.u_macro.addr_in), \
     .data   (iecc_tb.dut.u_check_cache.u_bank``bank.g_tag[way].u_tag.u_macro.wd_in) \
@@ -101,7 +102,7 @@ endmodule
     .MACRO(`"u_slice``slice.u_write_path.u_buffer.u_rf_``half.u_macro`"), .PORT("wen_in"), \
     .ADDRESS_BITS(6), .DATA_BITS(64) \
   ) u_slice``slice``_``half``_write ( \
-    .clk    (iecc_tb.dut.u_slice``slice.u_write_path.u_buffer.u_rf_``half.u_macro.wclk), \
+    .clk    (iecc_tb.dut.u_slice``slice.u_write_path.u_buffer.u_rf_``half.clk), \
     .enable (iecc_tb.dut.u_slice``slice.u_write_path.u_buffer.u_rf_``half.u_macro.wen_in), \
     .address(iecc_tb.dut.u_slice``slice.u_write_path.u_buffer.u_rf_``half.u_macro.waddr_in), \
     .data   (iecc_tb.dut.u_slice``slice.u_write_path.u_buffer.u_rf_``half.u_macro.wdata_in) \
@@ -110,7 +111,7 @@ endmodule
     .MACRO(`"u_slice``slice.u_write_path.u_buffer.u_rf_``half.u_macro`"), .PORT("ren_in"), \
     .ADDRESS_BITS(6), .DATA_BITS(1), .HAS_DATA(1'b0) \
   ) u_slice``slice``_``half``_read ( \
-    .clk    (iecc_tb.dut.u_slice``slice.u_write_path.u_buffer.u_rf_``half.u_macro.rclk), \
+    .clk    (iecc_tb.dut.u_slice``slice.u_write_path.u_buffer.u_rf_``half.clk), \
     .enable (iecc_tb.dut.u_slice``slice.u_write_path.u_buffer.u_rf_``half.u_macro.ren_in), \
     .address(iecc_tb.dut.u_slice``slice.u_write_path.u_buffer.u_rf_``half.u_macro.raddr_in), \
     .data   (1'b0) \
