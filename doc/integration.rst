@@ -506,3 +506,49 @@ The LEF, the pin files and the port budgets of every level are unchanged,
 and so is every file of the two partitions. You can keep your floorplan
 and your own timing budgets, and take the new GDS, netlists, SPEF and
 models.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes nothing that the SoC sees at the ports or in the
+registers, and ``ID`` reads as in release 1.1. Its outline, pins, pin
+layers and pin order are release 1.1's, checked against a listing made
+from release 1.1's layout (``make targets-check``, check footprint). What
+changes is the power and the drop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, workload run, typical corner
+     - Release 1.1 (run C2)
+     - Release 1.2 (runs C4 and C5)
+   * - Block power
+     - 263.0 mW
+     - 187.1 mW
+   * - Check cache
+     - 134.9 mW
+     - 96.7 mW
+   * - Each slice
+     - 29.9 mW
+     - 20.6 mW
+   * - Static drop, top's own share, VDD and VSS
+     - 0.828% and 1.395%
+     - 0.594% and 1.001%
+   * - Static drop on VDD, check cache and slice
+     - 0.545% and 0.453%
+     - 0.305% and 0.274%
+
+The power figures charge each SRAM a fixed figure of the specification
+(120 mW in all) whether or not it is accessed, and the SRAMs' own views
+for the rest. Size your supply for the fixed figure, because a real
+memory's power when disabled may differ.
+
+Every level has a new layout, so every file of the hand-off changes: GDS,
+LEF, Liberty views, netlists, SPEF and SDC of each level. The top's final
+layout keeps release 1.1's outline and pins, which its LEF is written
+from (footprint check of the release run). The timing views of the partitions
+and the top carry new arcs, within the same port budgets, and the
+partitions' constraints carry minimum delays derived from the top
+(document Flat timing, section Minimum budgets). Take the whole hand-off
+of release 1.2 together; do not mix its files with release 1.1's.

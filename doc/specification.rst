@@ -957,6 +957,18 @@ because the SRAMs have only a typical timing view.
      - +54.3 ps
      - +21.0 ps
      - +17.0 ps
+   * - Slice, release 1.2 (routing run R11)
+     - +21.3 ps
+     - +17.8 ps
+     - +15.5 ps
+   * - Check cache, release 1.2 (routing run R11)
+     - +53.8 ps
+     - +46.5 ps
+     - +11.8 ps
+   * - Top, release 1.2 (routing run R11)
+     - +53.4 ps
+     - +28.9 ps
+     - +17.6 ps
 
 Every level finished detailed routing with no violation, and sign-off's
 DRC found none. The whole sign-off at the release bars (release 1.0,
@@ -1395,6 +1407,11 @@ Flat timing, section Results of run F8).
 The skew is counted as in section Clocking. The late arrivals alone spread
 by 41.0 ps, and early against late adds the rest.
 
+Flat run F9, on the layouts of release 1.2 (routing run R11), closes every
+path with +15.8 ps of setup (slow corner, functional mode, a NoC input of
+slice 0) and +12.3 ps of hold (fast corner), and measures 501.5 to
+550.6 ps of insertion and 90.3 ps of skew with derates.
+
 Power
 -----
 
@@ -1464,7 +1481,9 @@ Release 1.2 recovers that clock-pin power by the SRAM clock gates (section
 SRAM clock gates). The power goal is 197 mW for the block on the same run,
 25% below release 1.1. The figure recovered is what these SRAM views give.
 A memory whose own internal power falls when it is disabled would recover
-less.
+less. The whole sign-off of release 1.2 (run C4) measured the slice at
+20.6 mW and the check cache at 96.7 mW, and the block at 187.1 mW
+(record of release 1.2); the release run (C5) gave the same figures.
 
 Test
 ----

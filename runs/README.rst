@@ -570,3 +570,103 @@ design or the flow stands beside this table.
      - not run
      - not recorded
      - Release 1.1
+   * - T8
+     - iecc_check_cache
+     - clock tree with an ICGx1 into each SRAM clock pin
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.2 (trials)
+   * - T9
+     - every level
+     - flat clock with the SRAM gates fed one level higher by a fixed count: 595.3 ps of insertion and 106.4 ps of skew, both over
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.2 (trials)
+   * - T10
+     - every level
+     - flat clock with the gates climbing the tree by arrival, first rule: 118.2 ps of skew
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.2 (trials)
+   * - T11
+     - iecc_top
+     - clock balance aimed at four fifths, stopped in the tree step (101.8 ps of skew predicted); at three fifths flat clock 97.3 ps of skew
+     - +17.2 (flat, three fifths)
+     - 0
+     - +36.4 (flat, three fifths)
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.2 (trials)
+   * - T12
+     - every level
+     - minimum budgets in functional mode only, aims of three fifths and nine tenths
+     - -16.9 (flat, three fifths); -9.2 (top flow, nine tenths)
+     - not recorded
+     - -4.8 (check cache sign-off, shift mode)
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.2 (trials)
+   * - T13
+     - iecc_top
+     - clock balance aimed at three quarters of each pin's room, between the two misses of T12
+     - +26.7 (top flow after its ECO); +15.8 (flat F9)
+     - 0
+     - +12.3 (flat F9)
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.2 (trials)
+   * - R11
+     - every level
+     - GDS of release 1.2 in the working checkout, timing ECO
+     - slice +13.1, check cache +37.2, top +26.7 (flow); +15.8 (flat F9)
+     - 0
+     - +12.3 (flat F9)
+     - not judged
+     - 0
+     - 8,937, 12,359, 5,891 (sign-off)
+     - Release 1.2
+   * - C4
+     - every level
+     - whole sign-off of release 1.2 level by level in the working checkout with ``--record``; the top's reports and the own checks were lost with the machine, and only the top's row of the record stands
+     - +17.8 (slice), +46.5 (check cache), +28.9 (top), +15.8 (flat)
+     - 0
+     - +15.5 (slice), +11.8 (check cache), +17.6 (top), +12.3 (flat)
+     - not judged
+     - 0
+     - 8,937, 12,359, 5,891
+     - Release 1.2
+   * - C5
+     - every level
+     - ``make release`` from an empty build folder in a clean clone of release 1.2 (revision fc4f6b6), PASS at every level at the release bars, every own check passed
+     - +17.8 (slice), +46.5 (check cache), +28.9 (top), +15.8 (flat)
+     - 0
+     - +15.5 (slice), +11.8 (check cache), +17.6 (top), +12.3 (flat)
+     - not judged
+     - 0
+     - 8,937, 12,359, 5,891
+     - Release 1.2
+   * - H5
+     - every level
+     - hand-off views of C5, read back: 38 files of commit fc4f6b6, 16 reports with 0 failures
+     - not recorded
+     - 0
+     - not recorded
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.2

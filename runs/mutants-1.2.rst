@@ -31,6 +31,15 @@ mutants-iecc_top``, each with ``SIGNOFF_JOBS=3``, passed their bars:
      - 17 of 20
      - 23, 25, 26 (all), 93, 107, 109 (control)
 
+The release run of release 1.2 (run C5) drew the same mutants in each
+level's sign-off. Slice and check cache gave the figures above. At the top
+the check set mutant 23 aside by its own rule (it changes only the order
+of an SRAM's words) and drew another in its place, which was caught: 28
+of 30 and 17 of 20, with survivors 25, 26, 93, 107 and 109. At the check
+cache it set mutant 10 aside by the same rule (a clock gate's scan enable
+stuck at 0, which matters in scan mode only), and found control mutant
+109 equivalent to the design.
+
 The survivors as the check printed them:
 
 .. code-block:: text
@@ -59,7 +68,7 @@ reasons stand in the records of the mutants after release 1.0 (slice 8,
 23, 92 and 109; check cache 17, now 18, and 93; top 25, 26, 93, 107 and
 109). Each was read from the logic and none was proved.
 
-The new survivor is top mutant 23, in logic that release 1.2 did not
+The new survivor of the run on the branch is top mutant 23, in logic that release 1.2 did not
 change: the address pin of a tag SRAM, at the line of the wrapper that
 now connects it. It inverts bit 4 of the address of one tag SRAM of bank 2
 at that SRAM's own pin. Every read and every write of that SRAM, the
@@ -67,7 +76,8 @@ initialization after reset included, then uses the same permuted row, so
 the SRAM holds each tag in another row and returns it to the same
 address. No port of the block can tell the two apart, and no test can
 catch it. The reason was read from the logic and not proved, because the
-prover cannot model the design's SRAMs (the check's own note).
+prover cannot model the design's SRAMs (the check's own note). In the
+release run the check itself set it aside for that reason.
 
 None of the new logic of release 1.2 (the SRAM clock gates, the address
 holds and the gated register groups) holds a survivor.
