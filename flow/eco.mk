@@ -23,7 +23,7 @@ ECO_FLOW = $(call ORFS,$(ECO_LEVEL)) WORK_HOME=$(PROJECT_DIR)/$(ECO_WORK) \
   REPORTS_DIR=$(PROJECT_DIR)/$(ECO_WORK)/reports OBJECTS_DIR=$(PROJECT_DIR)/$(ECO_WORK)/objects \
   NUM_CORES=$(ECO_THREADS)
 
-.PHONY: release-rtl eco eco-synth eco-layout eco-signoff $(addprefix eco-synth-,$(TOP_ECOS))
+.PHONY: release-rtl eco eco-synth eco-layout eco-signoff eco-trial $(addprefix eco-synth-,$(TOP_ECOS))
 
 # Take the patches back out of a copy of the head's RTL, the newest first
 release-rtl:
@@ -98,3 +98,13 @@ eco-picture:
 	  HIGHLIGHT_NETS="$$(sed -n 's/^ECO: routing again [0-9]* nets: //p' $(ECO_WORK)/logs/5_4_eco.log | tr -d ',')" \
 	  LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach box,$(BOXES_iecc_top),$(BUILD)/$(box)/views/$(box).lef)" \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# Trial of the ECO procedure on the current flow: build the top with release 1.1's ECO taken
+# back out, make that ECO again on the routed layout, and judge the result by the frozen,
+# equivalence and slack checks. It replaces the top's layout in this build folder, so run it
+# in a build folder of its own.
+ECO_TRIAL := hash_reset
+eco-trial:
+	$(MAKE) --no-print-directory gds-iecc_top TOP_ECOS=$(ECO_TRIAL)
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/iecc_top_eco_trial.toml -j $(SIGNOFF_JOBS) \
+	  --only frozen,equiv,slack --out $(BUILD)/signoff/eco_trial
