@@ -401,6 +401,10 @@ the top is built from the head's RTL as it stands. The files of release
 and its settings) stay as the pattern for the next one: name it in
 ``TOP_ECOS``, add its patch, script and scope, and give the top's sign-off
 configuration a ``[frozen]`` table whose start is the released layout.
+``make eco-trial`` shows the procedure on the current flow: it builds the
+top with release 1.1's ECO taken back out and makes that ECO again, in a
+build folder of its own (record of release 1.2, run E2: three spares of
+the lattice, 12 nets routed again, frozen, equivalence and slack passed).
 
 The top's final stage (``make gds-iecc_top``) finishes the released layout
 and then makes the ECOs of ``TOP_ECOS`` on it in order. For each ECO it:

@@ -640,6 +640,16 @@ design or the flow stands beside this table.
      - 0
      - 8,937, 12,359, 5,891 (sign-off)
      - Release 1.2
+   * - E2
+     - iecc_top
+     - trial of the ECO procedure on release 1.2's flow (``make eco-trial``): release 1.1's ECO made again on a top built without it; three spare gates, 12 nets routed again on M1 to M5; frozen, equivalence and slack PASS
+     - +254.9 (worst through the new gates, ECO's own timing); +32.6 (sign-off slack check)
+     - 0
+     - +63.7 (worst through the new gates, fast corner); +13.4 (sign-off slack check)
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.2 (trial)
    * - C4
      - every level
      - whole sign-off of release 1.2 level by level in the working checkout with ``--record``; the top's reports and the own checks were lost with the machine, and only the top's row of the record stands

@@ -485,6 +485,61 @@ The hand-off manifest lists 38 files, each built from commit fc4f6b6 with
 no local change. The integration notes, section Changes in release 1.2,
 say what the SoC sees differently.
 
+The ECO procedure on release 1.2's top
+--------------------------------------
+
+Release 1.2 carries no ECO, so ``make eco-trial`` replays release 1.1's
+(``hash_reset``) on the flow of release 1.2 (run E2): the top is built
+from the head's RTL with that ECO's patch taken back out, the ECO is made
+again on its routed layout, and the result is judged against the
+synthesis of the head and held to its start by the frozen check
+(``signoff/iecc_top_eco_trial.toml``). It ran in a clean clone with a
+copy of the release run's build folder, so the partitions were not built
+again: first as its two steps by hand on revision 92dde0a, then as ``make
+eco-trial`` on revision 4560178, whose layout stages were then up to date
+by their stamps and whose checks gave the same figures. The cone comparison found the same three registers
+as at release 1.1, and the ECO's script took spares from the lattice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Register
+     - Spare and form
+     - Pin-to-pin distance (um)
+     - Setup and hold, slow corner (ps)
+   * - ``u_config.map_hash_enable``
+     - ``spare_45_ao21x1``, OR2 into its D
+     - 54.8
+     - +383.5, +166.3
+   * - ``u_config.cfg_rsp_data[0]``
+     - ``spare_44_ao21x1``, AND2 into its D
+     - 33.3
+     - +352.7, +145.0
+   * - ``u_config.cfg_rsp_data[1]``
+     - ``spare_24_ao21x1``, AND2 into the AND5 ahead of its D
+     - 44.7
+     - +254.9, +178.8
+
+The distances are summed from the spare's input and output pins to the
+pins they join, where release 1.1's record gave the distance to each
+cell; the nearest groups to the configuration unit's registers are within
+20 um, and the script chose by slack and wire among the forms that the
+cones allowed. At the fast corner the hold slack through the new gates
+is +63.7 ps at least.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  frozen       9 of 9 items passed, 148 s
+   PASS  slack        42 of 42 items passed, 204 s
+   figures: period_ns=1 setup_slack_ns=0.032617 hold_slack_ns=0.013427
+
+The frozen check found 0 cells added, removed, resized or moved, 12 nets
+routed again, and no change on M6 to M9, to the pins, the outline, the
+base layers or the clock tree. The trial's top is not release 1.2's
+layout, and the rest of its sign-off was not run.
+
 What failed or went unchecked
 -----------------------------
 
