@@ -125,3 +125,23 @@ register-load:
 	    --top iecc_tb --top register_load_probe +test=workload +period_ns=1 > $(REGISTER_LOAD_DIR)/simulation.log 2>&1 && \
 	  grep -q '^BENCH PASS' $(REGISTER_LOAD_DIR)/simulation.log && \
 	  echo "register_load: $$(grep -c '^REGISTER_LOAD' $(REGISTER_LOAD_DIR)/simulation.log) probe lines in $(REGISTER_LOAD_DIR)/simulation.log"
+
+# One run of the project's testbench on the top's RTL, outside CI: make bench-run
+# BENCH_ARGS="+test=NAME +seed=N" [BENCH_RUN_DIR=folder]. The run passes on the testbench's
+# closing line BENCH PASS and exit 0.
+BENCH_ARGS ?= +test=workload
+BENCH_RUN_DIR ?= $(SIMULATION_DIR)/bench_run
+BENCH_RUN_THREADS ?= 2
+BENCH_RUN_SOURCES = $(call sources,$(RTL_iecc_top)) model/iecc_model.sv \
+  $(call sources,$(sort $(wildcard tb/*.sv))) $(OWN_MODELS)
+
+.PHONY: bench-run
+
+bench-run:
+	cd $(PROJECT_DIR) && rm -rf $(BENCH_RUN_DIR) && mkdir -p $(BENCH_RUN_DIR) && \
+	  printf '%s\n' $(BENCH_RUN_SOURCES) > $(BENCH_RUN_DIR)/files.f && \
+	  status=0 && $(SIMULATE) --threads $(BENCH_RUN_THREADS) --timescale 1ns/1ps -f $(BENCH_RUN_DIR)/files.f \
+	    --top iecc_tb $(BENCH_ARGS) +period_ns=1 > $(BENCH_RUN_DIR)/simulation.log 2>&1 || status=$$?; \
+	  grep -E '^BENCH|FAIL|ERROR' $(BENCH_RUN_DIR)/simulation.log | head -20; \
+	  echo "bench_run: $(BENCH_ARGS): the simulator ended with exit $$status"; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_RUN_DIR)/simulation.log
