@@ -153,8 +153,9 @@ case.
        checked with old check bytes.
      - serious
      - A write is compared with accepted reads that have not issued. Its
-       update and data wait until they issue, and it stays out of a gather
-       that holds older writes.
+       update waits until they have taken their check bytes and been passed
+       to the controller arbiter, and its data until they issue on
+       ``mc<c>_rd``. It stays out of a gather that holds older writes.
      - ``+test=review``, ``make model``
    * - S2
      - A victim line can be in use by another access, because it is locked

@@ -200,8 +200,10 @@ Reset
 -----
 
 ``rst_n`` is active low and asynchronous at the pin. The block
-synchronizes its release to ``clk`` and releases every unit on the same
-edge, the fourth rising edge after ``rst_n`` rises. Hold ``rst_n`` low for
+synchronizes its release to ``clk`` in a chain for each unit, and each
+chain releases on the fourth or fifth rising edge after ``rst_n`` rises, so
+units can leave reset one cycle apart. A ``ready`` output rises one cycle
+after its own unit leaves reset at the earliest. Hold ``rst_n`` low for
 at least 4 rising edges with the clock running, and 8 are recommended. The
 wire from the pin to the synchronizers is bounded to 1,000 ps, and the pin
 has no hold check, so you may drive it from any register or reset
@@ -222,8 +224,10 @@ released, partial write lines and partial read-data lines included, so
 that no controller returns data for a read issued before the reset.
 
 The check cache holds check bytes that are not yet in DRAM. Before a
-planned reset, hold the traffic, write the flush register and wait for its
-acknowledgement, then assert ``rst_n``. A reset without a flush loses the
+planned reset, hold the traffic and wait for the acknowledgement of every
+write, then write the flush register, wait for its acknowledgement and
+assert ``rst_n``. A write still unacknowledged when the flush register is
+written is not covered. A reset without a flush loses the
 check bytes written since the last flush: the data words written since
 then carry new values with old check bytes, and reads of them return wrong
 data or wrong status (about a quarter of such words come back with one bit

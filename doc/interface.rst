@@ -166,8 +166,8 @@ line at ``A[35:6]``. A write is four transfers on ``noc<c>_wr``, beats 0 to
 on beat 0, and ``last`` must be set on beat 3 and only there. Beat ``b``
 carries words ``2b`` (bits 63 to 0) and ``2b+1``. A word whose mask bit is 0
 is not written, and its check byte is left as it was. A write with every
-mask bit clear still takes its place in the write order and is
-acknowledged.
+mask bit clear still takes its place in the write order, goes to the
+controller as four beats with mask 00, and is acknowledged.
 
 Read data is four transfers on ``noc<c>_rsp`` for every read command,
 beats 0 to 3 in order with ``last`` on beat 3. Read data leaves in the order
@@ -203,7 +203,8 @@ Status codes
        check line could not be read. The word is returned as read.
    * - 3
      - ERROR
-     - The controller reported an error, or the request was rejected
+     - The controller reported an error, the request was rejected, or a
+       configuration packet named an unknown index
 
 The status of a read is the worst of its eight words, in the order of the
 table. The slice corrects the whole line before its first beat leaves, and
@@ -239,8 +240,10 @@ this way.
 
 The controller must meet these rules.
 
-* It returns four beats for every read command, contiguous and in command
-  order, with the identifier echoed and ``last`` on the fourth.
+* It returns four beats for every read command in command order, never
+  interleaved with another command's beats, with the identifier echoed and
+  ``last`` on the fourth. Idle cycles between the beats of one command are
+  allowed.
 * It sets ``mc<c>_rsp_error`` on a beat that it could not read.
 * It executes accesses to one address in the order of acceptance across its
   two command ports. A read accepted after the last beat of a write returns
@@ -364,13 +367,14 @@ ignored.
   register value in bits 63 to 0, and all other bits are 0. The status is
   CLEAN, or ERROR with a value of 0 for an unknown index.
 * A configuration write is four beats. The value is in bits 63 to 0 of beat
-  0. A write whose beat 0 has ``mask[0]`` clear has no effect and is
-  acknowledged with CLEAN. The acknowledgement (CLEAN) is sent after the
+  0. A write whose beat 0 has ``mask[0]`` clear, to any index, has no effect
+  and is acknowledged with CLEAN. The acknowledgement (CLEAN) is sent after the
   write has taken effect, for a map write after the block has been idle and
   the value applied, and for FLUSH after the flush has completed. A write
   to ID has no effect and is acknowledged with CLEAN, and a write to an
   unknown index has no effect and is acknowledged with ERROR. Writing 0 to
-  FLUSH starts nothing and is acknowledged at once.
+  FLUSH starts nothing and is acknowledged at once. A packet with an unknown
+  index logs no event.
 * Configuration packets keep their places in the read and write orders of
   channel 0. One is served at a time, and later ones wait. A configuration
   write is passed to the configuration unit only after every older write on
@@ -417,8 +421,8 @@ are clocked (specification, section Change history).
      - FLUSH
      - RW
      - Writing 1 to bit 0 writes back every dirty check line, and the
-       acknowledgement follows its completion. Bit 0 reads 1 while a flush
-       is in progress.
+       acknowledgement follows its completion. A read of FLUSH waits for
+       the flush's acknowledgement, so bit 0 reads 0.
    * - 0x10 to 0x17
      - ERR_COUNT[s]
      - RW
@@ -627,8 +631,10 @@ input register and pending error events. It leaves out only what waits for
 a configuration write that the configuration unit is executing: that write
 itself, the acknowledgements queued behind it, and the requests of channel
 0 that wait in the port queues behind a configuration packet held for it,
-together with every request accepted after them. ``idle`` follows the
-slice's state two cycles later.
+together with every request accepted after them. The exemption ends when
+the unit answers that write or when the write's acknowledgement has been
+sent, and which of the two is free. ``idle`` follows the slice's state two
+cycles later.
 
 Every output that leaves the slice comes from a register, or from
 combinational logic on registered state only.
@@ -762,8 +768,9 @@ stages: bank ``b``'s ``bank<b>_out_credit[s]`` reaches slice ``s``'s
      - 1
      - 3
      - Flit 0: ``field`` as READ, ``payload[31:0]`` byte mask (bit ``k`` for
-       byte ``k`` of the half), ``payload[39:32]`` tag. Flits 1 and 2: rows
-       0 and 1. Answered by UPDATE_ACK.
+       byte ``k`` of the half, empty for a write with every mask bit clear),
+       ``payload[39:32]`` tag. Flits 1 and 2: rows 0 and 1. Answered by
+       UPDATE_ACK.
    * - TOUCH
      - request
      - 2
@@ -829,7 +836,9 @@ answer. Bits not listed are sent as 0 and ignored.
      - Each bank holds ``HOME_CREDITS`` (2) message credits for each slice,
        0 at reset. Each slice sends that many credit pulses to every bank
        after reset, one a cycle, and one more whenever its home agent frees
-       a message's space, after the fill data or WB_ACK has been sent.
+       a message's space, once the last flit of the fill data, or the
+       WB_ACK, has been passed to the slice's crossbar output register,
+       where it may still wait for ``xbar_out_ready``.
 
 On its own output a slice gives data-class messages priority over requests,
 and it never interleaves the flits of two messages.
@@ -861,10 +870,11 @@ its bank orders every access to it through the lock table.
        with mask 0 keep their old value), corrected with check bytes that
        include the write's update.
    * - Write after read to one data line
-     - The write's update and its data wait until every older read of the
-       line has issued on ``mc<c>_rd``, and the write does not join a gather
-       that already holds older writes. The read returns the old data with
-       the old check bytes.
+     - The write's update waits until every older read of the line has
+       taken its check bytes and been passed to the controller arbiter, and
+       its data until that read has issued on ``mc<c>_rd``. The write does
+       not join a gather that already holds older writes. The read returns
+       the old data with the old check bytes.
    * - Write after write to one data line
      - Both lines stay in the write buffer. Their updates reach the bank
        and are applied in acceptance order, their data goes to the
@@ -950,7 +960,8 @@ its bank orders every access to it through the lock table.
      - The words are returned as read, status UNCORRECTABLE,
        DATA_UNCORRECTABLE logged.
    * - Controller error on a data beat
-     - Status ERROR for the line, CONTROLLER logged.
+     - Status ERROR for the line, whose data is undefined, CONTROLLER
+       logged.
    * - Correctable tag error
      - The entry is corrected, written back and the access replayed once.
        TAG_CORRECTED logged.
@@ -973,9 +984,10 @@ Reset at the ports
 The pin clears the reset chains of the top at once, so every unit samples
 its reset at the first rising edge after ``rst_n`` falls, and every
 ``valid`` and ``ready`` output is low from that edge until the logic behind
-it samples the reset released. The chains release on the fourth rising
-edge after ``rst_n`` rises, and a ``ready`` output rises one cycle later at
-the earliest. No port therefore accepts a transfer while the logic behind
+it samples the reset released. Each chain releases on the fourth or fifth
+rising edge after ``rst_n`` rises, so units can leave reset one cycle
+apart, and a ``ready`` output rises one cycle after its own unit leaves
+reset at the earliest. No port therefore accepts a transfer while the logic behind
 it is in reset. Transfers outstanding when the reset takes effect are
 dropped without a response. The NoC and controller port logic outside must
 be reset with the block and discard its own part of them, partial lines

@@ -194,9 +194,10 @@ Every update that the slice sends is also merged, under its byte mask, into
 every check-line buffer and every fetch in flight that holds the same
 half-line. Tracker entries keep the bytes they copied.
 
-A write never overtakes an older read of the same data line. Its update and
-its data wait until every older read of that line has issued to the
-controller, and such a write does not join a gather that already holds older
+A write never overtakes an older read of the same data line. Its update
+waits until every older read of that line has taken its check bytes and been
+passed to the controller arbiter, and its data until that read has issued on
+``mc<c>_rd``. Such a write does not join a gather that already holds older
 writes. Without this rule the older read would be corrected with the new
 check bytes.
 
@@ -1506,8 +1507,11 @@ Reset
 The block has one reset, ``rst_n``, active low and asynchronous at the pin.
 The top gives each of its six destinations (the four slices, the check
 cache and its own logic) a chain of four flip-flops of its own. The pin
-clears every chain at once, and every chain releases on the fourth rising
-edge after ``rst_n`` rises, so every unit leaves reset on the same edge.
+clears every chain at once. Its wire to the six chains is bounded to
+1,000 ps, one period, and each chain's first stage settles on its own, so a
+chain releases on the fourth or fifth rising edge after ``rst_n`` rises and
+units can leave reset one cycle apart. A ready output rises one cycle after
+its own unit leaves reset at the earliest.
 Inside the partitions the reset is synchronous, because ASAP7 has no scan
 flip-flop with an asynchronous reset. You must hold ``rst_n`` low for at
 least 4 rising edges with the clock running, and 8 are recommended.
@@ -1545,7 +1549,9 @@ uncorrectable status, and in 64 of the 73 cases (25% of such words) one bit
 of the returned word is wrong.
 
 You must therefore complete a flush before a planned reset: hold the
-traffic, write the flush register and wait for its acknowledgement. After
+traffic and wait for the acknowledgement of every write, then write the
+flush register and wait for its acknowledgement. A write still
+unacknowledged when the flush register is written is not covered. After
 any other reset you must rewrite protected memory before it is used. Write
 every word of a line (mask all ones), because a word that is not written
 keeps its stale check byte.
@@ -1750,11 +1756,14 @@ trip.
      - Traffic
      - Bound
    * - ``read_beats_per_cycle``, ``write_beats_per_cycle``
-     - reads and writes at once on every slice, check lines resident
+     - sequential reads and writes at once on every slice, check lines
+       resident
      - at least 0.95
    * - ``cold_read_beats_per_cycle``, ``cold_write_beats_per_cycle``
      - streams whose check lines are not resident, with the check cache
-       full of dirty lines
+       full of dirty lines, one direction at a time on every slice, write
+       streams and then read streams (cold reads and writes at once are not
+       bounded)
      - at least 0.80
    * - ``hit_latency_cycles``
      - one read on a quiet block, timed as in section Slice stages
