@@ -73,6 +73,17 @@ module iecc_tb;
   localparam int HOMED_SETS = 4;
   localparam int HOMED_RESET_BEATS [3] = '{4, 18, 4};
 
+  // Planned resets, each round holding a controller's write port after a number of beats of a line
+  localparam int PLANNED_ROUNDS = 3;
+  localparam int HELD_BEATS [PLANNED_ROUNDS] = '{2, 3, 1};
+  localparam int HELD_CYCLES = 300;
+
+  // Controller read data by class: the fill wait bound, and the cycles a data beat may wait after the NoC
+  // last held read data back
+  localparam int FILL_WAIT_LIMIT = 32;
+  localparam int NOC_DRAIN_CYCLES = 8;
+  localparam int SLOW_NOC_PERCENT = 5;
+
   logic clk = 1'b0;
   logic rst_n = 1'b1;
   real period_ns = 1.0;
@@ -2750,6 +2761,289 @@ module iecc_tb;
     end
   endtask
 
+  // Line on a channel, from a granule onward, whose check line has a given home
+  // Under the hash some channels never hold a line of a given home, so the search gives up after 64 granules.
+  task automatic find_homed_line(inout int unsigned granule, input int channel, input int home, output line_t line,
+                                 output bit found);
+    found = 1'b0;
+    for (int step = 0; step < 64 && !found; step++) begin
+      line = line_on_channel(granule + step, channel, 0);
+      found = home_of(check_of(line)) == 2'(home);
+    end
+    if (found) begin
+      granule = 32'(line[29:4]) + 1;
+    end
+  endtask
+
+  // Reset after the planned-reset procedure, rst_n low for four cycles
+  task automatic planned_reset(input string label);
+    note($sformatf("%s: reset after the flush", label));
+    assert_reset();
+    wait_cycles(3);
+    for (int channel = 0; channel < 4; channel++) begin
+      controller_write_budget[channel] = -1;
+    end
+    release_reset();
+  endtask
+
+  // Write the flush register with nothing else in flight and wait for its answer, the home's write port taking a
+  // number of beats of the writeback of the only dirty check line and then held for a while
+  task automatic flush_held_writeback(input string label, input int home, input int beats, input int unsigned tag);
+    check_t check;
+    line_t line;
+    int unsigned writes_before;
+    int unsigned answers;
+    int unsigned started;
+    logic [1:0] status;
+    check = check_with_home(tag, 16 + home, home, home);
+    line = line_of_half(check, 1'b1, 2'd1);
+
+    // Make the check line the only dirty one
+    flush_cache();
+    write_line(line, scoreboard::random_line());
+    wait_idle($sformatf("%s: write", label), 100);
+
+    // Flush with the home's port held after some beats of the writeback
+    writes_before = controller_check_writes[home];
+    answers = capture_ack.size();
+    controller_write_budget[home] = beats;
+    last_flush_cycle = cycle;
+    flush_packet();
+    started = cycle;
+    while (capture_ack.size() == answers && cycle - started < HELD_CYCLES) begin
+      @(negedge clk);
+    end
+    if (capture_ack.size() != answers) begin
+      if (controller_check_writes[home] == writes_before) begin
+        scoreboard::fail($sformatf("%s: FLUSH acknowledged while mc%0d_wr has taken %0d of the 4 beats of the %s %h",
+                                   label, home, controller_open_beats[home], "writeback of check line", check));
+      end
+    end else begin
+      note($sformatf("%s: FLUSH unanswered while mc%0d_wr holds the writeback after %0d of its beats", label, home,
+                     controller_open_beats[home]));
+      if (controller_open_beats[home] != beats) begin
+        scoreboard::fail($sformatf("bench error: mc%0d_wr took %0d beats of the writeback, not %0d", home,
+                                   controller_open_beats[home], beats));
+      end
+      controller_write_budget[home] = -1;
+      wait_capture("flush after the held writeback", capture_ack);
+    end
+    status = capture_ack.pop_front();
+    if (status != STATUS_CLEAN) begin
+      scoreboard::fail($sformatf("%s: FLUSH answers status %0d", label, status));
+    end
+
+    // Reset, then read the line and an unwritten one of its check line
+    planned_reset(label);
+    read_line(line);
+    read_line(line_of_half(check, 1'b1, 2'd0));
+    wait_quiet($sformatf("%s: read back", label));
+  endtask
+
+  // A write whose last beats a held controller port keeps, then the flush and a reset once it is acknowledged
+  task automatic flush_after_held_write(input string label, input int channel, input int beats,
+                                        input int unsigned granule);
+    line_t line;
+    int unsigned answered;
+    int unsigned started;
+    line = line_on_channel(granule, channel, 1);
+    while (home_of(check_of(line)) == 2'(channel)) begin
+      granule++;
+      line = line_on_channel(granule, channel, 1);
+    end
+
+    // Make the check line resident and clean
+    read_line(line);
+    wait_quiet($sformatf("%s: check line resident", label));
+    flush_cache();
+    wait_idle($sformatf("%s: flushed", label), 100);
+
+    // Write the line with the port held after some beats, and wait for its acknowledgement
+    answered = writes_answered[channel];
+    controller_write_budget[channel] = beats;
+    write_line(line, scoreboard::random_line());
+    started = cycle;
+    while (writes_answered[channel] == answered && cycle - started < HELD_CYCLES) begin
+      @(negedge clk);
+    end
+    if (writes_answered[channel] == answered) begin
+      note($sformatf("%s: write unacknowledged while mc%0d_wr holds it after %0d of its beats", label, channel,
+                     controller_open_beats[channel]));
+      if (controller_open_beats[channel] != beats) begin
+        scoreboard::fail($sformatf("bench error: mc%0d_wr took %0d beats of the write, not %0d", channel,
+                                   controller_open_beats[channel], beats));
+      end
+      controller_write_budget[channel] = -1;
+      wait_quiet($sformatf("%s: write after the release", label));
+    end
+
+    // Every write is acknowledged: flush, reset and read the line back
+    last_flush_cycle = cycle;
+    register_write(REGISTER_FLUSH, 64'h1);
+    planned_reset(label);
+    read_line(line);
+    wait_quiet($sformatf("%s: read back", label));
+  endtask
+
+  // Planned resets with a controller write port held part way through a writeback or a write, on every channel
+  task automatic test_flush_reset();
+    data_line_commits.delete();
+    data_line_acks.delete();
+    ack_commit_check = 1'b1;
+    for (int round = 0; round < PLANNED_ROUNDS; round++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        flush_held_writeback($sformatf("round %0d, writeback held at mc%0d_wr after %0d beats", round, channel,
+                                       HELD_BEATS[round]),
+                             channel, HELD_BEATS[round], 32'h3000 + 32'h100 * (4 * round + channel));
+        flush_after_held_write($sformatf("round %0d, write held at mc%0d_wr after %0d beats", round, channel,
+                                         HELD_BEATS[round]),
+                               channel, HELD_BEATS[round], 32'h5000 + 32'h40 * (4 * round + channel));
+      end
+    end
+    flush_and_audit("planned resets");
+    ack_commit_check = 1'b0;
+  endtask
+
+  // Waits of controller read data, checked in the rsp_classes test
+  // A fill beat may wait only while writeback rows arrive at its home agent, which the test allows only in its
+  // second case, and then for at most FILL_WAIT_LIMIT cycles. A data beat may wait only shortly after the NoC held
+  // read data of its channel back.
+  bit rsp_class_check = 1'b0;
+  bit writebacks_in_flight = 1'b0;
+  int unsigned fill_wait [4] = '{0, 0, 0, 0};
+  int unsigned fill_wait_longest [4] = '{0, 0, 0, 0};
+  int unsigned fill_wait_cycles [4] = '{0, 0, 0, 0};
+  int unsigned data_wait_cycles [4] = '{0, 0, 0, 0};
+  int unsigned noc_held_at [4] = '{0, 0, 0, 0};
+  bit data_wait_reported [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      if (!rst_n || !rsp_class_check) begin
+        fill_wait[channel] = 0;
+        data_wait_reported[channel] = 1'b0;
+      end else begin
+        if (noc_rsp_valid[channel] && !noc_rsp_ready[channel]) begin
+          noc_held_at[channel] = cycle;
+        end
+
+        // Fill beats
+        if (mc_rsp_valid[channel] && !mc_rsp_ready[channel] && mc_rsp_id[channel][5]) begin
+          fill_wait[channel]++;
+          fill_wait_cycles[channel]++;
+          if (!writebacks_in_flight && fill_wait[channel] == 1) begin
+            scoreboard::fail($sformatf("mc%0d_rsp_ready is low for a fill beat (id %h) with no writeback in flight",
+                                       channel, mc_rsp_id[channel]));
+          end
+          if (fill_wait[channel] == FILL_WAIT_LIMIT + 1) begin
+            scoreboard::fail($sformatf("mc%0d_rsp holds a fill beat (id %h) for more than %0d cycles", channel,
+                                       mc_rsp_id[channel], FILL_WAIT_LIMIT));
+          end
+          if (fill_wait[channel] > fill_wait_longest[channel]) begin
+            fill_wait_longest[channel] = fill_wait[channel];
+          end
+        end else begin
+          fill_wait[channel] = 0;
+        end
+
+        // Data beats
+        if (mc_rsp_valid[channel] && !mc_rsp_ready[channel] && !mc_rsp_id[channel][5]) begin
+          data_wait_cycles[channel]++;
+          if (cycle - noc_held_at[channel] > NOC_DRAIN_CYCLES && !data_wait_reported[channel]) begin
+            data_wait_reported[channel] = 1'b1;
+            scoreboard::fail($sformatf("mc%0d_rsp_ready is low for a data beat (id %h) %0d cycles after %s",
+                                       channel, mc_rsp_id[channel], cycle - noc_held_at[channel],
+                                       "noc_rsp last held read data back"));
+          end
+        end else begin
+          data_wait_reported[channel] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Report the waits of one case and clear them
+  task automatic report_waits(input string label, input int home);
+    note($sformatf("%s: at mc%0d_rsp, fill beats waited %0d cycles (longest %0d), data beats %0d cycles", label,
+                   home, fill_wait_cycles[home], fill_wait_longest[home], data_wait_cycles[home]));
+    fill_wait_cycles[home] = 0;
+    fill_wait_longest[home] = 0;
+    data_wait_cycles[home] = 0;
+  endtask
+
+  // Case A: reads only, the home's NoC slow, its own reads and fills for other slices at its controller
+  task automatic fills_behind_slow_noc(input int home, input int unsigned base);
+    localparam int STEPS = 12;
+    int unsigned granule;
+    int unsigned fills;
+    line_t line;
+    bit found;
+    string label;
+    label = $sformatf("fills on mc%0d with a slow noc%0d_rsp", home, home);
+    note(label);
+    granule = base + 32'h100;
+    fills = 0;
+    writebacks_in_flight = 1'b0;
+    response_ready_limit[home] = SLOW_NOC_PERCENT;
+    for (int step = 0; step < STEPS; step++) begin
+      for (int position = 0; position < 4; position++) begin
+        read_line(line_on_channel(base + step, home, position));
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (slice != home) begin
+          find_homed_line(granule, slice, home, line, found);
+          if (found) begin
+            read_line(line);
+            fills++;
+          end
+        end
+      end
+      wait_cycles(60);
+    end
+    if (fills < STEPS) begin
+      scoreboard::fail($sformatf("bench error: only %0d reads of other slices need check lines homed on %0d", fills,
+                                 home));
+    end
+    wait_quiet(label);
+    response_ready_limit[home] = 100;
+    report_waits(label, home);
+  endtask
+
+  // Case B: the home's own data reads streaming, while misses of other slices' writes bring it fills and
+  // writebacks of dirty victims
+  task automatic reads_beside_writebacks(input int home, input int unsigned base, input int unsigned tag);
+    localparam int STEPS = 48;
+    localparam int SETS = 3;
+    check_t check;
+    string label;
+    label = $sformatf("reads on mc%0d beside writebacks", home);
+    note(label);
+    writebacks_in_flight = 1'b1;
+    for (int step = 0; step < STEPS; step++) begin
+      for (int position = 0; position < 4; position++) begin
+        read_line(line_on_channel(base + step, home, position));
+      end
+      check = check_with_home(tag + 32'h40 * step, 40 + step % SETS, step % 4, home);
+      write_line(line_of_half(check, 1'(step / 4), 2'(step)), scoreboard::random_line());
+      wait_cycles(12);
+    end
+    wait_quiet(label);
+    flush_cache();
+    wait_idle(label, 100);
+    writebacks_in_flight = 1'b0;
+    report_waits(label, home);
+  endtask
+
+  // Controller read data of fills and of data reads on every channel
+  task automatic test_rsp_classes();
+    rsp_class_check = 1'b1;
+    for (int home = 0; home < 4; home++) begin
+      fills_behind_slow_noc(home, 32'h6000 + 32'h400 * home);
+      reads_beside_writebacks(home, 32'h7000 + 32'h100 * home, 32'h4000 + 32'h1000 * home);
+    end
+    rsp_class_check = 1'b0;
+  endtask
+
   // Run the test named on the command line
   initial begin
     int unsigned limit;
@@ -2789,6 +3083,8 @@ module iecc_tb;
       "config": test_config();
       "reset": test_reset();
       "review": test_review();
+      "flush_reset": test_flush_reset();
+      "rsp_classes": test_rsp_classes();
       default: scoreboard::fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -84,6 +84,7 @@ module iecc_tb_controller
       queue.delete();
       response_beat = 0;
       write_beat = 0;
+      controller_open_beats[CHANNEL] = 0;
       held_rd_valid = 1'b0;
       held_wr_valid = 1'b0;
     end else begin
@@ -136,9 +137,16 @@ module iecc_tb_controller
             end
           end
           scoreboard::dram_write(2'(CHANNEL), write_address, write_data, write_mask);
+          if (!in_check_region(write_address, map_check_base)) begin
+            data_line_commits[written_line]++;
+          end
           write_beat = 0;
         end else begin
           write_beat++;
+        end
+        controller_open_beats[CHANNEL] = write_beat;
+        if (controller_write_budget[CHANNEL] > 0) begin
+          controller_write_budget[CHANNEL]--;
         end
       end
 
@@ -186,7 +194,8 @@ module iecc_tb_controller
 
       rd_ready <= !controller_read_hold[CHANNEL] && queue.size() < QUEUE_LIMIT &&
                   scoreboard::random_percent(controller_read_ready_percent);
-      wr_ready <= !controller_write_hold[CHANNEL] && scoreboard::random_percent(controller_write_ready_percent);
+      wr_ready <= !controller_write_hold[CHANNEL] && controller_write_budget[CHANNEL] != 0 &&
+                  scoreboard::random_percent(controller_write_ready_percent);
     end
   end
 

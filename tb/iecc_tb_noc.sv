@@ -167,7 +167,8 @@ module iecc_tb_noc
           response_beat++;
         end
       end
-      rsp_ready <= scoreboard::random_percent(response_ready_percent);
+      rsp_ready <= scoreboard::random_percent((response_ready_limit[CHANNEL] < response_ready_percent) ?
+                                              response_ready_limit[CHANNEL] : response_ready_percent);
     end
   end
 

@@ -107,6 +107,7 @@ package iecc_tb_pkg;
   int unsigned read_gap_percent = 0;
   int unsigned write_gap_percent = 0;
   int unsigned response_ready_percent = 100;
+  int unsigned response_ready_limit [4] = '{100, 100, 100, 100};
   int unsigned ack_ready_percent = 100;
 
   // Controller behaviour
@@ -115,6 +116,17 @@ package iecc_tb_pkg;
   bit controller_write_hold [4] = '{0, 0, 0, 0};
   int unsigned controller_read_ready_percent = 100;
   int unsigned controller_write_ready_percent = 100;
+
+  // Write beats that a controller still takes before it holds wr_ready low, or -1 for no limit
+  int controller_write_budget [4] = '{-1, -1, -1, -1};
+
+  // Beats taken of the write line open at each controller
+  int unsigned controller_open_beats [4] = '{0, 0, 0, 0};
+
+  // Data lines written at the controllers, and clean write acknowledgements of each line
+  int unsigned data_line_commits [line_t];
+  int unsigned data_line_acks [line_t];
+  bit ack_commit_check = 1'b0;
 
   // Counters and time stamps
   int unsigned response_beats [4] = '{0, 0, 0, 0};
@@ -490,8 +502,18 @@ package iecc_tb_pkg;
                        expectation.command.line, id, status, expected_status));
       end
 
-      // Mark a dropped write so that later reads leave it out
+      // Check that a clean write has reached its controller with all four beats
       line = expectation.command.line;
+      if (ack_commit_check && status == STATUS_CLEAN && !expectation.rejected &&
+          !expectation.command.config_packet) begin
+        data_line_acks[line]++;
+        if (!data_line_commits.exists(line) || data_line_acks[line] > data_line_commits[line]) begin
+          fail($sformatf("channel %0d acknowledges the write of line %h (id %h) before mc%0d_wr has taken %s",
+                         channel, line, id, channel, "its fourth beat"));
+        end
+      end
+
+      // Mark a dropped write so that later reads leave it out
       if (status == STATUS_ERROR && history.exists(line)) begin
         for (int index = 0; index < history[line].size(); index++) begin
           if (history[line][index].serial == expectation.serial) begin
