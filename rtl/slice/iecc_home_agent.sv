@@ -34,6 +34,7 @@ module iecc_home_agent
   output logic [127:0] wr_data,
   output logic [1:0]   wr_mask,
   output logic         wr_last,
+  input  logic         wr_sent,
 
   // Controller read data
   input  logic         rsp_valid,
@@ -57,6 +58,7 @@ module iecc_home_agent
     SLOT_FILL,
     SLOT_RECEIVE,
     SLOT_WRITE,
+    SLOT_SENDING,
     SLOT_ACK
   } slot_state_t;
 
@@ -111,11 +113,13 @@ module iecc_home_agent
   logic [SLOTS-1:0]     send_members;
   logic [SLOTS-1:0]     ack_members;
   logic [SLOTS-1:0]     write_members;
+  logic [SLOTS-1:0]     sending_members;
   logic [SLOT_BITS-1:0] send_pick;
   logic                 send_pick_ack;
   logic                 write_found;
   logic [SLOT_BITS-1:0] write_pick;
   logic                 write_done;
+  logic [SLOT_BITS-1:0] sending_slot;
   logic                 send_done;
   logic [127:0]         engine_row;
 
@@ -243,6 +247,7 @@ module iecc_home_agent
       send_members[s] = slot_state[s] == SLOT_FILL || slot_state[s] == SLOT_ACK;
       ack_members[s] = slot_state[s] == SLOT_ACK;
       write_members[s] = slot_state[s] == SLOT_WRITE;
+      sending_members[s] = slot_state[s] == SLOT_SENDING;
     end
   end
 
@@ -288,6 +293,17 @@ module iecc_home_agent
   end
 
   assign write_done = engine_state == ENGINE_WRITE && wr_ready && engine_beat == 2'd3;
+
+  // A writeback is acknowledged only once its last beat has left on mc_wr,
+  // because the arbiter's registers lose it in a reset. The arbiter holds at
+  // most one line of this agent, so one slot number is enough.
+  always_ff @(posedge clk) begin
+    if (write_done) sending_slot <= engine_slot;
+  end
+
+  // Check that a writeback leaves before the next one's last beat is taken
+  one_writeback_sending: assert property (@(posedge clk) disable iff (!rst_n)
+                                          !(write_done && |sending_members && !wr_sent));
   assign send_done = engine_state == ENGINE_SEND && fill_ready && (engine_ack || engine_beat == 2'd3);
   assign engine_row = slot_row[engine_slot][engine_beat];
 
@@ -335,6 +351,8 @@ module iecc_home_agent
       end else if (response_take && rsp_last && response_slot == SLOT_BITS'(s)) begin
         slot_state[s] <= SLOT_FILL;
       end else if (write_done && engine_slot == SLOT_BITS'(s)) begin
+        slot_state[s] <= SLOT_SENDING;
+      end else if (wr_sent && sending_slot == SLOT_BITS'(s) && slot_state[s] == SLOT_SENDING) begin
         slot_state[s] <= SLOT_ACK;
       end else if (send_done && engine_slot == SLOT_BITS'(s)) begin
         slot_state[s] <= SLOT_FREE;

@@ -37,6 +37,8 @@ module iecc_mc_arbiter (
   output logic [127:0] mc_wr_data,
   output logic [1:0]   mc_wr_mask,
   output logic         mc_wr_last,
+  output logic         own_wr_sent,
+  output logic         home_wr_sent,
 
   // Read data
   input  logic         mc_rsp_valid,
@@ -94,6 +96,8 @@ module iecc_mc_arbiter (
   logic                wr_prefer_home;
   logic                wr_locked;
   logic                wr_locked_home;
+  logic                wr_head_home;
+  logic                wr_skid_home;
 
   logic                rsp_head_valid;
   logic                rsp_skid_valid;
@@ -211,12 +215,30 @@ module iecc_mc_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    if (wr_pop || !wr_head_valid) wr_head <= wr_skid_valid ? wr_skid : wr_input;
-    if (!wr_skid_valid && wr_push) wr_skid <= wr_input;
+    if (wr_pop || !wr_head_valid) begin
+      wr_head <= wr_skid_valid ? wr_skid : wr_input;
+      wr_head_home <= wr_skid_valid ? wr_skid_home : wr_grant_home;
+    end
+    if (!wr_skid_valid && wr_push) begin
+      wr_skid <= wr_input;
+      wr_skid_home <= wr_grant_home;
+    end
   end
 
   assign mc_wr_valid = wr_head_valid;
   assign {mc_wr_addr, mc_wr_data, mc_wr_mask, mc_wr_last} = wr_head;
+
+  // Report a line once its last beat has left on mc_wr, a cycle later. Until
+  // then a reset would lose it, so nothing may be acknowledged on it earlier.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_wr_sent <= 1'b0;
+      home_wr_sent <= 1'b0;
+    end else begin
+      own_wr_sent <= wr_pop && mc_wr_last && !wr_head_home;
+      home_wr_sent <= wr_pop && mc_wr_last && wr_head_home;
+    end
+  end
 
   // Register read data, then route it by id[5]
   assign rsp_input = {mc_rsp_id, mc_rsp_data, mc_rsp_error, mc_rsp_last};

@@ -210,6 +210,7 @@ module iecc_slice
   logic [127:0]      own_wr_data;
   logic [1:0]        own_wr_mask;
   logic              own_wr_last;
+  logic              own_wr_sent;
   logic              own_rsp_valid;
   logic              own_rsp_ready;
   logic [5:0]        own_rsp_id;
@@ -226,6 +227,7 @@ module iecc_slice
   logic [127:0]      home_wr_data;
   logic [1:0]        home_wr_mask;
   logic              home_wr_last;
+  logic              home_wr_sent;
   logic              home_rsp_valid;
   logic              home_rsp_ready;
   logic [5:0]        home_rsp_id;
@@ -400,6 +402,7 @@ module iecc_slice
     .own_wr_data        (own_wr_data),
     .own_wr_mask        (own_wr_mask),
     .own_wr_last        (own_wr_last),
+    .own_wr_sent        (own_wr_sent),
     .noc_ack_valid      (noc_ack_valid),
     .noc_ack_ready      (noc_ack_ready),
     .noc_ack_id         (noc_ack_id),
@@ -512,6 +515,7 @@ module iecc_slice
     .wr_data       (home_wr_data),
     .wr_mask       (home_wr_mask),
     .wr_last       (home_wr_last),
+    .wr_sent       (home_wr_sent),
     .rsp_valid     (home_rsp_valid),
     .rsp_ready     (home_rsp_ready),
     .rsp_id        (home_rsp_id),
@@ -554,6 +558,8 @@ module iecc_slice
     .mc_wr_data    (mc_wr_data),
     .mc_wr_mask    (mc_wr_mask),
     .mc_wr_last    (mc_wr_last),
+    .own_wr_sent   (own_wr_sent),
+    .home_wr_sent  (home_wr_sent),
     .mc_rsp_valid  (mc_rsp_valid),
     .mc_rsp_ready  (mc_rsp_ready),
     .mc_rsp_id     (mc_rsp_id),

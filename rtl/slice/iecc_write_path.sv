@@ -61,6 +61,7 @@ module iecc_write_path
   output logic [127:0]      own_wr_data,
   output logic [1:0]        own_wr_mask,
   output logic              own_wr_last,
+  input  logic              own_wr_sent,
 
   // Write acknowledgements
   output logic              noc_ack_valid,
@@ -487,6 +488,30 @@ module iecc_write_path
 
   assign exit_line = output_pop && own_wr_last;
 
+  // Acknowledge a line only once its last beat has left on mc_wr, because a
+  // reset drops what the arbiter still holds. The arbiter holds at most one
+  // line of this path, so one acknowledgement place is enough.
+  logic       sending;
+  logic [3:0] sending_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+    end else if (exit_line) begin
+      sending <= 1'b1;
+    end else if (own_wr_sent) begin
+      sending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exit_line) sending_ack <= entry_ack[output_entry];
+  end
+
+  // Check that a line leaves before the next one's last beat is taken
+  one_line_sending: assert property (@(posedge clk) disable iff (!rst_n)
+                                     !(exit_line && sending && !own_wr_sent));
+
   always_comb begin
     write_release = '0;
     if (data_drop) write_release[data_entry] = 1'b1;
@@ -625,7 +650,7 @@ module iecc_write_path
 
     assign ack_here = ack_push && ack_tail[3:0] == 4'(a);
     assign drop_here = data_drop && entry_ack[data_entry] == 4'(a);
-    assign exit_here = exit_line && entry_ack[output_entry] == 4'(a);
+    assign exit_here = own_wr_sent && sending_ack == 4'(a);
     assign config_here = config_write_done && config_pending && config_ack == 4'(a);
 
     iecc_gated_register #(.WIDTH(8)) u_id (
@@ -699,7 +724,7 @@ module iecc_write_path
   logic ack_waiting;
 
   assign ack_waiting = ack_head != ack_tail && !(config_pending && ack_head[3:0] == config_ack);
-  assign idle = buffer_count == 5'd0 && !gather_valid && slot_busy == '0 && !own_wr_valid && !ack_waiting &&
-                !noc_ack_valid;
+  assign idle = buffer_count == 5'd0 && !gather_valid && slot_busy == '0 && !own_wr_valid && !sending &&
+                !ack_waiting && !noc_ack_valid;
 
 endmodule
