@@ -99,14 +99,28 @@ module iecc_mc_arbiter (
   logic                wr_head_home;
   logic                wr_skid_home;
 
-  logic                rsp_head_valid;
-  logic                rsp_skid_valid;
-  logic [RSP_BITS-1:0] rsp_head;
-  logic [RSP_BITS-1:0] rsp_skid;
+  // Read data has a head and skid pair for each class, data reads (0) and fills (1)
+  logic [1:0]          rsp_head_valid;
+  logic [1:0]          rsp_skid_valid;
+  logic [RSP_BITS-1:0] rsp_head [2];
+  logic [RSP_BITS-1:0] rsp_skid [2];
   logic [RSP_BITS-1:0] rsp_input;
-  logic                rsp_push;
-  logic                rsp_pop;
-  logic                rsp_to_home;
+  logic [1:0]          rsp_push;
+  logic [1:0]          rsp_pop;
+  logic [1:0]          rsp_room;
+
+  // Class of every read command on mc_rd whose data has not all arrived, oldest first
+  localparam int CLASS_DEPTH = 32;
+  localparam int CLASS_BITS = $clog2(CLASS_DEPTH);
+
+  logic [CLASS_DEPTH-1:0] class_queue;
+  logic [CLASS_BITS-1:0]  class_head;
+  logic [CLASS_BITS-1:0]  class_tail;
+  logic [CLASS_BITS-1:0]  class_second;
+  logic                   class_pop;
+  logic                   class_stay;
+  logic                   class_advance;
+  logic                   class_next;
 
   // A command never overtakes an older one to the same line on the other
   // channel: it is held off while that one still waits in this arbiter, so that
@@ -240,43 +254,87 @@ module iecc_mc_arbiter (
     end
   end
 
-  // Register read data, then route it by id[5]
-  assign rsp_input = {mc_rsp_id, mc_rsp_data, mc_rsp_error, mc_rsp_last};
-  assign rsp_push = mc_rsp_valid && mc_rsp_ready;
-  assign rsp_to_home = rsp_head[RSP_BITS-1];
-  assign rsp_pop = rsp_head_valid && (rsp_to_home ? home_rsp_ready : own_rsp_ready);
+  // Queue the class of every read command that the controller takes
+  assign class_pop = mc_rsp_valid && mc_rsp_ready && mc_rsp_last;
+  assign class_second = class_head + CLASS_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_head_valid <= 1'b0;
-      rsp_skid_valid <= 1'b0;
-      mc_rsp_ready <= 1'b0;
+      class_head <= '0;
+      class_tail <= '0;
     end else begin
-      if (rsp_pop || !rsp_head_valid) rsp_head_valid <= rsp_skid_valid || rsp_push;
-      if (rsp_skid_valid) begin
-        if (rsp_pop) rsp_skid_valid <= 1'b0;
-        mc_rsp_ready <= rsp_pop;
-      end else begin
-        if (rsp_push && rsp_head_valid && !rsp_pop) rsp_skid_valid <= 1'b1;
-        mc_rsp_ready <= !(rsp_push && rsp_head_valid && !rsp_pop);
-      end
+      if (rd_pop) class_tail <= class_tail + CLASS_BITS'(1);
+      if (class_pop) class_head <= class_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_pop || !rsp_head_valid) rsp_head <= rsp_skid_valid ? rsp_skid : rsp_input;
-    if (!rsp_skid_valid && rsp_push) rsp_skid <= rsp_input;
+    if (rd_pop) class_queue[class_tail] <= mc_rd_id[5];
   end
 
-  assign own_rsp_valid = rsp_head_valid && !rsp_to_home;
-  assign home_rsp_valid = rsp_head_valid && rsp_to_home;
-  assign {own_rsp_id, own_rsp_data, own_rsp_error, own_rsp_last} = rsp_head;
-  assign {home_rsp_id, home_rsp_data, home_rsp_error, home_rsp_last} = rsp_head;
+  // Class of the beat after this cycle. The controller returns beats in
+  // command order, and a command taken in this cycle is read from the port.
+  assign class_stay = class_head == class_tail ? mc_rd_id[5] : class_queue[class_head];
+  assign class_advance = class_second == class_tail ? mc_rd_id[5] : class_queue[class_second];
+  assign class_next = class_pop ? class_advance : class_stay;
 
-  assign idle = !rd_head_valid && !wr_head_valid && !rsp_head_valid && !wr_locked;
+  // Register read data by its class, so that a fill never waits behind data
+  // that waits for the NoC, nor a data read behind a fill that waits for a
+  // writeback row
+  assign rsp_input = {mc_rsp_id, mc_rsp_data, mc_rsp_error, mc_rsp_last};
+  assign rsp_pop[0] = rsp_head_valid[0] && own_rsp_ready;
+  assign rsp_pop[1] = rsp_head_valid[1] && home_rsp_ready;
+
+  for (genvar k = 0; k < 2; k++) begin : g_rsp
+    assign rsp_push[k] = mc_rsp_valid && mc_rsp_ready && mc_rsp_id[5] == 1'(k);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_head_valid[k] <= 1'b0;
+        rsp_skid_valid[k] <= 1'b0;
+      end else begin
+        if (rsp_pop[k] || !rsp_head_valid[k]) rsp_head_valid[k] <= rsp_skid_valid[k] || rsp_push[k];
+        if (rsp_skid_valid[k]) begin
+          if (rsp_pop[k]) rsp_skid_valid[k] <= 1'b0;
+        end else begin
+          if (rsp_push[k] && rsp_head_valid[k] && !rsp_pop[k]) rsp_skid_valid[k] <= 1'b1;
+        end
+      end
+    end
+
+    // Room for one more beat after this cycle
+    assign rsp_room[k] = rsp_skid_valid[k] ? rsp_pop[k] : !(rsp_push[k] && rsp_head_valid[k] && !rsp_pop[k]);
+
+    always_ff @(posedge clk) begin
+      if (rsp_pop[k] || !rsp_head_valid[k]) rsp_head[k] <= rsp_skid_valid[k] ? rsp_skid[k] : rsp_input;
+      if (!rsp_skid_valid[k] && rsp_push[k]) rsp_skid[k] <= rsp_input;
+    end
+  end
+
+  // Take the next beat when its own class has room
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mc_rsp_ready <= 1'b0;
+    end else begin
+      mc_rsp_ready <= class_next ? rsp_room[1] : rsp_room[0];
+    end
+  end
+
+  assign own_rsp_valid = rsp_head_valid[0];
+  assign home_rsp_valid = rsp_head_valid[1];
+  assign {own_rsp_id, own_rsp_data, own_rsp_error, own_rsp_last} = rsp_head[0];
+  assign {home_rsp_id, home_rsp_data, home_rsp_error, home_rsp_last} = rsp_head[1];
+
+  assign idle = !rd_head_valid && !wr_head_valid && rsp_head_valid == 2'b00 && !wr_locked;
 
   // Check that one line is never offered on both channels in one cycle
   one_line_one_channel: assert property (@(posedge clk) disable iff (!rst_n)
     !(mc_rd_valid && mc_wr_valid && mc_rd_addr == mc_wr_addr));
+
+  // Check that read data comes in command order and the class queue never fills
+  data_in_command_order: assert property (@(posedge clk) disable iff (!rst_n)
+    !mc_rsp_valid || (class_head != class_tail && mc_rsp_id[5] == class_queue[class_head]));
+  class_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !(rd_pop && class_tail + CLASS_BITS'(1) == class_head));
 
 endmodule
