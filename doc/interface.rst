@@ -232,11 +232,14 @@ because the read and write paths order them first. Only a check region
 that overlaps protected data can make a check-line access meet a data
 access, and the write then goes first.
 
-The home agent holds ``mc<c>_rsp_ready`` low in a cycle in which a
-writeback row arrives from the crossbar, because the rows of its slots
-share one write port. Fill data can therefore wait, for at most the time
-given in the specification, section Home agent. Data reads are not held
-this way.
+The block holds the read data of fills and of data reads in registers of
+their own, and takes the class of each beat from the order of the commands
+accepted on ``mc<c>_rd``. ``mc<c>_rsp_ready`` is low for a fill beat only
+in the cycle after one in which a writeback row arrives at the home agent
+from the crossbar, because the rows of its slots share one write port.
+Fill data can therefore wait, for at most the time given in the
+specification, section Home agent. A data beat waits only while the
+slice's read data waits for ``noc<c>_rsp_ready``, and never for a fill.
 
 The controller must meet these rules.
 
@@ -848,7 +851,8 @@ address (``id[5]`` set) and sends the four beats back as FILL flits, with
 the error flag of each beat. It turns WB_DATA into a controller write of the
 home line address. Beats 0 and 1 carry mask ``11`` when half 0 is dirty,
 beats 2 and 3 when half 1 is dirty, and a beat with mask ``00`` is still
-sent. WB_ACK follows once the last beat has been accepted. The credit
+sent. WB_ACK follows once the fourth beat has been accepted on
+``mc<h>_wr``. The credit
 parameters are those of the common package (``iecc_pkg``).
 
 Ordering and shared resources

@@ -112,7 +112,8 @@ Each slice contains these units, in data-flow order.
        channel, from message slots of its own.
    * - Controller arbiter
      - Shares the controller ports between the slice's own traffic and the
-       home agent, from registers on every controller port.
+       home agent, from registers on every controller port, with a register
+       pair for each class of read data (data reads and fills).
 
 Each check-cache bank contains a request queue, a data queue, an 8-entry
 lock table, two 256x128 data ways, two 64x28 tag SRAMs, the tag SEC-DED
@@ -187,8 +188,10 @@ into updates of one half-line each. A gather closes when the next write is
 for another half-line, when it holds four lines, or 8 cycles after the last
 write joined it. Up to four updates can await their acknowledgements. The
 data goes to the controller in buffer order, each line only after the bank
-has acknowledged its update. A write is released, and its NoC
-acknowledgement sent, once the controller arbiter has taken its last beat.
+has acknowledged its update. A write is released from the buffer once the
+controller arbiter has taken its last beat, and its NoC acknowledgement is
+sent once the controller has accepted that beat on ``mc<c>_wr``, because
+the arbiter's registers lose it in a reset.
 
 Every update that the slice sends is also merged, under its byte mask, into
 every check-line buffer and every fetch in flight that holds the same
@@ -206,15 +209,21 @@ Home agent
 
 The home agent has ``HOME_CREDITS`` message slots for each bank, each with a
 four-row buffer. It turns a fill request into a controller read and a
-writeback into a controller write, and frees the slot, returning its
-credit, once the fill data or the writeback acknowledgement has been sent.
+writeback into a controller write. It sends the writeback acknowledgement
+once the controller has accepted the fourth beat of the line on
+``mc_wr``. It frees the slot, returning its credit, once the last flit of
+the fill data, or the writeback acknowledgement, has been passed to the
+slice's crossbar output register, where it may still wait for
+``xbar_out_ready``.
 
 This departs from the architecture (Check directory architecture, section
 Crossbar and message classes), in which the home agent always accepts fill
-data. As built, the rows of all slots share one write port, so in a cycle in which a writeback row
-arrives from the crossbar the home agent holds ``mc_rsp_ready`` low, and
+data. As built, the rows of all slots share one write port, so in the
+cycle after one in which a writeback row arrives from the crossbar the
+controller arbiter holds ``mc_rsp_ready`` low for a fill beat, and
 controller fill data waits. The wait depends on nothing but the home
-agent's own writeback rows. At most ``4 x HOME_CREDITS`` writebacks, four
+agent's own writeback rows, because fill data and data reads have
+registers of their own in the controller arbiter. At most ``4 x HOME_CREDITS`` writebacks, four
 rows each, can arrive before one of them frees its slot, so fill data waits
 for at most 32 cycles with ``HOME_CREDITS`` = 2.
 
