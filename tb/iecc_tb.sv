@@ -2750,6 +2750,76 @@ module iecc_tb;
     end
   endtask
 
+  // Update held for a replay while another miss of its set looks for a victim
+  // Check line C is dirty and LRU in bank 1, and the home controller of C holds its writes behind the writeback of
+  // a line from bank 0, so that a writeback of C would wait in the home agent. An update of C hits while the rows
+  // of another fill take the data ways, and keeps its lock entry for a replay. A read of a third line of the set
+  // then misses. It must not evict C, or the replay misses too and the fill of C reads the copy from before the
+  // writeback. Swept over the update's delay behind the fill and the read's delay behind the update.
+  task automatic victim_lock_round(input int round, input int delay, input int offset);
+    check_t held;
+    check_t other;
+    check_t missing;
+    check_t filling;
+    check_t blocker;
+    check_t blocker_other;
+    check_t blocker_missing;
+    int home;
+    held = check_with_home(32'hC00 + 4 * round, round, 1, 0);
+    other = check_with_home(32'hD00 + 4 * round, round, 1, 2);
+    missing = check_with_home(32'hE00 + 4 * round, round, 1, 3);
+    filling = check_with_home(32'h1000 + 64 * round, 63, 1, 1);
+    blocker = check_with_home(32'hC00 + 4 * round, round, 0, 0);
+    blocker_other = check_with_home(32'hD00 + 4 * round, round, 0, 2);
+    blocker_missing = check_with_home(32'hE00 + 4 * round, round, 0, 3);
+    home = int'(home_of(held));
+
+    // Make C and the blocking line dirty and LRU in their sets
+    write_line(owned_line(held, 2, 0), scoreboard::random_line());
+    write_line(owned_line(blocker, 1, 0), scoreboard::random_line());
+    wait_quiet("victim lock: dirty lines");
+    read_line(owned_line(other, 3, 0));
+    read_line(owned_line(blocker_other, 0, 0));
+    wait_quiet("victim lock: clean lines");
+
+    // Evict the blocking line and hold its writeback at the home controller
+    controller_write_hold[home] = 1'b1;
+    read_line(owned_line(blocker_missing, 0, 1));
+    while (!mc_wr_valid[home]) begin
+      @(negedge clk);
+    end
+
+    // Time the update of C against a fill, and the read of the third line against the update
+    read_line(owned_line(filling, 2, 0));
+    wait_fill_offered(int'(home_of(filling)), "victim lock: fill");
+    wait_cycles(delay);
+    write_line(owned_line(held, 2, 1), scoreboard::random_line());
+    wait_cycles(offset);
+    read_line(owned_line(missing, 3, 1));
+    wait_cycles(150);
+    controller_write_hold[home] = 1'b0;
+    wait_idle("victim lock: round", 100);
+    flush_and_audit($sformatf("victim lock round %0d", round));
+  endtask
+
+  // Sweep the update's delay, and the read's delay for each
+  task automatic test_victim_lock();
+    localparam int FIRST_DELAY = 21;
+    localparam int DELAYS = 7;
+    localparam int FIRST_OFFSET = 10;
+    localparam int OFFSETS = 9;
+    int round;
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+    round = 0;
+    for (int step = 0; step < DELAYS; step++) begin
+      note($sformatf("update %0d cycles after the fill read is offered", FIRST_DELAY + step));
+      for (int offset = FIRST_OFFSET; offset < FIRST_OFFSET + OFFSETS; offset++) begin
+        victim_lock_round(round, FIRST_DELAY + step, offset);
+        round++;
+      end
+    end
+  endtask
+
   // Run the test named on the command line
   initial begin
     int unsigned limit;
@@ -2789,6 +2859,7 @@ module iecc_tb;
       "config": test_config();
       "reset": test_reset();
       "review": test_review();
+      "victim_lock": test_victim_lock();
       default: scoreboard::fail($sformatf("unknown test %s", test_name));
     endcase
 
