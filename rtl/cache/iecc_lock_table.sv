@@ -493,6 +493,17 @@ module iecc_lock_table
         entry_read[resolve_entry] <= resolve_read;
       end
 
+      // Keep the hit way of an access held for a replay out of victim choice until it completes
+      if (resolve_valid && resolve_entry_valid && (resolve_action == RESOLVE_HOLD)) begin
+        entry_way_known[resolve_entry] <= 1'b1;
+        entry_way[resolve_entry] <= resolve_way;
+      end
+
+      // Drop the way of a replay that finds its line gone
+      if (resolve_valid && resolve_entry_valid && (resolve_action == RESOLVE_WAIT)) begin
+        entry_way_known[resolve_entry] <= 1'b0;
+      end
+
       if (install_valid) begin
         entry_await_fill[install_entry] <= 1'b0;
       end
