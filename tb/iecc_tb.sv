@@ -2430,6 +2430,9 @@ module iecc_tb;
     note("F2: update hit followed by a miss in its set");
     review_update_race();
 
+    note("case 2: victim choice beside an update held for a replay");
+    victim_lock_sweep();
+
     note("R15: wrong channel and hash change");
     review_map_change();
 
@@ -2803,13 +2806,12 @@ module iecc_tb;
   endtask
 
   // Sweep the update's delay, and the read's delay for each
-  task automatic test_victim_lock();
+  task automatic victim_lock_sweep();
     localparam int FIRST_DELAY = 21;
     localparam int DELAYS = 7;
     localparam int FIRST_OFFSET = 10;
     localparam int OFFSETS = 9;
     int round;
-    map_write(REGISTER_MAP_CTRL, 64'h0);
     round = 0;
     for (int step = 0; step < DELAYS; step++) begin
       note($sformatf("update %0d cycles after the fill read is offered", FIRST_DELAY + step));
@@ -2818,6 +2820,11 @@ module iecc_tb;
         round++;
       end
     end
+  endtask
+
+  task automatic test_victim_lock();
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+    victim_lock_sweep();
   endtask
 
   // Run the test named on the command line
