@@ -3121,10 +3121,45 @@ module iecc_tb;
     victim_lock_sweep();
   endtask
 
-  // Run the test named on the command line
+  // Run one test by its name
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "cold": test_cold();
+      "random": test_random();
+      "errors": test_errors();
+      "config": test_config();
+      "reset": test_reset();
+      "review": test_review();
+      "flush_reset": test_flush_reset();
+      "rsp_classes": test_rsp_classes();
+      "victim_lock": test_victim_lock();
+      default: scoreboard::fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Split a list of test names at its commas
+  function automatic void split_tests(input string names, ref string tests [$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        tests.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  // Run the tests named on the command line, one after another in one run
+  // The first test starts from the power-on reset. A later test starts once the one before it is quiet, and
+  // must bring the block to the state that it needs, since the sign-off counts each run against its limit.
   initial begin
     int unsigned limit;
-    if ($value$plusargs("test=%s", test_name)) begin end
+    string test_names;
+    string tests [$];
+    if ($value$plusargs("test=%s", test_names)) begin end
+    split_tests(test_names, tests);
+    test_name = tests[0];
     if ($value$plusargs("seed=%d", seed)) begin end
     if ($value$plusargs("cycles=%d", limit)) cycle_limit = limit;
     if ($value$plusargs("latency=%d", limit)) latency_override = limit;
@@ -3152,19 +3187,14 @@ module iecc_tb;
       end
     end
 
-    case (test_name)
-      "workload": test_workload();
-      "cold": test_cold();
-      "random": test_random();
-      "errors": test_errors();
-      "config": test_config();
-      "reset": test_reset();
-      "review": test_review();
-      "flush_reset": test_flush_reset();
-      "rsp_classes": test_rsp_classes();
-      "victim_lock": test_victim_lock();
-      default: scoreboard::fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        wait_quiet($sformatf("test %s", test_name));
+        $display("[%0d] %s: finished, %s follows", cycle, test_name, tests[index]);
+        test_name = tests[index];
+      end
+      run_test();
+    end
 
     wait_quiet("end of test");
     if (error_count == 0) begin
