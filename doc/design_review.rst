@@ -162,8 +162,9 @@ case.
        only after the tag compare.
      - serious
      - At the compare, a victim whose line has a lock entry or is being
-       granted in that cycle is excluded.
-     - ``make model``, ``+test=review``
+       granted in that cycle is excluded. An access held for a replay after
+       a hit locks the way that it hit.
+     - ``make model``, ``+test=review`` (with ``victim_lock``)
    * - S3
      - A failed update leaves the dropped write's check bytes in the
        slice's check-line buffer.

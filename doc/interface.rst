@@ -928,6 +928,10 @@ its bank orders every access to it through the lock table.
    * - A victim whose line holds a lock entry or is being granted in the
        same cycle
      - It is not chosen. The miss takes the other way or waits.
+   * - A read or update that hits while fill rows hold the data ways, then
+       a miss to another line of its set
+     - The access keeps its lock entry and replays. The miss never evicts
+       its line, but takes the other way or waits, and the replay hits.
    * - Full lock table
      - A request is granted only while two entries are free, so it waits at
        the head of the queue. Parked requests keep their arrival order.

@@ -236,7 +236,10 @@ Requests to a locked line are parked in arrival order and do not block the
 request queue. A request is granted only while two entries are free. The
 second entry is released at the tag compare, unless the access misses on a
 dirty victim, whose line it then holds until the writeback is acknowledged.
-A later fill of that line therefore cannot overtake its writeback.
+A later fill of that line therefore cannot overtake its writeback. An
+access that hits while fill rows hold the data ways keeps its lock entry
+and replays, and its line stays locked in the way that it hit until the
+access completes, so that the replay hits.
 
 A miss reserves the set and way that its fill will overwrite, and the
 victim's tag is invalidated in the next cycle, the resolve stage. A reserved
