@@ -55,6 +55,9 @@ module iecc_tb;
   localparam int PROGRESS_LIMIT = 4000;
   localparam int QUIET_CYCLES = 300;
   localparam int WRITE_BUFFER_LINES = 16;
+  localparam int TOUCH_GRANULES = 4;
+  localparam int TOUCH_FIRST_AHEAD = 2;
+  localparam int TOUCH_LAST_AHEAD = 6;
 
   // Bank lookup of a read, from noc_rd acceptance (slice request register at 5, lookup at bank cycle 4)
   localparam int LOOKUP_CYCLES = 9;
@@ -2750,6 +2753,257 @@ module iecc_tb;
     end
   endtask
 
+  // Home channel of the check line that holds a slice's half of a granule, without the hash
+  function automatic int granule_home(input int unsigned granule, input int slice);
+    return int'(home_of(check_of(stream_line(granule, slice, 0))));
+  endfunction
+
+  function automatic bit granule_filled(input int unsigned granule, input int slice);
+    return filled.exists(home_key(check_of(stream_line(granule, slice, 0))));
+  endfunction
+
+  // Whether every granule that a stream from first must touch has its check line filled
+  function automatic bit stream_touched(input int slice, input int unsigned first);
+    for (int unsigned granule = first + 1 + TOUCH_FIRST_AHEAD;
+         granule <= first + TOUCH_GRANULES - 1 + TOUCH_LAST_AHEAD; granule++) begin
+      if (!granule_filled(granule, slice)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Check that the touches of one stream filled the check line of every granule from the second plus two to the
+  // last plus six
+  task automatic check_stream_touches(input string label, input int slice, input int unsigned first);
+    int unsigned missing;
+    missing = 0;
+    for (int unsigned granule = first + 1 + TOUCH_FIRST_AHEAD;
+         granule <= first + TOUCH_GRANULES - 1 + TOUCH_LAST_AHEAD; granule++) begin
+      if (!granule_filled(granule, slice)) begin
+        missing++;
+        scoreboard::fail($sformatf("%s on slice %0d from granule %h: granule %h was never touched", label, slice,
+                                   first, granule));
+      end
+    end
+    if (missing == 0) begin
+      note($sformatf("%s on slice %0d: granules %h to %h touched", label, slice, first + 1 + TOUCH_FIRST_AHEAD,
+                     first + TOUCH_GRANULES - 1 + TOUCH_LAST_AHEAD));
+    end
+  endtask
+
+  // Sequential streams of one slice on cold check lines while its touches are held back
+  // Two writes whose updates wait for fills at a held home keep both of the slice's request credits for the bank of
+  // the streams' fourth granules, so the first touch waits in the touch register while the streams step on. The
+  // home of a read stream's first granule is held as well, which stops the slice's lookups at that granule. Until
+  // it is released, only touches can fill the check lines of the fourth and fifth granules, which the line buffers
+  // would otherwise fetch. A write stream has three lines a granule, so that it reaches its last granule while the
+  // blocked writes fill the rest of the write buffer.
+  task automatic touch_round(input int slice, input bit reads, input bit writes, input int unsigned base);
+    int unsigned read_first;
+    int unsigned write_first;
+    int unsigned blocker [2];
+    int held;
+    int blocked;
+    int unsigned accepted;
+    int unsigned started;
+
+    // Choose even first granules, whose fourth ones lie in the blocked bank
+    read_first = base;
+    while (granule_home(read_first + 1, slice) == granule_home(read_first, slice) ||
+           granule_home(read_first + 3, slice) == granule_home(read_first, slice) ||
+           granule_home(read_first + 4, slice) == granule_home(read_first, slice)) begin
+      read_first += 2;
+    end
+    held = reads ? granule_home(read_first, slice) : -1;
+    write_first = base + 32'h40;
+
+    // Choose two odd granules homed on another channel
+    blocked = (held + 1) % 4;
+    blocker[0] = base + 32'h81;
+    while (granule_home(blocker[0], slice) != blocked) blocker[0] += 2;
+    blocker[1] = blocker[0] + 2;
+    while (granule_home(blocker[1], slice) != blocked) blocker[1] += 2;
+
+    // Take the bank's credits with the blocked writes
+    if (reads) controller_read_hold[held] = 1'b1;
+    controller_read_hold[blocked] = 1'b1;
+    accepted = writes_accepted[slice];
+    for (int index = 0; index < 2; index++) begin
+      write_line(stream_line(blocker[index], slice, 0), scoreboard::random_line());
+    end
+    wait_writes_accepted(slice, accepted + 2);
+    wait_cycles(40);
+
+    // Send the streams, and wait until each has stepped into its last granule
+    if (reads) begin
+      accepted = reads_accepted[slice];
+      for (int granule = 0; granule < TOUCH_GRANULES; granule++) begin
+        for (int position = 0; position < 4; position++) begin
+          read_line(stream_line(read_first + granule, slice, position));
+        end
+      end
+      wait_reads_accepted(slice, accepted + 4 * TOUCH_GRANULES - 3);
+    end
+    if (writes) begin
+      accepted = writes_accepted[slice];
+      for (int granule = 0; granule < TOUCH_GRANULES; granule++) begin
+        for (int position = 0; position < 3; position++) begin
+          write_line(stream_line(write_first + granule, slice, position), scoreboard::random_line());
+        end
+      end
+      wait_writes_accepted(slice, accepted + 3 * TOUCH_GRANULES - 2);
+    end
+    wait_cycles(20);
+
+    // Release the credits, and give the touches time before the lookups go on
+    controller_read_hold[blocked] = 1'b0;
+    if (reads) begin
+      started = cycle;
+      while (!(granule_filled(read_first + 3, slice) && granule_filled(read_first + 4, slice)) &&
+             cycle - started < 1000) begin
+        @(negedge clk);
+      end
+      for (int granule = 3; granule <= 4; granule++) begin
+        if (!granule_filled(read_first + granule, slice)) begin
+          scoreboard::fail($sformatf("read stream on slice %0d: granule %h was not touched ahead of the lookups",
+                                     slice, read_first + granule));
+        end
+      end
+      controller_read_hold[held] = 1'b0;
+    end
+
+    // Wait for the last touches and check both streams
+    wait_quiet("touch round");
+    started = cycle;
+    while (!((!reads || stream_touched(slice, read_first)) && (!writes || stream_touched(slice, write_first))) &&
+           cycle - started < 1000) begin
+      @(negedge clk);
+    end
+    if (reads) check_stream_touches("read stream", slice, read_first);
+    if (writes) check_stream_touches("write stream", slice, write_first);
+  endtask
+
+  // Touches ahead of read, write and mixed streams on every slice
+  task automatic test_prefetch_touch();
+    note("channel hash off");
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("read stream on slice %0d", slice));
+      touch_round(slice, 1'b1, 1'b0, 32'hB000 + 32'h400 * slice);
+      note($sformatf("write stream on slice %0d", slice));
+      touch_round(slice, 1'b0, 1'b1, 32'hB100 + 32'h400 * slice);
+      note($sformatf("read and write streams at once on slice %0d", slice));
+      touch_round(slice, 1'b1, 1'b1, 32'hB200 + 32'h400 * slice);
+    end
+  endtask
+
+  // Configuration write accepted behind data writes held in channel 0's write buffer, and a read of the same
+  // register a few cycles later. The read must return the written value.
+  int unsigned order_granule = 32'h3400;
+
+  task automatic config_order_round(input logic [7:0] index, input logic [63:0] value, input logic [63:0] expected);
+    write_command_t packet;
+    read_command_t command;
+    int unsigned accepted;
+    int unsigned read_accepted;
+    int lines;
+    logic [63:0] seen;
+    logic [1:0] status;
+
+    // Queue data writes behind the held controller port
+    controller_write_hold[0] = 1'b1;
+    accepted = writes_accepted[0];
+    lines = 1 + int'(scoreboard::random_below(4));
+    for (int line = 0; line < lines; line++) begin
+      write_line(line_on_channel(order_granule, 0, line), scoreboard::random_line());
+    end
+    order_granule++;
+    wait_writes_accepted(0, accepted + lines);
+
+    // Send the configuration write, then the read
+    packet = '0;
+    packet.line = 30'(index);
+    packet.config_packet = 1'b1;
+    packet.data[63:0] = value;
+    packet.mask = 8'hFF;
+    packet.capture = 1'b1;
+    write_pending[0].push_back(packet);
+    wait_writes_accepted(0, accepted + lines + 1);
+    wait_cycles(1 + int'(scoreboard::random_below(3)));
+    command = '0;
+    command.line = 30'(index);
+    command.config_packet = 1'b1;
+    command.kind = EXPECT_CAPTURE;
+    read_accepted = reads_accepted[0];
+    read_pending[0].push_back(command);
+    wait_reads_accepted(0, read_accepted + 1);
+
+    // Release the data writes and collect both answers
+    wait_cycles(40);
+    controller_write_hold[0] = 1'b0;
+    wait_capture($sformatf("write of register %h", index), capture_ack);
+    status = capture_ack.pop_front();
+    if (status != STATUS_CLEAN) begin
+      scoreboard::fail($sformatf("write of register %h behind held data writes answers status %0d", index, status));
+    end
+    wait_capture($sformatf("read of register %h", index), capture_status);
+    seen = capture_value.pop_front();
+    status = capture_status.pop_front();
+    if (status != STATUS_CLEAN || seen != expected) begin
+      scoreboard::fail($sformatf("read of register %h right behind its write returns %h status %0d, expected %h",
+                                 index, seen, status, expected));
+    end else begin
+      note($sformatf("register %h reads %h right behind its write", index, seen));
+    end
+
+    // Follow the map
+    case (index)
+      REGISTER_MAP_CTRL: map_hash = value[0];
+      REGISTER_PROT_BASE: map_prot_base = value[29:0];
+      REGISTER_PROT_LIMIT: map_prot_limit = value[29:0];
+      default: ;
+    endcase
+    wait_quiet($sformatf("write and read of register %h", index));
+  endtask
+
+  // Error events for every source: a rejected read on each channel, and a failed fill in each bank
+  task automatic raise_events(input int unsigned tag);
+    check_t check;
+    for (int channel = 0; channel < 4; channel++) begin
+      read_line(line_on_channel(32'h3300 + tag, (channel + 1) % 4, 0), channel);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      check = make_check(tag, 20 + bank, bank);
+      injections.push_back(fill_error(check, 2));
+      read_given(line_of_half(check, 1'b0, 2'd0), uncorrectable_outcome());
+    end
+    wait_quiet("error events");
+  endtask
+
+  // Every writable register read right after its write
+  task automatic test_config_order();
+    note("channel hash off");
+    map_write(REGISTER_MAP_CTRL, 64'h0);
+
+    note("map registers");
+    config_order_round(REGISTER_MAP_CTRL, 64'h1, 64'h1);
+    config_order_round(REGISTER_MAP_CTRL, 64'h0, 64'h0);
+    config_order_round(REGISTER_CHECK_BASE, 64'(map_check_base), 64'(map_check_base));
+    config_order_round(REGISTER_PROT_BASE, 64'h40, 64'h40);
+    config_order_round(REGISTER_PROT_LIMIT, 64'h3000_0000, 64'h3000_0000);
+    config_order_round(REGISTER_PROT_BASE, 64'(PROT_BASE_RESET), 64'(PROT_BASE_RESET));
+    config_order_round(REGISTER_PROT_LIMIT, 64'(PROT_LIMIT_RESET), 64'(PROT_LIMIT_RESET));
+
+    note("flush");
+    config_order_round(REGISTER_FLUSH, 64'h1, 64'h0);
+
+    note("error counts and records");
+    for (int source = 0; source < 8; source++) begin
+      raise_events(32'h500 + 32'h10 * source);
+      config_order_round(REGISTER_ERR_COUNT + 8'(source), 64'h0, 64'h0);
+      config_order_round(REGISTER_ERR_LAST + 8'(source), 64'h0, 64'h0);
+    end
+  endtask
+
   // Run the test named on the command line
   initial begin
     int unsigned limit;
@@ -2789,6 +3043,8 @@ module iecc_tb;
       "config": test_config();
       "reset": test_reset();
       "review": test_review();
+      "config_order": test_config_order();
+      "prefetch_touch": test_prefetch_touch();
       default: scoreboard::fail($sformatf("unknown test %s", test_name));
     endcase
 
