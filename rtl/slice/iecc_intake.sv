@@ -414,8 +414,10 @@ module iecc_intake
                              config_state == CONFIG_FREE && !config_for_write;
   assign config_write_skip = config_write_busy && config_write_go && !config_write_enable &&
                              !config_for_write;
-  assign config_read_go = config_state == CONFIG_FREE && !config_read_reserved &&
-                          !(config_write_busy && config_write_go);
+
+  // A configuration read also waits for a write that still waits for older data writes to leave the write
+  // buffer, because it would otherwise reach the configuration unit first and return the old value.
+  assign config_read_go = config_state == CONFIG_FREE && !config_read_reserved && !config_write_busy;
   assign config_read_send = read_take && read_kind == KIND_CONFIG;
   assign config_answer = config_state == CONFIG_ANSWER && cfg_rsp_valid;
 
