@@ -85,8 +85,9 @@ module iecc_prefetch
 
   // Keep the next granule to touch for each stream, and how far it lies ahead. Every granule from
   // two to PREFETCH_DISTANCE ahead is touched once, in order, so that a touch held back by the
-  // credits goes out late instead of being lost. A stream that jumps stops its touches until its
-  // next step.
+  // credits goes out late instead of being lost. A step keeps the pointer while it is still ahead
+  // of the stream, and moves it on by one when the stream reaches it. A stream that jumps stops its
+  // touches until its next step.
   logic        read_armed;
   logic        write_armed;
   logic [25:0] read_next;
@@ -97,18 +98,22 @@ module iecc_prefetch
   logic        write_pending;
   logic        read_restart;
   logic        write_restart;
+  logic        read_reached;
+  logic        write_reached;
   logic        load;
   logic        take_read;
   logic        take_write;
 
-  assign read_pending = read_armed && read_lead >= FIRST_AHEAD && read_lead <= LAST_AHEAD;
-  assign write_pending = write_armed && write_lead >= FIRST_AHEAD && write_lead <= LAST_AHEAD;
-  assign read_restart = read_step && (!read_armed || read_lead <= FIRST_AHEAD);
-  assign write_restart = write_step && (!write_armed || write_lead <= FIRST_AHEAD);
+  assign read_pending = read_armed && read_lead <= LAST_AHEAD;
+  assign write_pending = write_armed && write_lead <= LAST_AHEAD;
+  assign read_restart = read_step && !read_armed;
+  assign write_restart = write_step && !write_armed;
+  assign read_reached = read_step && read_armed && read_lead == 4'd1;
+  assign write_reached = write_step && write_armed && write_lead == 4'd1;
 
   assign load = !touch_valid || touch_ready;
-  assign take_read = load && read_pending && !read_restart;
-  assign take_write = load && write_pending && !write_restart && !take_read;
+  assign take_read = load && read_pending && !read_restart && !read_reached;
+  assign take_write = load && write_pending && !write_restart && !write_reached && !take_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,15 +131,15 @@ module iecc_prefetch
       read_next <= read_observed_granule + 26'(FIRST_AHEAD);
       read_lead <= FIRST_AHEAD;
     end else begin
-      if (take_read) read_next <= read_next + 26'd1;
-      read_lead <= read_lead + 4'(take_read) - 4'(read_step);
+      if (take_read || read_reached) read_next <= read_next + 26'd1;
+      read_lead <= read_lead + 4'(take_read) + 4'(read_reached) - 4'(read_step);
     end
     if (write_restart) begin
       write_next <= write_observed_granule + 26'(FIRST_AHEAD);
       write_lead <= FIRST_AHEAD;
     end else begin
-      if (take_write) write_next <= write_next + 26'd1;
-      write_lead <= write_lead + 4'(take_write) - 4'(write_step);
+      if (take_write || write_reached) write_next <= write_next + 26'd1;
+      write_lead <= write_lead + 4'(take_write) + 4'(write_reached) - 4'(write_step);
     end
   end
 
