@@ -34,16 +34,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cold",
+      "+test=cold,prefetch_touch",
       "+test=random +seed=1 +mix_config",
       "+test=random +seed=2 +mix_config",
       "+test=random +seed=3 +mix_config +map_writes",
       "+test=random +seed=4",
       "+test=random +seed=5 +latency=120",
       "+test=random +seed=6 +map_writes",
-      "+test=errors",
-      "+test=config",
-      "+test=reset",
+      "+test=errors,rsp_classes",
+      "+test=config,config_order",
+      "+test=reset,flush_reset",
       "+test=review"
     ],
     "instance": "dut.u_check_cache"
