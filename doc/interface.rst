@@ -381,7 +381,8 @@ ignored.
 * Configuration packets keep their places in the read and write orders of
   channel 0. One is served at a time, and later ones wait. A configuration
   write is passed to the configuration unit only after every older write on
-  channel 0 has left the write buffer.
+  channel 0 has left the write buffer, and a configuration read only after
+  every configuration write accepted before it has been answered.
 * On channels 1 to 3 a configuration packet is rejected. A read returns four
   beats of zeros with status ERROR, and a write is dropped and acknowledged
   with ERROR.

@@ -100,8 +100,11 @@ Each slice contains these units, in data-flow order.
      - Sends fill-only touches for every granule from 2 to
        ``PREFETCH_DISTANCE`` (6) granules ahead of a sequential read or
        write stream, in order and none dropped, so that the line-buffer
-       prefetch finds the check line resident even on a cold stream. A jump
-       in the stream stops the touches until its next step.
+       prefetch finds the check line resident even on a cold stream. A
+       touch that the crossbar port holds back goes out late, to a granule
+       as little as one ahead, and only a granule that the stream has
+       already reached is skipped. A jump in the stream stops the touches
+       until its next step.
    * - Read path
      - Issues data reads to the controller in acceptance order, each only
        once its eight check bytes have been copied into its entry of the
@@ -142,8 +145,9 @@ same cycle.
 The order of acceptance is therefore kept even while a configuration read
 waits for its answer or a rejected request waits for the error-event
 register. Note that a configuration read that waits for the answer to an
-earlier configuration packet also holds the reads and writes of channel 0
-that arrive after it, for example during a flush.
+earlier configuration packet, including a write that still waits for older
+writes to leave the write buffer, also holds the reads and writes of
+channel 0 that arrive after it, for example during a flush.
 
 Reads
 ~~~~~
