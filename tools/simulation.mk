@@ -140,7 +140,7 @@ BENCH_RUN_SOURCES = $(call sources,$(RTL_iecc_top)) model/iecc_model.sv \
 bench-run:
 	cd $(PROJECT_DIR) && rm -rf $(BENCH_RUN_DIR) && mkdir -p $(BENCH_RUN_DIR) && \
 	  printf '%s\n' $(BENCH_RUN_SOURCES) > $(BENCH_RUN_DIR)/files.f && \
-	  status=0 && $(SIMULATE) --threads $(BENCH_RUN_THREADS) --timescale 1ns/1ps -f $(BENCH_RUN_DIR)/files.f \
+	  status=0 && $(SIMULATE) --threads $(BENCH_RUN_THREADS) --build-threads $(BENCH_RUN_THREADS) --timescale 1ns/1ps -f $(BENCH_RUN_DIR)/files.f \
 	    --top iecc_tb $(BENCH_ARGS) +period_ns=1 > $(BENCH_RUN_DIR)/simulation.log 2>&1 || status=$$?; \
 	  grep -E '^BENCH|FAIL|ERROR' $(BENCH_RUN_DIR)/simulation.log | head -20; \
 	  echo "bench_run: $(BENCH_ARGS): the simulator ended with exit $$status"; \
