@@ -399,16 +399,18 @@ registers it may change (``ECO_SCOPE_NAME`` in ``flow/eco.mk``). The
 top's sign-off configuration carries the ``[frozen]`` table of the last
 ECO.
 
-Release 1.2 is a new layout of every level, so ``TOP_ECOS`` is empty and
-the top is built from the head's RTL as it stands. The files of release
+Releases 1.2 and 1.3 are new layouts of every level, so ``TOP_ECOS`` is
+empty and the top is built from the head's RTL as it stands. The files of release
 1.1's ECO (``eco/hash_reset.patch``, ``flow/scripts/eco_hash_reset.tcl``
 and its settings) stay as the pattern for the next one: name it in
 ``TOP_ECOS``, add its patch, script and scope, and give the top's sign-off
 configuration a ``[frozen]`` table whose start is the released layout.
 ``make eco-trial`` shows the procedure on the current flow: it builds the
 top with release 1.1's ECO taken back out and makes that ECO again, in a
-build folder of its own (record of release 1.2, run E2: three spares of
-the lattice, 12 nets routed again, frozen, equivalence and slack passed).
+build folder of its own (record of release 1.2, run E2 at revision
+02c95e6: three spares of the lattice, 12 nets routed again, frozen,
+equivalence and slack passed). It runs outside the build and CI, and it
+was not run on release 1.3.
 
 The top's final stage (``make gds-iecc_top``) finishes the released layout
 and then makes the ECOs of ``TOP_ECOS`` on it in order. For each ECO it:

@@ -1796,11 +1796,11 @@ and ``PREFETCH_DISTANCE`` of 7 and 8 gave 0.837 and 0.857 for reads.
 Change history
 --------------
 
-The ID register tells release 1.0 from the later ones. Release 1.2 keeps
-the ID of release 1.1, because nothing in its registers changes. A document
-cannot hold the hash of its own commit, so the revisions of releases 1.1
-and 1.2 are given in the README's status and in the records of the
-releases.
+The ID register tells release 1.0 from the later ones. Releases 1.2 and
+1.3 keep the ID of release 1.1, because nothing in their registers
+changes. A document cannot hold the hash of its own commit, so the
+revisions of releases 1.1 to 1.3 are given in the README's status and in
+the records of the releases.
 
 .. list-table::
    :header-rows: 1
@@ -1831,3 +1831,14 @@ releases.
        or in the registers, and ID still reads
        ``64'h0000_0001_1ECC_0002``. Every level has a new layout within
        the same outline and pins of the top.
+   * - 1.3
+     - given in the README's status and in the record of release 1.3
+     - Function repairs. An access held for a replay after a hit keeps its
+       line locked in its way. A write is acknowledged, and WB_ACK sent,
+       once the controller has accepted the line's fourth beat. Fill data
+       and data reads have registers of their own at ``mc_rsp``. A
+       configuration read waits for every older configuration write's
+       answer. A touch held back by the crossbar port is sent late, not
+       dropped. Nothing changes at the ports or in the registers, and
+       every level has a new layout within the same outline and pins of
+       the top.
