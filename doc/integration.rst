@@ -562,3 +562,30 @@ and the top carry new arcs, within the same port budgets, and the
 partitions' constraints carry minimum delays derived from the top
 (document Flat timing, section Minimum budgets). Take the whole hand-off
 of release 1.2 together; do not mix its files with release 1.1's.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 mends five faults of release 1.2 and changes nothing at the
+ports or in the registers. Its outline, pins, pin layers and pin order are
+release 1.1's, checked as for release 1.2. What your logic can see:
+
+* A NoC write acknowledgement comes once the controller has accepted the
+  line's fourth beat on ``mc<c>_wr``, a few cycles later than in release
+  1.2 when your controller holds ``mc<c>_wr_ready`` low. The same holds
+  for the end of a writeback, and so for the FLUSH acknowledgement. After
+  the planned-reset procedure of section Reset, every write acknowledged
+  before the flush register was written, and every check line that was
+  dirty, is in DRAM.
+* ``mc<c>_rsp_ready`` holds a fill beat back only in the cycle after a
+  writeback row arrives at the home agent, and a data-read beat only while
+  that channel's read data waits for ``noc<c>_rsp_ready``. A slow NoC on
+  one channel no longer holds back other channels' check-line fills.
+* A configuration read on channel 0 returns the value of every
+  configuration write accepted before it.
+* The check cache keeps a line that an access holds for a replay, and the
+  cache prefetch sends a touch that the crossbar port held back, so
+  check-line data is no longer lost and cold streams lose no touch.
+
+Every level has a new layout, so every file of the hand-off changes. Take
+the whole hand-off of release 1.3 together.
