@@ -680,3 +680,23 @@ design or the flow stands beside this table.
      - not run
      - not recorded
      - Release 1.2
+   * - T14
+     - iecc_check_cache
+     - flow of release 1.3's check cache beside release 1.2's on this machine: the held entry's way in the victim choice takes a lock-table line compare into a slot state (worst path)
+     - +19.8 (release 1.3, flow after its ECO) against +37.3 (release 1.2, same flow)
+     - 0
+     - +11.5 against +12.3 (flow)
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.3
+   * - C6
+     - every level
+     - the flow of release 1.3 in a working clone, and the sign-off's checks with figures of record (bench, size, placement, routing, power, slack, exceptions, constrained, sdc) run with ``--record``; gatesim of both partitions; flat timing and flat clock
+     - +16.3 (slice), +35.9 (check cache), +30.5 (top), +19.6 (flat)
+     - 0
+     - +17.1 (slice), +11.2 (check cache), +14.2 (top), +11.5 (flat)
+     - not judged
+     - not run
+     - 9,181, 12,359, 5,958
+     - Release 1.3
