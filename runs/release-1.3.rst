@@ -160,3 +160,129 @@ The mend of the prefetch differs from keeping the pointer only while the
 pending touch is at least one granule ahead: that still restarted at a
 lead of one and skipped a granule, which was seen during the dirty-fill
 phase of ``+test=cold``.
+
+Runs
+----
+
+The slice and the check cache took the repairs through the flow in about
+four and eight minutes, and the top in about eight, in a working clone
+(run C6). The lock-table repair cost the check cache 17.5 ps of setup
+slack in the flow (trial T14: +19.8 ps against +37.3 ps for release 1.2's
+RTL on the same flow), on a path from an entry's line compare to a slot
+state, which still meets. The slice's synthesis grew by 1,594 cells, most
+of them the second register pair at ``mc_rsp`` and its class queue (about
+330 flip-flops).
+
+The record of main figures moved by more than 2% (slice cells, area and
+power, the bench's workload window), so run C6 renewed it with the
+sign-off's ``--record`` on the checks that give those figures. A run with
+``--only`` cannot give the top's power, which adds the partitions' power
+from their whole runs (it read 8.4 mW, the top's own logic alone), so the
+top's power row stayed release 1.2's 187.1 mW. The release run measured
+189.8 mW, 1.4% above it, and the record check passed. Run C6 also ran the
+gate-level simulation of both partitions (24 of 24 runs each), flat timing
+and the flat clock, and the mutant check of every level, before the
+release run.
+
+``make release`` then ran in a clean clone of revision 05e08e1 with an
+empty build folder (run C7, 96 minutes, hand-off included). From its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS iecc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS iecc_check_cache: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  drc          3 of 3 items passed, 3086 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS iecc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat: setup worst 19.6 ps, 0 endpoints failing
+   flat: hold worst 11.5 ps, 0 endpoints failing
+   flat: insertion 502.9 to 554.5 ps (late), spread 51.6 ps
+   flat: skew with derates 96.4 ps, after 25.4 ps of pessimism on the path to clock_spine_repeater_4/Y (206.0 ps)
+   scan_chains: 82 chains hold all 78600 scan flip-flops, the longest 974
+   signoff: every level and every own check passed
+   handoff: read back 16 reports, 0 failures
+   release: sign-off, hand-off and read-back passed
+
+The hand-off manifest lists 38 files, each naming revision 05e08e1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (run C5)
+     - Release 1.3 (run C7)
+   * - Slice setup and hold slack (ps)
+     - +17.8 and +15.5
+     - +16.3 and +17.1
+   * - Check cache setup and hold slack (ps)
+     - +46.5 and +11.8
+     - +35.9 and +11.2
+   * - Top setup and hold slack (ps)
+     - +28.9 and +17.6
+     - +30.5 and +14.2
+   * - Flat setup and hold slack (ps)
+     - +15.8 and +12.3
+     - +19.6 and +11.5
+   * - Flat clock insertion and skew (ps)
+     - 501.5 to 550.6, 90.3
+     - 502.9 to 554.5, 96.4
+   * - Power: block, slice, check cache (mW)
+     - 187.1, 20.6, 96.7
+     - 189.8, 21.2, 96.7
+   * - Cells after synthesis: slice, check cache, top's own
+     - 36,552, 55,645, 14,919
+     - 38,146, 56,068, 14,919
+   * - Cell area without spares (um2), ``scripts/cell_area.py``
+     - 8,901.2, 12,263.3, 5,804.4
+     - 9,144.9, 12,263.5, 5,871.5
+   * - Hold buffers, ``scripts/count_hold.py``
+     - 12,736, 9,504, 2,948
+     - 13,257, 10,019, 4,162
+   * - Starting utilization: slice, check cache
+     - 64.0%, 52.5%
+     - 65.8%, 52.8%
+   * - Static drop on VDD: slice, check cache, top
+     - 0.274%, 0.305%, 0.594%
+     - 0.275%, 0.305%, 0.594%
+   * - Longest scan chain
+     - 951
+     - 974
+   * - Resident read and write rate
+     - 0.995 and 1.000
+     - 0.995 and 0.997
+   * - Cold read and write rate
+     - 0.878 and 0.860
+     - 0.887 and 0.880
+   * - Hit latency (cycles)
+     - 10
+     - 10
+   * - Workload window of the bench (ns)
+     - 3,860 to 5,245
+     - 3,762 to 5,150
+   * - Coverage, lines and branches: slice, check cache, top
+     - 99.3/98.3, 99.6/98.9, 99.4/98.5
+     - 99.4/98.5, 99.6/98.9, 99.5/98.6
+   * - Mutants (all, control): slice, check cache, top
+     - 28/18, 29/19, 28/17
+     - 28/18, 29/19, 28/18
+
+The workload window moved because the repaired prefetch no longer loses
+touches in the bench's cold start phases; the intake repair alone left it
+at 3,860 ns. The flat clock's skew rose to 96.4 ps of its 100 ps limit.
+
+Not run or not checked
+----------------------
+
+* The power breakdown by group (``make power-breakdown``) was not run on
+  release 1.3. The block's power rose by 2.7 mW, which the slices' extra
+  registers at ``mc_rsp`` explain in part; no group figures back that.
+* The ECO procedure (``make eco-trial``) was not run on release 1.3; it
+  ran at revision 02c95e6 on release 1.2's flow (run E2).
+* The equivalence of the routed partitions with the RTL rests on the
+  sign-off's equiv and rtl checks of the release run; the project's own
+  equivalence rule ran only in CI, on the placed partitions.
+* The mends were not taken through the protocol models (``make model``),
+  which abstract the data path and did not model the states involved.
