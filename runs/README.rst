@@ -700,3 +700,23 @@ design or the flow stands beside this table.
      - not run
      - 9,181, 12,359, 5,958
      - Release 1.3
+   * - C7
+     - every level
+     - ``make release`` from an empty build folder in a clean clone of release 1.3 (revision 05e08e1), PASS at every level at the release bars, every own check passed, 96 minutes
+     - +16.3 (slice), +35.9 (check cache), +30.5 (top), +19.6 (flat)
+     - 0
+     - +17.1 (slice), +11.2 (check cache), +14.2 (top), +11.5 (flat)
+     - not judged
+     - 0
+     - 9,181, 12,359, 5,958
+     - Release 1.3
+   * - H6
+     - every level
+     - hand-off views of C7, read back: 38 files of commit 05e08e1, 16 reports with 0 failures
+     - not recorded
+     - 0
+     - not recorded
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.3

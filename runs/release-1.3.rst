@@ -169,9 +169,9 @@ four and eight minutes, and the top in about eight, in a working clone
 (run C6). The lock-table repair cost the check cache 17.5 ps of setup
 slack in the flow (trial T14: +19.8 ps against +37.3 ps for release 1.2's
 RTL on the same flow), on a path from an entry's line compare to a slot
-state, which still meets. The slice's synthesis grew by 1,594 cells, most
-of them the second register pair at ``mc_rsp`` and its class queue (about
-330 flip-flops).
+state, which still meets. The slice's synthesis grew by 1,594 cells, with
+the second register pair at ``mc_rsp`` and its class queue among them
+(about 330 flip-flops).
 
 The record of main figures moved by more than 2% (slice cells, area and
 power, the bench's workload window), so run C6 renewed it with the
@@ -269,20 +269,17 @@ The hand-off manifest lists 38 files, each naming revision 05e08e1.
      - 28/18, 29/19, 28/17
      - 28/18, 29/19, 28/18
 
-The workload window moved because the repaired prefetch no longer loses
-touches in the bench's cold start phases; the intake repair alone left it
-at 3,860 ns. The flat clock's skew rose to 96.4 ps of its 100 ps limit.
+The workload window moved with the prefetch repair: a run with the intake
+repair alone left it at 3,860 ns. The flat clock's skew rose to 96.4 ps of its 100 ps limit.
 
 Not run or not checked
 ----------------------
 
 * The power breakdown by group (``make power-breakdown``) was not run on
-  release 1.3. The block's power rose by 2.7 mW, which the slices' extra
-  registers at ``mc_rsp`` explain in part; no group figures back that.
+  release 1.3, so the block's 2.7 mW rise is not split by group.
 * The ECO procedure (``make eco-trial``) was not run on release 1.3; it
   ran at revision 02c95e6 on release 1.2's flow (run E2).
 * The equivalence of the routed partitions with the RTL rests on the
   sign-off's equiv and rtl checks of the release run; the project's own
   equivalence rule ran only in CI, on the placed partitions.
-* The mends were not taken through the protocol models (``make model``),
-  which abstract the data path and did not model the states involved.
+* The protocol models (``make model``) were not run on release 1.3.
