@@ -42,7 +42,7 @@
       "+test=random +seed=5 +latency=120",
       "+test=random +seed=6 +map_writes",
       "+test=errors,rsp_classes",
-      "+test=config,config_order",
+      "+test=config,config_order,clear_order",
       "+test=reset,flush_reset",
       "+test=review"
     ],

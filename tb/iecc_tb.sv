@@ -3375,6 +3375,104 @@ module iecc_tb;
     victim_lock_sweep();
   endtask
 
+  // A request of channel 0 accepted behind a configuration write that clears slice 0's error count or record,
+  // while that write waits for data writes held in the write buffer. The request's event comes after the clear
+  // in acceptance order, so the register must show it: ERR_COUNT and ERR_LAST are checked exactly.
+  int unsigned clear_granule = 32'h3600;
+  int unsigned corrected_granule = 32'h3A00;
+
+  task automatic clear_order_round(input logic [7:0] index, input int probe, input int delay);
+    write_command_t packet;
+    int unsigned accepted;
+    int unsigned read_accepted;
+    int unsigned read_answered;
+    int unsigned started;
+    line_t line;
+    data_line_t value;
+    data_line_t flip;
+    logic [2:0] kind;
+    logic [1:0] status;
+    register_write(REGISTER_ERR_COUNT + 8'(SOURCE_SLICE0), 64'h0);
+    register_write(REGISTER_ERR_LAST + 8'(SOURCE_SLICE0), 64'h0);
+
+    // Four data writes wait behind the held controller port, then the clearing write is accepted
+    controller_write_hold[0] = 1'b1;
+    accepted = writes_accepted[0];
+    for (int position = 0; position < 4; position++) begin
+      write_line(line_on_channel(clear_granule, 0, position), scoreboard::random_line());
+    end
+    clear_granule++;
+    wait_writes_accepted(0, accepted + 4);
+    packet = '0;
+    packet.line = 30'(index);
+    packet.config_packet = 1'b1;
+    packet.mask = 8'hFF;
+    packet.capture = 1'b1;
+    write_pending[0].push_back(packet);
+    wait_writes_accepted(0, accepted + 5);
+    wait_cycles(delay);
+
+    // The request with an event: a rejected read or write, or a read corrected by one flipped data bit
+    read_accepted = reads_accepted[0];
+    read_answered = reads_answered[0];
+    case (probe)
+      0: begin
+        line = line_on_channel(clear_granule, 1, 0);
+        kind = EVENT_REJECTED;
+        read_line(line, 0);
+        wait_reads_accepted(0, read_accepted + 1);
+      end
+      1: begin
+        line = line_on_channel(clear_granule, 2, 1);
+        kind = EVENT_REJECTED;
+        write_line(line, scoreboard::random_line(), 8'hFF, 0);
+        wait_writes_accepted(0, accepted + 6);
+      end
+      default: begin
+        // A granule far from the held writes, whose check line no held update touches
+        line = line_on_channel(corrected_granule, 0, 2);
+        corrected_granule += 32'h10;
+        kind = EVENT_DATA_CORRECTED;
+        value = scoreboard::final_value(line);
+        flip = '0;
+        flip[64 * (delay % 8) + 5 + delay] = 1'b1;
+        injections.push_back(data_error(line, flip, 4'b0000));
+        read_given(line, read_outcome(value ^ flip, encode_line(value), 4'b0000), 0);
+        wait_reads_accepted(0, read_accepted + 1);
+      end
+    endcase
+    clear_granule++;
+
+    // Hold the data writes until a read has been answered, or at most 60 cycles (200 for the corrected read, whose
+    // fill takes longer), then release them: the clearing write is answered once they have left
+    started = cycle;
+    while (cycle - started < (probe == 2 ? 200 : 60) && !(probe != 1 && reads_answered[0] > read_answered)) begin
+      @(negedge clk);
+    end
+    wait_cycles(8);
+    controller_write_hold[0] = 1'b0;
+    wait_capture($sformatf("write of register %h", index), capture_ack);
+    status = capture_ack.pop_front();
+    if (status != STATUS_CLEAN) begin
+      scoreboard::fail($sformatf("clearing write of register %h answers status %0d", index, status));
+    end
+    wait_quiet($sformatf("request with an event behind a write of register %h", index));
+    expect_event(SOURCE_SLICE0, kind, line);
+    expect_counts(SOURCE_SLICE0, kind == EVENT_DATA_CORRECTED ? 1 : 0, kind == EVENT_DATA_CORRECTED ? 0 : 1);
+  endtask
+
+  task automatic test_clear_order();
+    string probes [3] = '{"rejected read", "rejected write", "corrected read"};
+    for (int probe = 0; probe < 3; probe++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        note($sformatf("%s %0d cycles behind a write that clears the error count", probes[probe], delay));
+        clear_order_round(REGISTER_ERR_COUNT + 8'(SOURCE_SLICE0), probe, delay);
+        note($sformatf("%s %0d cycles behind a write that clears the error record", probes[probe], delay));
+        clear_order_round(REGISTER_ERR_LAST + 8'(SOURCE_SLICE0), probe, delay);
+      end
+    end
+  endtask
+
   // Run one test by its name
   task automatic run_test();
     case (test_name)
@@ -3390,6 +3488,7 @@ module iecc_tb;
       "victim_lock": test_victim_lock();
       "config_order": test_config_order();
       "prefetch_touch": test_prefetch_touch();
+      "clear_order": test_clear_order();
       default: scoreboard::fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -188,6 +188,7 @@ module iecc_intake
   logic       read_in_order;
   logic       read_event_free;
   logic       config_read_go;
+  logic       config_write_waits;
 
   assign read_take = read_valid && read_ready;
   assign read_pop = read_count != 2'd0 && (!map_valid || read_take);
@@ -245,8 +246,8 @@ module iecc_intake
 
   always_comb begin
     case (read_kind)
-      KIND_NORMAL: read_valid = map_valid && read_in_order;
-      KIND_REJECT: read_valid = map_valid && read_in_order && read_event_free;
+      KIND_NORMAL: read_valid = map_valid && read_in_order && !config_write_waits;
+      KIND_REJECT: read_valid = map_valid && read_in_order && read_event_free && !config_write_waits;
       default: read_valid = map_valid && read_in_order && config_read_go;
     endcase
   end
@@ -382,11 +383,13 @@ module iecc_intake
   assign reads_ahead = beat_mark - reads_taken;
   assign beat_in_order = !beat_first || reads_ahead == 3'd0 || (reads_ahead == 3'd1 && read_take);
 
-  // A second configuration write waits until the first has been answered
+  // A second configuration write waits until the first has been answered, and any other new line until the
+  // configuration unit has taken the first
   always_comb begin
     beat_valid = stage_valid && beat_in_order;
     if (beat_first && beat_kind == KIND_REJECT && !write_event_free) beat_valid = 1'b0;
     if (beat_first && beat_kind == KIND_CONFIG && config_write_busy) beat_valid = 1'b0;
+    if (beat_first && config_write_waits) beat_valid = 1'b0;
   end
 
   assign beat_take = beat_valid && beat_ready;
@@ -419,6 +422,12 @@ module iecc_intake
   // buffer, because it would otherwise reach the configuration unit first and return the old value.
   assign config_read_go = config_state == CONFIG_FREE && !config_read_reserved && !config_write_busy;
   assign config_read_send = read_take && read_kind == KIND_CONFIG;
+
+  // Every later request of channel 0 waits until the configuration unit has taken an accepted configuration
+  // write, which it executes in the next cycle. Their error events, three cycles or more after they enter
+  // their paths, then reach the unit after a write that clears the error registers, and requests accepted
+  // before a map write's hold still complete under the old map.
+  assign config_write_waits = config_write_busy && !(config_for_write && config_state == CONFIG_ANSWER);
   assign config_answer = config_state == CONFIG_ANSWER && cfg_rsp_valid;
 
   // Hold the configuration write until every older write has left
