@@ -348,7 +348,11 @@ Known limits
   cache, and their paths count from the top's own registers, which the
   tree clocks a little after the slices' registers. The BUFx4 on each
   slice's clock pin after the tree is there to give them time.
-* The sign-off pending list is empty.
+* The sign-off pending list holds one row of the project's own,
+  ``cell_area_band``: the top's own cell area is 8.5% below release 1.1's
+  at release 1.3, outside the 2% band that release 1.2's targets set,
+  because the minimum port budgets derived from the top removed most of
+  its hold buffers. No cell is added to reach the band.
 * The slow and fast SPEF carry the same parasitics, since the kit has one
   RC corner.
 
@@ -589,3 +593,25 @@ release 1.1's, checked as for release 1.2. What your logic can see:
 
 Every level has a new layout, so every file of the hand-off changes. Take
 the whole hand-off of release 1.3 together.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 mends one fault of release 1.3 and changes nothing at the
+ports or in the registers. Its outline, pins, pin layers and pin order are
+release 1.1's, checked as for release 1.2. What your logic can see:
+
+* A request of channel 0 accepted after a configuration write waits until
+  the configuration unit has taken that write. A write that clears
+  ERR_COUNT or ERR_LAST therefore keeps the events of every request
+  accepted after it, which release 1.3 could erase when the write waited
+  for older data writes.
+* While a configuration write waits for older writes to leave the write
+  buffer, for example behind a controller that holds
+  ``mc0_wr_ready`` low, channel 0 accepts requests until its port queues
+  are full and then holds ``noc0_rd_ready`` and ``noc0_wr_ready`` low;
+  release 1.3 let reads and other writes go on. Write configuration
+  registers when channel 0 is quiet if this matters to you.
+
+Every level has a new layout, so every file of the hand-off changes. Take
+the whole hand-off of release 1.4 together.

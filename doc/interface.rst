@@ -382,14 +382,17 @@ ignored.
   channel 0. One is served at a time, and later ones wait. A configuration
   write is passed to the configuration unit only after every older write on
   channel 0 has left the write buffer, and a configuration read only after
-  every configuration write accepted before it has been answered.
+  every configuration write accepted before it has been answered. Every
+  other request of channel 0 accepted after a configuration write enters
+  its path only once the unit has taken that write, so a write to ERR_COUNT
+  or ERR_LAST clears nothing that a later request reports.
 * On channels 1 to 3 a configuration packet is rejected. A read returns four
   beats of zeros with status ERROR, and a write is dropped and acknowledged
   with ERROR.
 
-Release 1.2 changes nothing at the ports or in the registers, so its ID
-reads the same as release 1.1's. Its changes are inside, in how the SRAMs
-are clocked (specification, section Change history).
+Releases 1.2 to 1.4 change nothing at the ports or in the registers, so
+their ID reads the same as release 1.1's. Their changes are inside
+(specification, section Change history).
 
 .. list-table:: Registers
    :header-rows: 1

@@ -144,10 +144,16 @@ same cycle.
 
 The order of acceptance is therefore kept even while a configuration read
 waits for its answer or a rejected request waits for the error-event
-register. Note that a configuration read that waits for the answer to an
-earlier configuration packet, including a write that still waits for older
-writes to leave the write buffer, also holds the reads and writes of
-channel 0 that arrive after it, for example during a flush.
+register. Every request of channel 0 accepted after a configuration write
+also waits until the configuration unit has taken that write, and the unit
+executes it in the next cycle. A write that clears a source's error count
+or record therefore comes before the error event of any request accepted
+after it, since an event reaches the unit three cycles or more after its
+request enters its path. Note that a configuration write that still waits
+for older writes to leave the write buffer, and a configuration read that
+waits for the answer to an earlier configuration packet, hold the reads
+and writes of channel 0 that arrive after them, for example during a
+flush.
 
 Reads
 ~~~~~
@@ -1798,10 +1804,10 @@ and ``PREFETCH_DISTANCE`` of 7 and 8 gave 0.837 and 0.857 for reads.
 Change history
 --------------
 
-The ID register tells release 1.0 from the later ones. Releases 1.2 and
-1.3 keep the ID of release 1.1, because nothing in their registers
+The ID register tells release 1.0 from the later ones. Releases 1.2 to
+1.4 keep the ID of release 1.1, because nothing in their registers
 changes. A document cannot hold the hash of its own commit, so the
-revisions of releases 1.1 to 1.3 are given in the README's status and in
+revisions of releases 1.1 to 1.4 are given in the README's status and in
 the records of the releases.
 
 .. list-table::
@@ -1844,3 +1850,11 @@ the records of the releases.
        dropped. Nothing changes at the ports or in the registers, and
        every level has a new layout within the same outline and pins of
        the top.
+   * - 1.4
+     - given in the README's status and in the record of release 1.4
+     - Function repair. Every request of channel 0 accepted after a
+       configuration write waits until the configuration unit has taken
+       that write, so a write that clears the error count or record no
+       longer erases the events of later requests. Nothing changes at the
+       ports or in the registers, and every level has a new layout within
+       the same outline and pins of the top.
