@@ -44,7 +44,7 @@
       "+test=errors,rsp_classes",
       "+test=config,config_order,clear_order",
       "+test=reset,flush_reset",
-      "+test=review"
+      "+test=review,wait_entry"
     ],
     "instance": "dut.u_check_cache"
   },

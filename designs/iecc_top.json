@@ -40,7 +40,7 @@
       "+test=errors,rsp_classes",
       "+test=config,config_order,clear_order",
       "+test=reset,flush_reset",
-      "+test=review"
+      "+test=review,wait_entry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3473,6 +3473,35 @@ module iecc_tb;
     end
   endtask
 
+  // Two reads that each wait for an older write of their own line, on every slice: the read of the later-written
+  // line must wait for its own write, and not leave when the other read's write leaves the buffer. Two writes of
+  // other lines stand between the two, so that a read let go early reaches the controller before its write.
+  task automatic test_wait_entry();
+    line_t first;
+    line_t second;
+    int unsigned accepted;
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("two reads behind writes of their lines on slice %0d", slice));
+      first = line_on_channel(32'h3C00 + 32'h10 * slice, slice, 0);
+      second = line_on_channel(32'h3C00 + 32'h10 * slice, slice, 1);
+      read_line(first);
+      read_line(second);
+      wait_quiet("check lines resident");
+      controller_write_hold[slice] = 1'b1;
+      accepted = writes_accepted[slice];
+      write_line(first, scoreboard::random_line());
+      write_line(line_on_channel(32'h3C01 + 32'h10 * slice, slice, 0), scoreboard::random_line());
+      write_line(line_on_channel(32'h3C01 + 32'h10 * slice, slice, 1), scoreboard::random_line());
+      write_line(second, scoreboard::random_line());
+      wait_writes_accepted(slice, accepted + 4);
+      read_line(second);
+      read_line(first);
+      wait_cycles(20);
+      controller_write_hold[slice] = 1'b0;
+      wait_quiet("two reads behind writes of their lines");
+    end
+  endtask
+
   // Run one test by its name
   task automatic run_test();
     case (test_name)
@@ -3489,6 +3518,7 @@ module iecc_tb;
       "config_order": test_config_order();
       "prefetch_touch": test_prefetch_touch();
       "clear_order": test_clear_order();
+      "wait_entry": test_wait_entry();
       default: scoreboard::fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
