@@ -3473,32 +3473,51 @@ module iecc_tb;
     end
   endtask
 
-  // Two reads that each wait for an older write of their own line, on every slice: the read of the later-written
-  // line must wait for its own write, and not leave when the other read's write leaves the buffer. Two writes of
-  // other lines stand between the two, so that a read let go early reaches the controller before its write.
+  // Two reads that each wait for an older write of their own line, on all slices at once: the read of the
+  // later-written line must wait for its own write, and not leave when the other read's write leaves the buffer.
+  // Two writes of other lines stand between the two, so that a read let go early reaches the controller before its
+  // write. Only the older read can be let go early, since reads issue in order, so each round ends with a third
+  // read: the tracker's tail then moves by three a round, and in 16 rounds the older read takes every entry.
   task automatic test_wait_entry();
-    line_t first;
-    line_t second;
-    int unsigned accepted;
+    line_t first [4];
+    line_t second [4];
+    int unsigned accepted [4];
+    int unsigned read_accepted [4];
     for (int slice = 0; slice < 4; slice++) begin
-      note($sformatf("two reads behind writes of their lines on slice %0d", slice));
-      first = line_on_channel(32'h3C00 + 32'h10 * slice, slice, 0);
-      second = line_on_channel(32'h3C00 + 32'h10 * slice, slice, 1);
-      read_line(first);
-      read_line(second);
-      wait_quiet("check lines resident");
-      controller_write_hold[slice] = 1'b1;
-      accepted = writes_accepted[slice];
-      write_line(first, scoreboard::random_line());
-      write_line(line_on_channel(32'h3C01 + 32'h10 * slice, slice, 0), scoreboard::random_line());
-      write_line(line_on_channel(32'h3C01 + 32'h10 * slice, slice, 1), scoreboard::random_line());
-      write_line(second, scoreboard::random_line());
-      wait_writes_accepted(slice, accepted + 4);
-      read_line(second);
-      read_line(first);
+      first[slice] = line_on_channel(32'h3C00 + 32'h10 * slice, slice, 0);
+      second[slice] = line_on_channel(32'h3C00 + 32'h10 * slice, slice, 1);
+      read_line(first[slice]);
+      read_line(second[slice]);
+    end
+    wait_quiet("check lines resident");
+    for (int round = 0; round < 16; round++) begin
+      note($sformatf("round %0d: two reads behind writes of their lines on every slice", round));
+      for (int slice = 0; slice < 4; slice++) begin
+        controller_write_hold[slice] = 1'b1;
+        accepted[slice] = writes_accepted[slice];
+        read_accepted[slice] = reads_accepted[slice];
+        write_line(first[slice], scoreboard::random_line());
+        write_line(line_on_channel(32'h3C01 + 32'h10 * slice, slice, 0), scoreboard::random_line());
+        write_line(line_on_channel(32'h3C01 + 32'h10 * slice, slice, 1), scoreboard::random_line());
+        write_line(second[slice], scoreboard::random_line());
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        wait_writes_accepted(slice, accepted[slice] + 4);
+        read_line(second[slice]);
+        read_line(first[slice]);
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        wait_reads_accepted(slice, read_accepted[slice] + 2);
+      end
       wait_cycles(20);
-      controller_write_hold[slice] = 1'b0;
+      for (int slice = 0; slice < 4; slice++) begin
+        controller_write_hold[slice] = 1'b0;
+      end
       wait_quiet("two reads behind writes of their lines");
+      for (int slice = 0; slice < 4; slice++) begin
+        read_line(first[slice]);
+      end
+      wait_quiet("third read");
     end
   endtask
 
