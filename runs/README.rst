@@ -720,3 +720,53 @@ design or the flow stands beside this table.
      - not run
      - not recorded
      - Release 1.3
+   * - T15
+     - every level
+     - the sign-off's bench of the slice (``--only bench``) on release 1.3's RTL (revision 4557c37) with release 1.4's testbench: the run ``test=config,config_order,clear_order`` failed and the eleven others passed; ``+test=clear_order +keep_going`` failed all 18 rounds
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.4
+   * - C8
+     - every level
+     - ``make release`` from an empty build folder in a clean clone of revision 758e56a (the repair of release 1.4 without the case ``wait_entry``), PASS at every level at the release bars, every own check passed, 112 minutes beside CI and C9's start; top mutant 99 survived
+     - +15.5 (slice), +35.9 (check cache), +19.0 (top), +9.0 (flat)
+     - 0
+     - +12.8 (slice), +11.2 (check cache), +13.8 (top), +11.5 (flat)
+     - not judged
+     - 0
+     - 9,170, 12,359, 6,011
+     - Release 1.4
+   * - C9
+     - every level
+     - ``make release`` from an empty build folder in a clean clone of release 1.4 (revision 76b8403), PASS at every level at the release bars, every own check passed, 106 minutes; layouts equal to C8's (DEF compared); top mutant 99 survived again
+     - +15.5 (slice), +35.9 (check cache), +19.0 (top), +9.0 (flat)
+     - 0
+     - +12.8 (slice), +11.2 (check cache), +13.8 (top), +11.5 (flat)
+     - not judged
+     - 0
+     - 9,170, 12,359, 6,011
+     - Release 1.4
+   * - H7
+     - every level
+     - hand-off views of C9, read back: 38 files of commit 76b8403, 16 reports with 0 failures
+     - not recorded
+     - 0
+     - not recorded
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.4
+   * - C10
+     - every level
+     - the sign-off's bench, coverage, mutant and gate-level checks (``--only bench,coverage,mutants,gatesim``) at revision 3e83aab, which changes only the testbench, in a clean clone with C9's build folders: all passed; top mutants 28 of 30 and 18 of 20 with mutant 99 caught
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not recorded
+     - Release 1.4
