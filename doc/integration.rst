@@ -336,21 +336,22 @@ Known limits
 * The SRAMs have a typical timing view only. They carry a 10% derate both
   ways, and every timing figure and every timing model of the block is an
   estimate.
-* The flat clock meets its limits with little to spare: 92.8 ps of skew
-  against 100 ps in flat run F8, 586.1 ps of insertion against 595 ps.
+* The flat clock meets its limits with little to spare: 93.0 ps of skew
+  against 100 ps at release 1.4 (release run C9), with insertion from
+  506.3 to 554.0 ps against 595 ps.
   The check cache's clock pin and slice 3's carry delay cells that the top's
   ECO stage chose from flat arrivals; a later change to any clock tree
   needs them chosen again.
 * The NoC inputs have the least setup margin: the top's sign-off of
-  release 1.0 gives setup +21.0 ps (``noc1_wr_data[106]`` into slice 1)
-  and hold +17.0 ps, and flat run F8 setup +16.8 ps (``noc2_rd_addr[18]``
-  into slice 2) and hold +10.9 ps. These inputs' wires cross the check
+  release 1.4 gives setup +19.0 ps (``noc3_rd_valid`` into slice 3) and
+  hold +13.8 ps, and the flat timing of its release run C9 setup +9.0 ps
+  and hold +11.5 ps. These inputs' wires cross the check
   cache, and their paths count from the top's own registers, which the
   tree clocks a little after the slices' registers. The BUFx4 on each
   slice's clock pin after the tree is there to give them time.
 * The sign-off pending list holds one row of the project's own,
-  ``cell_area_band``: the top's own cell area is 8.5% below release 1.1's
-  at release 1.3, outside the 2% band that release 1.2's targets set,
+  ``cell_area_band``: the top's own cell area is 7.7% below release 1.1's
+  at release 1.4, outside the 2% band that release 1.2's targets set,
   because the minimum port budgets derived from the top removed most of
   its hold buffers. No cell is added to reach the band.
 * The slow and fast SPEF carry the same parasitics, since the kit has one
@@ -367,25 +368,24 @@ Sign-off
      - Result
      - Run and revision
    * - Slice
-     - release sign-off PASS, setup +19.0 ps, hold +17.8 ps, drop 0.453%
-     - release 1.0, routing run R10, revision c2ce364
+     - release sign-off PASS, setup +15.5 ps, hold +12.8 ps, drop 0.302%
+     - release 1.4, release run C9, revision 76b8403
    * - Check cache
-     - release sign-off PASS, setup +34.3 ps, hold +10.6 ps, drop 0.545%
-     - release 1.0, routing run R10, revision c2ce364
+     - release sign-off PASS, setup +35.9 ps, hold +11.2 ps, drop 0.305%
+     - release 1.4, release run C9, revision 76b8403
    * - Top
-     - release sign-off PASS, setup +21.0 ps, hold +17.0 ps, drop 1.395%
-       on ``VSS``
-     - release 1.0, routing run R10, revision c2ce364
+     - release sign-off PASS, setup +19.0 ps, hold +13.8 ps, drop 1.001%
+       on ``VSS``, power 189.2 mW
+     - release 1.4, release run C9, revision 76b8403
    * - Flat timing and clock
-     - setup +16.8 ps, hold +10.9 ps, insertion 545.1 to 586.1 ps, skew
-       92.8 ps
-     - flat run F8, equal in the release run
+     - setup +9.0 ps, hold +11.5 ps, insertion 506.3 to 554.0 ps, skew
+       93.0 ps
+     - release 1.4, release run C9, revision 76b8403
 
 These are the figures of ``make release`` from a clean clone of revision
-c2ce364 (record of release 1.0), which also built the hand-off views and
-read them back. The RTL was frozen at revision 55785e9, and R9 and R10
-carry two changes to the slice's intake, revisions 2a5b86b and 7165aab
-(specification, section RTL freeze).
+76b8403 (record of release 1.4), which also built the hand-off views and
+read them back. Release 1.0's were those of revision c2ce364 (record of
+release 1.0).
 
 ECOs
 ----
@@ -403,7 +403,7 @@ registers it may change (``ECO_SCOPE_NAME`` in ``flow/eco.mk``). The
 top's sign-off configuration carries the ``[frozen]`` table of the last
 ECO.
 
-Releases 1.2 and 1.3 are new layouts of every level, so ``TOP_ECOS`` is
+Releases 1.2 to 1.4 are new layouts of every level, so ``TOP_ECOS`` is
 empty and the top is built from the head's RTL as it stands. The files of release
 1.1's ECO (``eco/hash_reset.patch``, ``flow/scripts/eco_hash_reset.tcl``
 and its settings) stay as the pattern for the next one: name it in
@@ -413,8 +413,8 @@ configuration a ``[frozen]`` table whose start is the released layout.
 top with release 1.1's ECO taken back out and makes that ECO again, in a
 build folder of its own (record of release 1.2, run E2 at revision
 02c95e6: three spares of the lattice, 12 nets routed again, frozen,
-equivalence and slack passed). It runs outside the build and CI, and it
-was not run on release 1.3.
+equivalence and slack passed). It runs at that revision, outside the
+build and CI, and it was not run on releases 1.3 and 1.4.
 
 The top's final stage (``make gds-iecc_top``) finishes the released layout
 and then makes the ECOs of ``TOP_ECOS`` on it in order. For each ECO it:

@@ -1794,8 +1794,8 @@ trip.
 The bench run at the commit that fixed the cold streams measured 0.995 and
 1.000 for resident reads and writes, 0.882 and 0.873 for cold reads and
 writes, and a hit round trip of 10 cycles. The bench of the second whole
-sign-off, on the frozen RTL, read the same five figures. The release run of
-release 1.3 (run C7) read 0.995 and 0.997, 0.887 and 0.880, and 10 cycles,
+sign-off, on the frozen RTL, read the same five figures. The release runs of
+releases 1.3 and 1.4 (runs C7 and C9) read 0.995 and 0.997, 0.887 and 0.880, and 10 cycles,
 after the repair of the cache prefetch. The cold figures
 depend on the second home credit and on freeing the slots of missing
 touches and reads: with one home credit the cold reads stayed near 0.70,
